@@ -1,0 +1,336 @@
+Alvine-EXP interface
+====================
+
+This document gives every port and register of ``alvine_exp`` and the rules that a
+testbench checks at them. Times are in ``clk`` cycles unless stated. "Edge" means a
+rising edge of the port's clock. A transfer on a valid/ready port happens at an edge
+where both are high.
+
+Clocks and resets
+-----------------
+
+=========== ===== =========================================================================
+port        dir   description
+=========== ===== =========================================================================
+clk         in    core clock, 1.0 GHz (5 ns in scan shift)
+rst_n       in    core reset, active low, asserted asynchronously
+por_n       in    power-on reset of the core domain, active low, asserted asynchronously,
+                  together with the reset of L2
+hclk        in    fabric clock, 400 MHz, asynchronous to ``clk`` (5 ns in scan shift)
+hresetn     in    fabric reset, active low, asserted asynchronously
+=========== ===== =========================================================================
+
+Minimum reset lengths, measured at the port from the assertion to the release:
+
+=========== ===================== ===========================================================
+reset       minimum length        reason
+=========== ===================== ===========================================================
+rst_n       8 ``clk`` cycles      3 ``hclk`` cycles (7.5 ns) so that the fabric side sees it
+por_n       8 ``clk`` cycles      as ``rst_n``; also clears the AXI drain state
+hresetn     2 ``hclk`` cycles     2 ``clk`` cycles are covered as well
+=========== ===================== ===========================================================
+
+What each reset does:
+
+* ``rst_n`` low: the core domain is reset except the AXI write side, which finishes
+  every burst that it has started (see AXI reset drain). ``rf_ready`` and
+  ``ring_req_ready`` fall in the same cycle as ``rst_n`` (combinationally), so no beat or
+  read request is taken on the edge where reset asserts. ``done_valid``,
+  ``ring_rsp_valid`` and ``col_valid`` are low from the first edge in reset. Ring
+  contents are not cleared, but every ring pointer and credit counter is: the free count
+  is 2,048 parameter and 512 position entries after reset, and the color link has 8
+  credits. Register ``CTRL`` returns to its reset value.
+* After ``rst_n`` rises, ``rf_ready`` rises no earlier than 2 edges later and no
+  earlier than the end of the AXI drain. The first beat may be offered at any time; it
+  is accepted on the first edge where ``rf_ready`` is high. ``ring_req_ready`` rises 2
+  edges after release.
+* ``por_n`` low: as ``rst_n``, and the AXI write side is also cleared at once:
+  ``axi_awvalid`` and ``axi_wvalid`` fall from the first edge in reset and no B response
+  is awaited. L2 must be in reset at the same time.
+* ``hresetn`` low: the AHB-Lite slave is reset. ``ahb_hreadyout`` is high and
+  ``ahb_hresp`` OKAY while ``hresetn`` is low. A register write in flight to the core
+  domain is either completed or not performed, never performed in part.
+* While the core domain is in reset (``rst_n`` or ``por_n`` low, or in the 2 ``clk``
+  cycles after), an AHB access to a core-domain register ends with an ERROR response.
+  While the fabric domain is in reset, the core domain keeps working.
+* An AHB transfer whose address phase ends in the first ``hclk`` cycle after ``hresetn``
+  rises is performed. The slave holds ``ahb_hreadyout`` low in its data phase until its
+  internal reset has ended.
+
+Register-file input (west edge, ``clk``)
+----------------------------------------
+
+=============== ===== =============================================================
+port            dir   description
+=============== ===== =============================================================
+rf_valid        in    a beat is offered
+rf_ready        out   the block takes the beat at this edge
+rf_data[511:0]  in    four threads' vec4 FP32: thread t, component c (x, y, z, w
+                      = 0..3) in bits [(4t+c)*32 +: 32]
+rf_desc[61:0]   in    export descriptor, equal on all 16 beats of an export
+rf_mask[3:0]    in    thread t is active in this beat
+rf_last         in    this is the sixteenth beat of its export
+=============== ===== =============================================================
+
+Every export is 16 beats (64 threads, beat b holds threads 4b to 4b+3). The block counts
+beats itself. The descriptor is taken from the first beat. The descriptor of later
+beats is read only to decide ``rf_ready`` (see below) and is otherwise ignored.
+If ``rf_last`` differs from the block's count (high on another beat, or low on the
+sixteenth), ``ERR.LAST`` is set and the count governs.
+
+Descriptor fields:
+
+========= ====== ================================================================
+bits      field  meaning
+========= ====== ================================================================
+1:0       type   0 parameter, 1 position, 2 color, 3 memory
+7:2       wave   wavefront identifier, returned on ``done_wave`` and ``col_wave``
+19:8      swz    output component i selects ``swz[3i+2:3i]``: 0 x, 1 y, 2 z, 3 w,
+                 4 constant 0.0, 5 constant 1.0; 6 and 7 are illegal
+22:20     fmt    0 FP32, 1 FP16, 2 UNORM16, 3 SNORM16, 4 UNORM8, 5 SNORM8;
+                 6 and 7 are illegal
+26:23     cmask  output component i is kept; 0 is illegal
+29:27     target render target, returned on ``col_target``; read for color exports only
+61:30     addr   byte address of thread 0 for memory exports; ``addr[1:0]`` must
+                 be 0; read for memory exports only
+========= ====== ================================================================
+
+An export with an illegal field (swizzle selector 6 or 7 on any component, whether kept
+or not, format 6 or 7, component mask 0, or a memory address with ``addr[1:0]`` not 0)
+is accepted beat by beat at full rate and discarded. It allocates no ring space and
+writes nothing. Its done is reported in order with ``done_error`` high, and
+``ERR.DESC`` is set.
+
+Packing. Each thread's kept components, in component order, are converted to the
+format and packed into S bytes, where S is the number of kept components times 4 (FP32),
+2 (FP16, UNORM16, SNORM16) or 1 (UNORM8, SNORM8). S is one of 1, 2, 3, 4, 6, 8, 12 or
+16. Thread n of the export (n = 0 to 63) occupies bytes n*S to n*S+S-1 of the export's
+packed image of 64*S bytes. Components are stored little endian.
+
+Throughput. The block can take one beat an edge. After a beat that needs two cycles
+downstream, ``rf_ready`` is low for the next edge. A beat needs two cycles when the
+packer has 8 lanes, or when the type is position, color or memory and S is over 8
+(FP32 with 3 or 4 kept components). ``rf_ready`` is also low when the input skid buffer
+is full, while reset is active, and while ``CTRL.ENABLE`` is 0 at the start of an
+export. ``rf_ready`` never depends combinationally on ``rf_valid`` except through the
+reset gating.
+
+Latency. Without contention, the last byte of a parameter or position beat is written to
+its ring bank at most 8 edges after the beat is accepted (the write is visible on the
+read port to a request made after that edge). Contention means: ring space or done
+queue entries not available for the export's first beat, a full skid buffer, or a
+color or memory back end that is full.
+
+Conversion rules
+~~~~~~~~~~~~~~~~
+
+Input NaN is any FP32 with exponent 255 and a nonzero fraction.
+
+* FP32: bits are passed unchanged, NaN included.
+* FP16: round to nearest, ties to even. Values whose magnitude rounds to 65520 or more
+  become infinity of their sign. FP32 infinities give FP16 infinities. A NaN gives the
+  FP16 quiet NaN 0x7E00 with the input's sign. Results below the FP16 normal range are
+  rounded to FP16 denormals (to nearest even), and to signed zero when they round to 0.
+  FP32 denormal inputs convert as their value (which always gives a signed zero).
+* UNORM16 and UNORM8: the value is clamped to [0.0, 1.0] and the result is
+  round(v * M), M = 65535 or 255, to nearest even. NaN gives 0. Negative values
+  (-0.0 included) and negative infinity give 0, positive infinity gives M.
+* SNORM16 and SNORM8: clamped to [-1.0, 1.0], result round(v * M), M = 32767 or 127,
+  to nearest even, as two's complement. NaN gives 0. Infinities give M or -M. -M-1 is
+  never produced.
+* Denormal FP32 inputs are taken at their value in every format (they give 0 in every
+  normalized format).
+
+Ring read port (north edge, ``clk``)
+------------------------------------
+
+=================== ===== ====================================================
+port                dir   description
+=================== ===== ====================================================
+ring_req_valid      in    a read request is offered
+ring_req_ready      out   the request is taken at this edge
+ring_req_pos        in    0 parameter ring, 1 position ring
+ring_req_index[10:0] in   even entry index; bit 0 is ignored; bits 10:9 are
+                          ignored for the position ring
+ring_rsp_valid      out   read data is offered
+ring_rsp_ready      in    the data is taken at this edge
+ring_rsp_data[255:0] out  entry ``index`` in [127:0], entry ``index+1`` in [255:128]
+=================== ===== ====================================================
+
+The parameter ring holds 2,048 entries of 16 bytes, the position ring 512. An export
+of size S takes 4*S consecutive entries (modulo the ring size) starting at the
+``done_base`` that its done reports, and entry ``base + k`` holds bytes 16k to 16k+15
+of its packed image. Allocation is in order of acceptance and wraps.
+
+Responses return in request order. ``ring_rsp_ready`` may be low for any time; the
+block then holds ``ring_rsp_data``. A response returns the entries as written by the
+last bank write before its bank read. A write and a read on the same bank in one
+cycle: the write goes first and the read waits; in legal use the two are never on the
+same entry, because a reader reads only exports that are done. Read latency is at
+least 2 edges from the request and has no upper bound under sustained writes; a
+request waits at most 2 cycles for a bank while parameter exports of FP32 vec4 run at
+full rate.
+
+Export done and reader credits (north edge, ``clk``)
+----------------------------------------------------
+
+=================== ===== ====================================================
+port                dir   description
+=================== ===== ====================================================
+done_valid          out   one export is done (one cycle, no handshake)
+done_wave[5:0]      out   its wavefront identifier
+done_type[1:0]      out   its type
+done_base[10:0]     out   first ring entry for parameter and position exports,
+                          0 for others
+done_error          out   it was discarded (illegal descriptor) or one of its
+                          AXI bursts had an error response
+cred_param_valid    in    parameter entries are freed
+cred_param_count[5:0] in  how many (0 to 63)
+cred_pos_valid      in    position entries are freed
+cred_pos_count[5:0] in    how many (0 to 63)
+=================== ===== ====================================================
+
+Done order. Exports are reported exactly once each, in the order in which their first
+beats were accepted. This is the wavefront age order: the shader sequencer issues
+exports to this block oldest wavefront first, so acceptance order is age order, and
+the block carries no other age. An export is done when:
+
+* parameter or position: its last entry has been written to the ring;
+* color: its last link word has been sent;
+* memory: every one of its bursts has had its B response;
+* discarded: its last beat has been accepted.
+
+Its done leaves within 3 edges after it is done, or later when an older export is
+still not done. At most 32 exports are open (accepted but not reported); the 33rd waits at
+its first beat.
+
+Credits. A reader frees entries in the order in which they were allocated, by any
+count per cycle. Credits are added to the free count one cycle after they arrive. A
+first beat of a parameter or position export is accepted into the pipeline only when
+4*S entries are free. If credits would raise the free count above the ring size, the
+count saturates and ``ERR.CREDIT`` is set.
+
+Color link (east edge, ``clk``)
+-------------------------------
+
+=================== ===== ====================================================
+port                dir   description
+=================== ===== ====================================================
+col_valid           out   a link word is sent (no handshake)
+col_data[255:0]     out   32 bytes of the export's packed image
+col_target[2:0]     out   the descriptor's render target
+col_wave[5:0]       out   the export's wavefront identifier
+col_last            out   this is the export's last word
+col_credit          in    the receiver returns one word credit
+=================== ===== ====================================================
+
+A color export sends its packed image in order as 2*S words of 32 bytes (word k holds
+bytes 32k to 32k+31). Words of different exports never interleave. The block starts
+with 8 credits after reset, spends one on each word and gets one back on each
+``col_credit`` pulse. It never sends a word without a credit. Credits beyond 8 are
+ignored and set ``ERR.CREDIT``.
+
+AXI4 write master (south edge, ``clk``)
+---------------------------------------
+
+=================== ===== ====================================================
+port                dir   description
+=================== ===== ====================================================
+axi_awvalid         out
+axi_awready         in
+axi_awaddr[31:0]    out   64-byte aligned
+axi_awlen[7:0]      out   always 1 (two beats)
+axi_awsize[2:0]     out   always 5 (32 bytes)
+axi_awburst[1:0]    out   always 1 (INCR)
+axi_wvalid          out
+axi_wready          in
+axi_wdata[255:0]    out   beat 0: bytes 0 to 31 of the line, beat 1: 32 to 63
+axi_wstrb[31:0]     out
+axi_wlast           out   high on beat 1
+axi_bvalid          in
+axi_bready          out
+axi_bresp[1:0]      in    OKAY or EXOKAY are success, SLVERR and DECERR errors
+=================== ===== ====================================================
+
+All transactions have ID 0, so B responses return in AW order. A memory export writes
+thread n's S bytes at ``addr + n*S``, for active threads only. Bytes of inactive
+threads have their strobe low. The export's bytes are merged into 64-byte lines, and
+each line that the export touches is written by one burst, with a strobe for every
+byte that the export writes there. Lines are closed in address order, and both open
+lines are closed at the export's last beat, so bursts of two exports never merge, and
+two exports to one line give two bursts in export order. The block offers a burst's AW
+in the same cycle as its first W beat or earlier, and keeps ``axi_awvalid`` and
+``axi_wvalid`` high until each is accepted. ``axi_bready`` is high whenever a burst is
+outstanding. Memory exports run at one burst every 2 cycles when L2 does not stall.
+
+AXI reset drain. When ``rst_n`` asserts (without ``por_n``), L2 keeps running, so every
+burst whose AW or first W beat has been offered is finished: the AW stays offered until
+accepted, all its W beats are sent from the burst store, and its B response is taken.
+No new burst is started. Only then does the core domain leave reset (``rf_ready``
+stays low until then). An error response during the drain is counted in ``ERR.AXI``
+after reset. Bursts that were written to the burst store but not offered are dropped.
+
+AHB-Lite slave (north edge, ``hclk``)
+-------------------------------------
+
+=================== ===== ====================================================
+port                dir   description
+=================== ===== ====================================================
+ahb_hsel            in
+ahb_haddr[7:0]      in    byte address within the block
+ahb_htrans[1:0]     in    IDLE, BUSY, NONSEQ, SEQ
+ahb_hwrite          in
+ahb_hsize[2:0]      in    2 (word) only
+ahb_hwdata[31:0]    in
+ahb_hready          in    previous transfer complete
+ahb_hreadyout       out
+ahb_hresp           out   0 OKAY, 1 ERROR (two cycles)
+ahb_hrdata[31:0]    out
+=================== ===== ====================================================
+
+A transfer is taken when ``ahb_hsel`` and ``ahb_hready`` are high and ``htrans`` is
+NONSEQ or SEQ. A transfer with ``hsize`` other than 2 or ``haddr[1:0]`` not 0 gets an
+ERROR response and does nothing. A read of an unused address returns 0, and a write
+to an unused or read-only address is ignored, both with OKAY. Registers of the core
+domain are reached through a handshake across the clocks, so their accesses insert
+wait states (about 3 ``hclk`` cycles); ``ID`` answers with no wait state. IDLE and BUSY
+transfers get a zero-wait OKAY.
+
+Registers
+---------
+
+====== ============ ======== ====== =============== =========================================
+offset name         access   domain reset           fields
+====== ============ ======== ====== =============== =========================================
+0x00   ID           RO       hclk   0x4145_5850     block identifier
+0x04   CTRL         RW       clk    0x0000_0001     [0] ENABLE: exports are accepted
+0x08   STATUS       RO       clk    0               [0] BUSY: an export is open;
+                                                    [13:8] OPEN: open exports, 0 to 32
+0x0C   ERR          RW1C     clk    0               [0] DESC, [1] LAST, [2] AXI, [3] CREDIT
+0x10   ERR_WAVE     RO       clk    0               [5:0] wave of the latest DESC, LAST or AXI
+                                                    error
+0x14   PARAM_FREE   RO       clk    2048            [11:0] free parameter entries
+0x18   POS_FREE     RO       clk    512             [9:0] free position entries
+0x1C   DONE_COUNT   RO       clk    0               [31:0] exports reported since reset,
+                                                    wrapping
+====== ============ ======== ====== =============== =========================================
+
+Order and collisions at the registers:
+
+* A write to ``CTRL`` takes effect in the core domain at one edge. Clearing
+  ``ENABLE`` stops new exports at their first beat; an export whose first beat has been
+  accepted always completes.
+* A write of 1 to an ``ERR`` bit in the same cycle as a new error of that bit leaves the
+  bit set.
+* A read returns a value that the register held at one core edge during the access.
+
+Scan
+----
+
+=============== ===== ======================================================
+port            dir   description
+=============== ===== ======================================================
+scan_en         in    1 selects scan shift; 0 in functional mode
+scan_in[15:0]   in    chain inputs; chain 15 is the ``hclk`` chain
+scan_out[15:0]  out   chain outputs (0 until the chains are stitched)
+=============== ===== ======================================================
