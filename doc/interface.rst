@@ -25,7 +25,8 @@ Minimum reset lengths, measured at the port from the assertion to the release:
 =========== ===================== ===========================================================
 reset       minimum length        reason
 =========== ===================== ===========================================================
-rst_n       8 ``clk`` cycles      3 ``hclk`` cycles (7.5 ns) so that the fabric side sees it
+rst_n       8 ``clk`` cycles      the fabric side must see it and clear its half of every
+                                  register crossing, which takes up to 7.6 ns
 por_n       8 ``clk`` cycles      as ``rst_n``; also clears the AXI drain state
 hresetn     2 ``hclk`` cycles     2 ``clk`` cycles are covered as well
 =========== ===================== ===========================================================
@@ -42,17 +43,22 @@ What each reset does:
   credits. Register ``CTRL`` returns to its reset value.
 * After ``rst_n`` rises, ``rf_ready`` rises no earlier than 2 edges later and no
   earlier than the end of the AXI drain. The first beat may be offered at any time; it
-  is accepted on the first edge where ``rf_ready`` is high. ``ring_req_ready`` rises 2
-  edges after release.
+  is accepted on the first edge where ``rf_ready`` is high. ``ring_req_ready`` rises no
+  earlier than 2 edges after release and no earlier than the end of the AXI drain.
 * ``por_n`` low: as ``rst_n``, and the AXI write side is also cleared at once:
   ``axi_awvalid`` and ``axi_wvalid`` fall from the first edge in reset and no B response
   is awaited. L2 must be in reset at the same time.
 * ``hresetn`` low: the AHB-Lite slave is reset. ``ahb_hreadyout`` is high and
   ``ahb_hresp`` OKAY while ``hresetn`` is low. A register write in flight to the core
   domain is either completed or not performed, never performed in part.
-* While the core domain is in reset (``rst_n`` or ``por_n`` low, or in the 2 ``clk``
-  cycles after), an AHB access to a core-domain register ends with an ERROR response.
-  While the fabric domain is in reset, the core domain keeps working.
+* The core domain is in reset from the assertion of ``rst_n`` or ``por_n`` until 2
+  ``clk`` edges after its release, or until the end of the AXI drain if that is later.
+  An AHB access to a core-domain register whose address phase ends while the core
+  domain is in reset ends with an ERROR response. So may an access that is under way
+  when the core reset asserts, or whose address phase ends within 3 ``hclk`` cycles
+  after the core domain leaves reset, because the fabric side sees the core reset
+  through a synchronizer. Every other access is performed. While the fabric domain is
+  in reset, the core domain keeps working.
 * An AHB transfer whose address phase ends in the first ``hclk`` cycle after ``hresetn``
   rises is performed. The slave holds ``ahb_hreadyout`` low in its data phase until its
   internal reset has ended.
@@ -97,9 +103,10 @@ bits      field  meaning
 
 An export with an illegal field (swizzle selector 6 or 7 on any component, whether kept
 or not, format 6 or 7, component mask 0, or a memory address with ``addr[1:0]`` not 0)
-is accepted beat by beat at full rate and discarded. It allocates no ring space and
-writes nothing. Its done is reported in order with ``done_error`` high, and
-``ERR.DESC`` is set.
+is accepted beat by beat, at the rate that Throughput below gives for its type,
+format and mask (formats 6 and 7 count as not FP32), and discarded. It allocates no
+ring space and writes nothing. Its done is reported in order with ``done_error`` high,
+and ``ERR.DESC`` is set.
 
 Packing. Each thread's kept components, in component order, are converted to the
 format and packed into S bytes, where S is the number of kept components times 4 (FP32),
@@ -144,18 +151,18 @@ Input NaN is any FP32 with exponent 255 and a nonzero fraction.
 Ring read port (north edge, ``clk``)
 ------------------------------------
 
-=================== ===== ====================================================
-port                dir   description
-=================== ===== ====================================================
-ring_req_valid      in    a read request is offered
-ring_req_ready      out   the request is taken at this edge
-ring_req_pos        in    0 parameter ring, 1 position ring
-ring_req_index[10:0] in   even entry index; bit 0 is ignored; bits 10:9 are
-                          ignored for the position ring
-ring_rsp_valid      out   read data is offered
-ring_rsp_ready      in    the data is taken at this edge
-ring_rsp_data[255:0] out  entry ``index`` in [127:0], entry ``index+1`` in [255:128]
-=================== ===== ====================================================
+====================== ===== ====================================================
+port                   dir   description
+====================== ===== ====================================================
+ring_req_valid         in    a read request is offered
+ring_req_ready         out   the request is taken at this edge
+ring_req_pos           in    0 parameter ring, 1 position ring
+ring_req_index[10:0]   in    even entry index; bit 0 is ignored; bits 10:9 are
+                             ignored for the position ring
+ring_rsp_valid         out   read data is offered
+ring_rsp_ready         in    the data is taken at this edge
+ring_rsp_data[255:0]   out   entry ``index`` in [127:0], entry ``index+1`` in [255:128]
+====================== ===== ====================================================
 
 The parameter ring holds 2,048 entries of 16 bytes, the position ring 512. An export
 of size S takes 4*S consecutive entries (modulo the ring size) starting at the
@@ -174,21 +181,21 @@ full rate.
 Export done and reader credits (north edge, ``clk``)
 ----------------------------------------------------
 
-=================== ===== ====================================================
-port                dir   description
-=================== ===== ====================================================
-done_valid          out   one export is done (one cycle, no handshake)
-done_wave[5:0]      out   its wavefront identifier
-done_type[1:0]      out   its type
-done_base[10:0]     out   first ring entry for parameter and position exports,
-                          0 for others
-done_error          out   it was discarded (illegal descriptor) or one of its
-                          AXI bursts had an error response
-cred_param_valid    in    parameter entries are freed
-cred_param_count[5:0] in  how many (0 to 63)
-cred_pos_valid      in    position entries are freed
-cred_pos_count[5:0] in    how many (0 to 63)
-=================== ===== ====================================================
+====================== ===== ====================================================
+port                   dir   description
+====================== ===== ====================================================
+done_valid             out   one export is done (one cycle, no handshake)
+done_wave[5:0]         out   its wavefront identifier
+done_type[1:0]         out   its type
+done_base[10:0]        out   first ring entry for parameter and position exports,
+                             0 for others
+done_error             out   it was discarded (illegal descriptor) or one of its
+                             AXI bursts had an error response
+cred_param_valid       in    parameter entries are freed
+cred_param_count[5:0]  in    how many (0 to 63)
+cred_pos_valid         in    position entries are freed
+cred_pos_count[5:0]    in    how many (0 to 63)
+====================== ===== ====================================================
 
 Done order. Exports are reported exactly once each, in the order in which their first
 beats were accepted. This is the wavefront age order: the shader sequencer issues

@@ -50,6 +50,11 @@ drain_rst        clk      ``por_n`` low, synchronized; clears the AXI side
 core_rst_seen    clk      ``rst_n`` low, synchronized on both assertion and release
                           (plain 2-flop synchronizer); starts the drain
 fab_rst          hclk     ``hresetn`` low, synchronized
+core_rst_fab     hclk     ``core_rst`` through a plain 2-flop synchronizer; clears the
+                          fabric half of every register crossing, and core-domain
+                          accesses end with ERROR while it is high
+fab_rst_core     clk      ``fab_rst`` through a plain 2-flop synchronizer; clears the
+                          core half of every register crossing
 ================ ======== ==============================================================
 
 Clock gates

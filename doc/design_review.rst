@@ -1,0 +1,188 @@
+Alvine-EXP design review
+========================
+
+The plan was reviewed before design work began, by working concrete cases through it
+and recomputing its budgets, and the reset and ordering changes that followed were
+reviewed again in the same way. Each row below is one fault that was shown with a
+failing case, with the fix now in *Alvine-EXP specification* or *Alvine-EXP
+interface* and the test or run that covers it. Rows 1 to 12 come from the review of
+the plan, rows 13 to 18 from the review of the changes.
+
+The bench runs named below are those planned for the testbench (workload, formats,
+backpressure, ring_wrap, done_order, illegal, latency, resets_alone, resets_min,
+axi_drain, ahb).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 32 28
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With ``rf_ready`` a plain flop, the beat after an FP32 vec4 position beat is
+       taken before its type is seen. It waits for the single-port position banks and
+       its second half commits 9 cycles after acceptance, over the 8-cycle limit. Every
+       beat at 8 lanes does the same.
+     - serious
+     - The next state of ``rf_ready`` decodes ``rf_valid`` and the type, format and
+       mask fields straight from the port, so ready is low in the cycle after every
+       two-pass beat. About 440 ps remain for it at the ECO's 500 ps input delay.
+     - bench run latency (position exports after parameter exports and from idle, at
+       the chosen lane count)
+   * - 2
+     - A one-component UNORM8 parameter export fills entry 0 only with beat 3, so the
+       bytes of beat 0 commit 10 cycles after acceptance (14 at 8 lanes), and a gap in
+       ``rf_valid`` delays them without bound.
+     - serious
+     - A partial entry is written as soon as it reaches its channel and again, whole,
+       when it fills. The macro models overwrite, and done follows the last write.
+     - bench run formats (every S from 1 to 16, with gaps inside exports, ring checked
+       through the read port), bench run latency
+   * - 3
+     - An FP32 vec4 memory export at 0x1020 leaves line 0x1400 open. Its done waits for
+       a 17th B response that needs a later export to close the line, 32 parameter
+       exports fill the ring behind it, the reader gets no done and returns no credit,
+       and allocation stalls for ever.
+     - serious
+     - Both open lines are closed on the last beat of every memory export, and partial
+       lines are written with their strobes. Lines merge only within one export.
+     - protocol model of the export messages (deadlock check), bench run done_order
+       (unaligned memory export followed by parameter exports), reference model tests
+   * - 4
+     - With ``axi_wready`` only registered, the W register cannot advance on the edge
+       that completes a transfer, so a beat is sent twice or its data changes under
+       valid. AW, the ring response and an AHB IDLE transfer fail the same way.
+     - serious
+     - ``axi_awready``, ``axi_wready`` and ``ring_rsp_ready`` drive their output
+       registers' load enables through a buffer tree (about 170 ps against 544 ps).
+       HREADYOUT and HRESP are decoded from HSEL, HTRANS and HREADY into their flops.
+     - bench run backpressure (ready toggled every cycle), bench run ahb (IDLE and
+       back-to-back transfers), port budgets in sign-off timing
+   * - 5
+     - A burst has its AW and one W beat accepted when ``rst_n`` falls. L2 still waits
+       for WLAST and takes the next beat after reset into the old burst, and old B
+       responses are counted against new exports. Reader credits for 1,024 unread
+       entries come back after reset and push the free count to 3,072.
+     - serious
+     - ``rst_n`` also resets primitive setup and the color-link receiver, so credits
+       restart on both sides. L2 is not reset: the AXI side finishes every owed burst
+       and takes its B response before the core domain leaves reset, and ``rf_ready``
+       stays low until then.
+     - bench run axi_drain (``rst_n`` in mid-burst with slow B responses, then an
+       export in the first cycle after reset), bench run resets_alone
+   * - 6
+     - ``hresetn`` falls just after a write handshake starts. The core side can load
+       the 32 bits while they clear, and a cleared toggle reads as a new write. During
+       a core reset an AHB access to a core-domain register waits for an acknowledge
+       that never comes.
+     - serious
+     - Each reset is synchronized into the other domain and clears that domain's half
+       of every crossing. The crossing is a four-phase handshake over holding
+       registers that are not reset, so a falling request is never a new write.
+       Core-domain accesses end with ERROR while the core domain is in reset. The
+       minimum lengths are derived (``rst_n`` and ``por_n`` 8 ``clk`` cycles,
+       ``hresetn`` 2 ``hclk`` cycles).
+     - bench run resets_alone, bench run resets_min (each reset in each cycle of a
+       register transfer, at minimum length, alone and together, from a random start
+       state)
+   * - 7
+     - ``rst_n`` falls 0.3 ns after an edge. ``rf_ready``, cleared synchronously, stays
+       high for 0.7 ns, and a beat is taken on the edge that clears E0 and is lost.
+     - serious
+     - ``rf_ready`` and ``ring_req_ready`` are gated by the asynchronously asserted
+       reset at the port buffer (about 30 ps), bounded with set_max_delay.
+     - bench run resets_alone (reset asserted between edges with valid high)
+   * - 8
+     - The 1,908 SRAM inputs need 50 ps of hold plus 8 ps at FF, and a channel flop
+       gives 42 to 47 ps, so each input needs one or more buffers: 1,900 to 9,500
+       cells that the estimate did not hold.
+     - serious
+     - The SRAM clock pins hang a level or two above their channel registers' leaves,
+       so the macros are clocked about 30 ps early. The read path keeps over 600 ps.
+       Remaining hold buffers are counted in the cell budget.
+     - hold at FF after the clock tree, hold buffer count in the runs table
+   * - 9
+     - The address and strobe FIFO must be as deep as the 64-burst store, over 6,000
+       flops, so the coalescer is about 12,000 cells, not 8,000. The planned 262 x 175
+       um outline then lands at 59 to 62% utilization.
+     - moderate
+     - The coalescer budget is 12,000 cells, the estimate is rebuilt from the flops of
+       each unit (about 48,200 cells at 16 lanes) and the outline is 275 x 183 um.
+     - first synthesis run (cells by unit), placement run (utilization)
+   * - 10
+     - A closed line writes both single-port burst RAMs in one cycle, and W beats 0
+       and 1 read RAM 0 and RAM 1 in consecutive cycles, so one read in two collides
+       and AXI moves 64 bytes every 3 cycles.
+     - moderate
+     - Both halves of a burst are read in one cycle into the W holding register, so
+       writes and reads alternate without loss.
+     - bench run workload (aligned FP32 memory exports at full AXI rate, cycles
+       counted)
+   * - 11
+     - A counter behind a clock gate whose enable is idle during reset sees no edge,
+       so a random start value survives the reset.
+     - moderate
+     - The ``clock_gate`` wrapper ORs the synchronized reset into its enable.
+     - bench run resets_min (random start state), four-state netlist simulation after
+       reset
+   * - 12
+     - A read of entries 3 and 4 needs banks 3 and 4, which sustained FP32 parameter
+       writes occupy in alternate cycles, so the pair is never free together.
+     - moderate
+     - A read names an even entry index. Both banks of an even pair lie in one granule
+       and come free together, so a read waits at most one cycle.
+     - bench run workload (reads during sustained parameter writes, wait counted)
+   * - 13
+     - The AXI drain is exempt from ``rst_n``, so at power-up its state is random. It
+       can offer a burst that was never written or wait for a B response that never
+       comes, and nothing clears it.
+     - serious
+     - A power-on reset ``por_n``, asserted with L2's reset, clears the AXI side.
+     - bench run axi_drain (``por_n`` from a random start state), bench run resets_min
+   * - 14
+     - If done were reported in a wavefront age order other than acceptance order, a
+       reader would return credits for a younger export while an older one still owns
+       the entries before them, and count-based freeing would free the wrong entries.
+     - serious
+     - None needed in the design. The specification defines wavefront age as the
+       order in which the shader sequencer issues exports, oldest first, so
+       acceptance order is age order, and allocation and done follow it. The
+       collision cannot arise at the ports as specified.
+     - bench run done_order, bench run ring_wrap (credits across the wrap)
+   * - 15
+     - The slave's address capture is held by the synchronized fabric reset for 2
+       edges after ``hresetn`` rises, so an AHB transfer in the first cycle after
+       release is lost.
+     - serious
+     - The capture is qualified by the ``hresetn`` port, and ``ahb_hreadyout`` stays
+       low in the transfer's data phase until the internal reset ends.
+     - bench run ahb, bench run resets_alone (access in the first cycle after
+       ``hresetn``)
+   * - 16
+     - ``rst_n`` falls while a burst's AW is offered but not accepted. The drain counts
+       only accepted bursts, drops ``axi_awvalid`` before ``axi_awready`` and leaves
+       any W beats that L2 already took without their burst.
+     - serious
+     - AW stays offered through the drain until accepted, and a burst is owed once its
+       AW or its first W beat has been offered.
+     - bench run axi_drain (reset with AW offered and ``axi_awready`` low)
+   * - 17
+     - The drain's state machine reads ``core_rst``, which asserts asynchronously, as
+       data, so the reset can arrive inside a flop's setup window and the state can go
+       metastable.
+     - serious
+     - The drain is controlled from ``core_rst_seen``, a copy of ``rst_n`` synchronized
+       on both its assertion and its release.
+     - clock-domain crossing check in sign-off, bench run resets_min (reset asserted
+       at every phase of a ``clk`` cycle)
+   * - 18
+     - The ``clock_gate`` wrapper opens the gate during reset, so the burst FIFO rows,
+       the W holding register and the crossing data load new values while the drain
+       must still send the old ones.
+     - serious
+     - These registers sit behind ``clock_gate_keep``, which has no reset term.
+     - bench run axi_drain (drained W data compared with the reference model), bench
+       run resets_alone

@@ -1,0 +1,96 @@
+Alvine-EXP integration notes
+============================
+
+Alvine-EXP is the export unit of one shader engine, and the GPU carries eight copies,
+one an engine. Each copy is a hard block ``alvine_exp`` of 275 x 183 um in ASAP7,
+with its signals on M1 to M7 and the top's power on M8 and M9. It takes exports from
+the engine's register file, writes the parameter and position rings that primitive
+setup reads, sends colors to the render backend and writes memory exports to L2 over
+AXI4. Its ports, registers and rules are given in *Alvine-EXP interface*, and its
+design in *Alvine-EXP specification*. These notes cover what the chip has to connect
+and keep in mind.
+
+Clocks and resets
+-----------------
+
+=========== =============================== ================================================
+port        connect to                      notes
+=========== =============================== ================================================
+``clk``     the shader core clock, 1.0 GHz  must run while any reset is held
+``hclk``    the fabric clock, 400 MHz       asynchronous to ``clk``; must run while any
+                                            reset is held
+``rst_n``   the engine's core reset         also resets primitive setup and the color-link
+                                            receiver, never L2; at least 8 ``clk`` cycles
+``por_n``   the power-on reset              asserted with L2's reset; at least 8 ``clk``
+                                            cycles
+``hresetn`` the fabric reset                released synchronously to ``hclk``, as AHB
+                                            requires; at least 2 ``hclk`` cycles
+=========== =============================== ================================================
+
+``rst_n`` must reach primitive setup and the color-link receiver together with the
+block. After a core reset the block counts every ring entry as free and holds 8
+color-link credits, so the partners must restart empty as well: primitive setup with
+no export to read and no credit to return, and the color-link receiver with its
+8-word buffer empty. A credit that arrives while the block is in reset is dropped.
+
+L2 must not be reset by ``rst_n``. On a core reset the block finishes every AXI burst
+that it owes (those whose AW or first W beat it has offered) and takes their B
+responses before it leaves reset, so L2 has to keep its clock and keep answering. The
+core domain stays in reset until then, which can take as long as L2 takes to answer.
+Bursts that were still waiting in the block's burst store are dropped, and no export
+that was open at the reset is reported as done.
+
+``por_n`` must be asserted whenever L2 is reset, and at power-up. It clears the AXI
+side at once, so nothing is drained and no B response is awaited.
+
+``hresetn`` can be asserted alone. The core domain keeps working, and only the
+register slave restarts. A transfer may be started in the first ``hclk`` cycle after
+``hresetn`` rises, because the slave samples the port itself for it.
+
+An access to a core-domain register while the core domain is in reset gets an ERROR
+response, while ``ID`` answers at all times. Software that has to wait for the end of
+a core reset can read ``STATUS`` until it gets OKAY.
+
+Pins and budgets
+----------------
+
+The pins stand on the edges below. Their order along each edge is handed over with
+each revision.
+
+===================================================== ======= ==================== ==================
+group                                                 edge    budget each way      ECO revision
+===================================================== ======= ==================== ==================
+register-file input ``rf_``, ``clk``, ``rst_n``,      west    400 ps               input 500 ps
+``por_n``
+ring read port ``ring_``                              north   450 ps
+export done ``done_``, reader credits ``cred_``       north   450 ps
+AHB-Lite ``ahb_``, ``hclk``, ``hresetn``              north   1 ns
+color link ``col_``                                   east    450 ps
+AXI4 write master ``axi_``                            south   400 ps               east edge, output
+                                                                                   500 ps
+scan ``scan_en``, ``scan_in``, ``scan_out``           south   20% of the 5 ns
+                                                              shift period
+===================================================== ======= ==================== ==================
+
+Every input is taken into a flop through a few gates, and every output leaves a flop
+through one buffer, so the budgets above can be given to the top's logic and wires.
+The only paths from an input to an output are the reset gates of ``rf_ready`` and
+``ring_req_ready``, which follow ``rst_n`` and ``por_n`` combinationally. Ports are
+characterized for a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.
+
+The I/O ECO revision
+--------------------
+
+The top's revised floorplan moves the L2 port, so an I/O ECO revision of the block
+follows the base revision, which has AXI4 on the south edge. Both ship. In the ECO
+revision the AXI4 pins stand on the east edge, below the color link, with an output
+budget of 500 ps, and the register-file input budget is 500 ps. Everything else is
+unchanged, the clock tree included. Each revision comes with its own GDS, abstract, timing model,
+netlist, parasitics and constraints.
+
+Scan
+----
+
+Scan uses 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` with ``scan_en``, and
+shifts at 200 MHz on both clocks. Chain 15 holds the ``hclk`` flops and chains 0 to 14
+the ``clk`` flops. During shift every reset must be held inactive.
