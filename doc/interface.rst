@@ -188,7 +188,7 @@ done_valid             out   one export is done (one cycle, no handshake)
 done_wave[5:0]         out   its wavefront identifier
 done_type[1:0]         out   its type
 done_base[10:0]        out   first ring entry for parameter and position exports,
-                             0 for others
+                             0 for others and for discarded exports
 done_error             out   it was discarded (illegal descriptor) or one of its
                              AXI bursts had an error response
 cred_param_valid       in    parameter entries are freed
@@ -263,7 +263,8 @@ All transactions have ID 0, so B responses return in AW order. A memory export w
 thread n's S bytes at ``addr + n*S``, for active threads only. Bytes of inactive
 threads have their strobe low. The export's bytes are merged into 64-byte lines, and
 each line that the export touches is written by one burst, with a strobe for every
-byte that the export writes there. Lines are closed in address order, and both open
+byte that the export writes there, even when every strobe of the burst is low.
+Addresses wrap at 2^32. Lines are closed in address order, and both open
 lines are closed at the export's last beat, so bursts of two exports never merge, and
 two exports to one line give two bursts in export order. The block offers a burst's AW
 in the same cycle as its first W beat or earlier, and keeps ``axi_awvalid`` and
@@ -274,8 +275,8 @@ AXI reset drain. When ``rst_n`` asserts (without ``por_n``), L2 keeps running, s
 burst whose AW or first W beat has been offered is finished: the AW stays offered until
 accepted, all its W beats are sent from the burst store, and its B response is taken.
 No new burst is started. Only then does the core domain leave reset (``rf_ready``
-stays low until then). An error response during the drain is counted in ``ERR.AXI``
-after reset. Bursts that were written to the burst store but not offered are dropped.
+stays low until then). An error response during the drain is not reported: its
+export was abandoned by the reset, and no done is reported for it. Bursts that were written to the burst store but not offered are dropped.
 
 AHB-Lite slave (north edge, ``hclk``)
 -------------------------------------
@@ -321,6 +322,8 @@ offset name         access   domain reset           fields
 0x1C   DONE_COUNT   RO       clk    0               [31:0] exports reported since reset,
                                                     wrapping
 ====== ============ ======== ====== =============== =========================================
+
+Bits that the table does not list read as 0 and ignore writes.
 
 Order and collisions at the registers:
 
