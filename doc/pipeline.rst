@@ -44,8 +44,10 @@ signal           clock    meaning
 core_rst         clk      core domain in reset: ``rst_n`` or ``por_n`` low (asserted
                           at once through the synchronizer's asynchronous clear, released
                           after 2 edges), extended while the AXI drain runs
-core_rst_async_n clk      the synchronizer output before the drain extension; gates
-                          ``rf_ready`` and ``ring_req_ready`` at the port
+core_rst_async_n clk      low from the asynchronous assertion of ``rst_n`` or ``por_n``
+                          until ``core_rst`` ends (the synchronizer output ANDed with
+                          the drain's busy flop); gates ``rf_ready`` and
+                          ``ring_req_ready`` at the port
 drain_rst        clk      ``por_n`` low, synchronized; clears the AXI side
 core_rst_seen    clk      ``rst_n`` low, synchronized on both assertion and release
                           (plain 2-flop synchronizer); starts the drain
@@ -110,7 +112,9 @@ Back-end readiness at E1
 The color unit and the coalescer cannot stall the pipeline, so E1 reserves room before
 it issues. Each gives a registered ``*_ready_e1`` (it can take one more pass, counting
 the passes already issued) and counts the ``*_issue_e1`` pulses that E1 sends for each
-pass of its type.
+pass of its type. Like ``alloc_grant``, an issue pulse is combinational and high in the
+cycle that ends at the issue edge, and each pulse is matched by exactly one pass of that
+type on the ``cp_*`` bus five edges later. Discarded exports send no pulses.
 
 ==================== ===== =============================================================
 col_ready_e1         out   of ``exp_color``
@@ -146,7 +150,7 @@ cp_slot_full[3:0]        the entry holds all 16 bytes after this pass
 cp_slot_strb[j][15:0]    byte i belongs to an active thread (memory strobes)
 ======================== =================================================================
 
-The slot buses are flattened in ports: ``cp_slot_entry[44:0]`` is slot j in
+The slot buses are flattened in ports: ``cp_slot_entry[43:0]`` is slot j in
 ``[11j +: 11]``, ``cp_slot_data[511:0]`` in ``[128j +: 128]``,
 ``cp_slot_strb[63:0]`` in ``[16j +: 16]``.
 
