@@ -103,8 +103,7 @@ bits      field  meaning
 
 An export with an illegal field (swizzle selector 6 or 7 on any component, whether kept
 or not, format 6 or 7, component mask 0, or a memory address with ``addr[1:0]`` not 0)
-is accepted beat by beat, at the rate that Throughput below gives for its type,
-format and mask (formats 6 and 7 count as not FP32), and discarded. It allocates no
+is accepted beat by beat at one beat an edge, whatever its type, and discarded. It allocates no
 ring space and writes nothing. Its done is reported in order with ``done_error`` high,
 and ``ERR.DESC`` is set.
 
