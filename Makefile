@@ -1,0 +1,56 @@
+# Alvine-EXP build: synthesis, equivalence and the layout stages
+
+TOP := alvine_exp
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+FLOW_SDC := constraints/alvine_exp.flow.sdc
+
+SYNTH_DIR := build/synth
+EQUIV_DIR := build/equiv
+EQUIV_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: synth equiv FORCE
+
+# A stage reruns only when the content of its inputs changes. Its stamp holds
+# their hashes and is rewritten only when these differ, whatever the file dates.
+define stamp_content
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp_content,$(RTL_FILES) $(CONSTRAINT_FILES) $(SYNTH_TOOL_FILES),$(SYNTH_TOOL_VERSION) $(SYNTH_PARAMETERS))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
+	$(run_synthesis)
+
+# Equivalence of the netlist with the RTL
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) FORCE
+	$(call stamp_content,$(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_TOOL_FILES),$(EQUIV_TOOL_VERSION))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
+	@rm -f $@
+	$(run_equivalence)
+	touch $@
+
+# Layout stages come from the flow's own make include
+-include flow/flow.mk
+ifeq ($(wildcard flow/flow.mk),)
+floorplan place:
+	@echo "$@: the layout flow (flow/flow.mk) is not in this checkout" >&2
+	@exit 1
+endif
+
+# Protocol models
+-include model/murphi/model.mk
