@@ -20,3 +20,8 @@ source constraints/scan.sdc
 # Exceptions
 source constraints/crossings.sdc
 source constraints/resets.sdc
+
+# Scan enable switches only in scan shift, at 200 MHz, and functional operation
+# holds it at 0, so layout gives its paths the shift period less the scan budget
+# instead of a core cycle. The shift mode times them at their own period.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en]

@@ -442,7 +442,6 @@ module alvine_exp #(
     .cp_type        (cp_type),
     .cp_tag         (cp_tag),
     .cp_addr        (cp_addr),
-    .cp_first       (cp_first),
     .cp_last        (cp_last),
     .cp_slot_valid  (cp_slot_valid),
     .cp_slot_entry  (cp_slot_entry),
