@@ -307,5 +307,7 @@ if {[llength $unplaced] > 0} {
 }
 write_pin_placement [file join [file dirname $::env(FLOW_OUT)] pin_placement.tcl]
 
+check_macros
+
 write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def

@@ -289,6 +289,8 @@ foreach group [$block getGroups] {
 }
 detailed_placement
 check_placement -verbose
+check_macros
+check_supplies
 
 write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def

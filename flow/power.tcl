@@ -63,5 +63,7 @@ pdngen
 # M8 and M9 carry the top's power, so signals and clocks stay on M7 and below.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+check_supplies
+
 write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def

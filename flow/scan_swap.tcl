@@ -198,5 +198,7 @@ puts "Scan enable tree: $level levels"
 set_dont_touch [get_cells scan_en_buffer_*]
 set_dont_touch [get_nets scan_en*]
 
+check_supplies
+
 write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def

@@ -1,16 +1,37 @@
-# Slow-corner timing of the placed design in one mode
+# Timing of a stage's design in one mode, at each loaded corner
 
 source [file join [file dirname [info script]] setup.tcl]
 
-estimate_parasitics -placement
+# Parasitics
+# A routed design is extracted, a placed one is estimated from where its cells stand.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from the placement"
+}
+
+# The port budgets count from the mean clock arrival, which wants the parasitics, so behind the
+# tree the constraints are read again.
+if {[info exists ::clock_tree_built]} {
+  read_constraints $::env(FLOW_SDC)
+}
 
 set report $::env(FLOW_REPORT)
 set scratch "$report.paths"
 
-# Worst and total negative setup slack of a path group, from one path per endpoint
-proc group_slacks {group scratch} {
-  report_checks -path_delay max -path_group [list $group] -format end -no_line_splits \
-    -group_path_count 1000000 -endpoint_path_count 1 > $scratch
+# Worst and total negative slack of a path group at one corner, from one path per endpoint
+proc group_slacks {group corner side scratch} {
+  report_checks -path_delay $side -path_group [list $group] -corner $corner -format end \
+    -no_line_splits -group_path_count 1000000 -endpoint_path_count 1 > $scratch
   set channel [open $scratch]
   set worst {}
   set total 0.0
@@ -32,40 +53,86 @@ proc group_slacks {group scratch} {
 }
 
 # Clocks first, then the groups of recovery checks, set_max_delay bounds and clock gates
+set stage [file rootname [file tail $::env(FLOW_IN)]]
 set channel [open $report w]
-puts $channel "Placed design, slow corner, constraints $::env(FLOW_SDC)"
+puts $channel "Design $stage, constraints $::env(FLOW_SDC), parasitics $parasitics"
 puts $channel ""
-puts $channel [format "%-12s %12s %12s %10s" group "WNS (ps)" "TNS (ps)" failing]
-set groups [lsort [lmap clock [all_clocks] {get_name $clock}]]
-foreach group [concat $groups {asynchronous {path delay} {gated clock}}] {
-  lassign [group_slacks $group $scratch] worst total failing
-  if {$worst eq ""} {
-    if {[lsearch -exact $groups $group] >= 0} {
-      error "no timed endpoint of clock $group"
+puts $channel [format "%-12s %-6s %10s %11s %8s %10s %11s %8s" group corner \
+  "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing]
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+foreach group [concat $clocks {asynchronous {path delay} {gated clock}}] {
+  foreach corner $corners {
+    set row [format "%-12s %-6s" $group $corner]
+    foreach side {max min} {
+      lassign [group_slacks $group $corner $side $scratch] worst total failing
+      if {$worst eq ""} {
+        if {$side eq "max" && [lsearch -exact $clocks $group] >= 0} {
+          error "no timed endpoint of clock $group"
+        }
+        append row [format " %10s %11s %8s" - - -]
+        continue
+      }
+      append row [format " %10.1f %11.1f %8d" [expr {min($worst, 0.0)}] $total $failing]
+      puts [format "Timing %s %s %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints (worst slack %.1f ps)" \
+        $group $corner [expr {$side eq "max" ? "setup" : "hold"}] [expr {min($worst, 0.0)}] $total $failing $worst]
     }
-    puts $channel [format "%-12s %12s %12s %10s" $group - - "no paths"]
-    continue
+    puts $channel $row
   }
-  puts $channel [format "%-12s %12.1f %12.1f %10d" $group [expr {min($worst, 0.0)}] $total $failing]
-  puts [format "Timing %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints (worst slack %.1f ps)" \
-    $group [expr {min($worst, 0.0)}] $total $failing $worst]
 }
 puts $channel ""
 close $channel
 
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report
-report_checks -path_delay min -group_path_count 1 >> $report
+# Clock trees
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  foreach corner $corners {
+    report_clock_latency -corner $corner >> $report
+    report_clock_skew -setup -corner $corner >> $report
+    report_clock_skew -hold -corner $corner >> $report
+  }
+}
+
+# Worst paths
+foreach corner $corners {
+  report_checks -path_delay max -corner $corner -group_path_count 3 -fields {slew cap fanout} >> $report
+  report_checks -path_delay min -corner $corner -group_path_count 1 >> $report
+}
 
 # Constraint gaps
 # Unconstrained endpoints, unclocked registers, ports without delays and loops stop the flow.
+# Behind the tree this timer also lists inputs that drive nothing (unused bits of the AHB, AXI and
+# ring ports) as unconstrained endpoints, which OpenROAD's own timer does not, so those are only
+# listed.
+set unloaded {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+    lappend unloaded [$bterm getName]
+  }
+}
 check_setup -verbose > $scratch
 set channel [open $scratch]
-set gaps [string trim [read $channel]]
+set gaps {}
+set unconstrained 0
+foreach line [split [string trim [read $channel]] "\n"] {
+  if {[lsearch -exact $unloaded [string trim $line]] >= 0} {
+    incr unconstrained -1
+  } elseif {[regexp {^Warning: There (?:are|is) ([0-9]+) unconstrained endpoints?\.$} $line -> count]} {
+    incr unconstrained $count
+  } else {
+    lappend gaps $line
+  }
+}
 close $channel
 file delete $scratch
+if {$unconstrained != 0} {
+  lappend gaps "$unconstrained unconstrained endpoints besides inputs that drive nothing"
+}
+set gaps [join $gaps "\n"]
 set channel [open $report a]
+puts $channel "Inputs that drive nothing: [llength $unloaded] ([join $unloaded { }])"
 puts $channel "Constraint gaps: [expr {$gaps eq "" ? "none" : "\n$gaps"}]"
 close $channel
 if {$gaps ne ""} {
-  error "constraint gaps, listed in $report"
+  puts $gaps
+  error "constraint gaps, listed above and in $report"
 }
