@@ -54,3 +54,28 @@ endif
 
 # Protocol models
 -include model/murphi/model.mk
+
+# Continuous integration: the function checks of sign-off, the flow through
+# placement with its checks, equivalence of the placed flow's netlist, and the
+# early sign-off of the placed design
+CI_CHECKS ?= lock,design,bench,mutants
+CI_CORES ?= 8
+SIGNOFF_CONFIG := signoff/alvine_exp.toml
+
+.PHONY: ci ci-function ci-layout test-model
+
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(CI_CORES)
+
+ci-layout: test-model
+	$(MAKE) synth
+	$(MAKE) place-ci
+	$(MAKE) equiv
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_place.def --out build/signoff/ci_early -j 4
+
+# Reference model's own tests
+test-model:
+	python3 tests/test_model.py
