@@ -207,32 +207,56 @@ module exp_compact #(
   logic [511:0] packed_bytes;
   logic [63:0]  packed_strobes;
 
+  // One placement network for each reachable layout and start offset. They are
+  // generate blocks, not procedural loops, so that elaboration does not unroll
+  // the whole nest at once.
+  logic [511:0] layout_bytes   [4][3][16];
+  logic [63:0]  layout_strobes [4][3][16];
+
+  for (genvar n = 1; n <= 4; n++) begin : g_count
+    for (genvar w = 0; w < 3; w++) begin : g_width
+      for (genvar u = 0; u < 16; u++) begin : g_start
+        localparam int SIZE = n << w;
+
+        if (reachable(SIZE, u)) begin : g_used
+          always_comb begin
+            layout_bytes[n-1][w][u]   = '0;
+            layout_strobes[n-1][w][u] = '0;
+            for (int q = 0; q < PASS_BYTES; q++) begin
+              int   thread;
+              int   rest;
+              int   lane;
+              int   part;
+              int   place;
+              logic select;
+              thread = q / SIZE;
+              rest   = q % SIZE;
+              lane   = 4 * thread + (rest >> w);
+              part   = rest % (1 << w);
+              place  = u + q;
+              if (thread < THREADS && place < 64) begin
+                select = (thread < 2) ? e3_narrow_select[16*(3*(n-1)+w)+u] : e3_wide_select[16*(3*(n-1)+w)+u];
+                layout_bytes[n-1][w][u][8*place +: 8] = {8{select}} & e3_lanes[32*lane + 8*part +: 8];
+                layout_strobes[n-1][w][u][place]      = select & e3_mask[thread];
+              end
+            end
+          end
+        end else begin : g_unused
+          assign layout_bytes[n-1][w][u]   = '0;
+          assign layout_strobes[n-1][w][u] = '0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     packed_bytes   = '0;
     packed_strobes = '0;
-    for (int n = 1; n <= 4; n++) begin
+    for (int n = 0; n < 4; n++) begin
       for (int w = 0; w < 3; w++) begin
         for (int u = 0; u < 16; u++) begin
-          for (int q = 0; q < PASS_BYTES; q++) begin
-            int   size;
-            int   thread;
-            int   rest;
-            int   lane;
-            int   part;
-            int   place;
-            logic select;
-            size   = n << w;
-            thread = q / size;
-            rest   = q % size;
-            lane   = 4 * thread + (rest >> w);
-            part   = rest % (1 << w);
-            place  = u + q;
-            if (reachable(size, u) && thread < THREADS && place < 64) begin
-              select = (thread < 2) ? e3_narrow_select[16*(3*(n-1)+w)+u] : e3_wide_select[16*(3*(n-1)+w)+u];
-              packed_bytes[8*place +: 8] = packed_bytes[8*place +: 8] | ({8{select}} & e3_lanes[32*lane + 8*part +: 8]);
-              packed_strobes[place]      = packed_strobes[place] | (select & e3_mask[thread]);
-            end
-          end
+          packed_bytes   = packed_bytes | layout_bytes[n][w][u];
+          packed_strobes = packed_strobes | layout_strobes[n][w][u];
         end
       end
     end
