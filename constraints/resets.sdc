@@ -2,8 +2,9 @@
 
 # The core resets are asynchronous. A zero input delay on clk only puts their
 # paths on a clock so that the bounds below reach them, and claims no timing.
-set core [at_mean_arrival clk]
-set_input_delay {*}$core 0 [get_ports {rst_n por_n}]
+# It counts from the clock's source, not from the mean arrival at the registers,
+# because these ports have no budget and the bounds ignore clock latency.
+set_input_delay -clock clk 0 [get_ports {rst_n por_n}]
 
 set core_reset_ends [get_pins {u_core_reset_sync/*/RESETN u_drain_reset_sync/*/RESETN u_core_rst_seen_sync/meta*/D}]
 set fabric_reset_ends [get_pins u_fab_reset_sync/*/RESETN]
@@ -18,8 +19,7 @@ set_false_path -hold -from [get_ports {rst_n por_n}] -to $core_reset_ends
 # to capture an address phase in the first cycle after release, which the fabric
 # gives on hclk, so those paths get the hclk period less the AHB budget. A zero
 # input delay on hclk only puts the port on a clock for these bounds.
-set fabric [at_mean_arrival hclk]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay [expr {$hclk_period - $budget(ahb)}] -ignore_clock_latency -from [get_ports hresetn]
 # Into its own synchronizer only the arrival is bounded, as for the core resets
 set_max_delay 300 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_ends
