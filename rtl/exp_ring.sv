@@ -3,9 +3,11 @@
 // Each slot bus is registered at E6 in the channel of its bank pair (parameters)
 // or of the position banks, and the banks capture the write at E7. A read
 // request waits at the head of a two-entry queue until no write holds either
-// bank of its even entry pair and its response has a place to land; the read
-// word goes to the output register or, while the reader stalls, to a
-// two-entry skid buffer, so requests can issue back to back.
+// bank of its even entry pair and its response has a place to land. The bank
+// outputs are registered in their channel one edge after the read, and the
+// word is formed from those registers a cycle later for the output register
+// or, while the reader stalls, a three-entry skid buffer, so requests can
+// issue back to back.
 module exp_ring (
   input  logic         clk,
   input  logic         rst,
@@ -47,6 +49,15 @@ module exp_ring (
   assign param_pass = cp_valid & (cp_type == 2'd0);
   assign pos_pass   = cp_valid & (cp_type == 2'd1);
 
+  // Bank reads, registered in the channels beside the write registers
+  logic         read_rst;
+  logic         issue;
+  logic [4:0]   head_pick;
+  logic [127:0] param_rdata    [8];
+  logic [127:0] pos_rdata      [2];
+  logic [127:0] chan_read_data [4];
+  logic [127:0] pos_read_data  [2];
+
   // Parameter channel registers (E6), one per slot, beside banks j and j+4
   logic [3:0]   chan_load;
   logic [3:0]   chan_clk;
@@ -78,6 +89,37 @@ module exp_ring (
     assign chan_data[j] = data_q;
     assign chan_row[j]  = row_q;
     assign chan_side[j] = side_q;
+
+    // Read register, loaded from bank j or bank j+4 one edge after either is read
+    logic         read_load_q;
+    logic         read_side_q;
+    logic         read_clk;
+    logic [127:0] read_q;
+
+    always_ff @(posedge clk) begin
+      if (read_rst) begin
+        read_load_q <= 1'b0;
+      end else begin
+        read_load_q <= issue & (head_pick[j/2] | head_pick[j/2+2]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_side_q <= head_pick[j/2+2];
+    end
+
+    clock_gate_keep u_read_gate (
+      .clk       (clk),
+      .enable    (read_load_q),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_q <= read_side_q ? param_rdata[j+4] : param_rdata[j];
+    end
+
+    assign chan_read_data[j] = read_q;
   end
 
   always_ff @(posedge clk) begin
@@ -120,6 +162,32 @@ module exp_ring (
 
     assign pos_data[k] = data_q;
     assign pos_row[k]  = row_q;
+
+    // Read register for bank k
+    logic         read_load_q;
+    logic         read_clk;
+    logic [127:0] read_q;
+
+    always_ff @(posedge clk) begin
+      if (read_rst) begin
+        read_load_q <= 1'b0;
+      end else begin
+        read_load_q <= issue & head_pick[4];
+      end
+    end
+
+    clock_gate_keep u_read_gate (
+      .clk       (clk),
+      .enable    (read_load_q),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_q <= pos_rdata[k];
+    end
+
+    assign pos_read_data[k] = read_q;
   end
 
   always_ff @(posedge clk) begin
@@ -161,8 +229,6 @@ module exp_ring (
 
   // The read side runs on the reset without the AXI drain extension, because
   // the read port opens two edges after the core reset ends.
-  logic read_rst;
-
   assign read_rst = ~core_rst_async_n;
 
   // Request queue; pick is one-hot: bank pairs 0 to 3 of the parameter ring, then the position ring
@@ -175,11 +241,9 @@ module exp_ring (
   logic       head_valid;
   logic       tail_valid;
   logic [7:0] head_row;
-  logic [4:0] head_pick;
   logic [7:0] tail_row;
   logic [4:0] tail_pick;
   logic       accept;
-  logic       issue;
   logic       head_free;
   logic [1:0] queue_count;
   logic [1:0] queue_next;
@@ -215,6 +279,7 @@ module exp_ring (
   // Issue when both banks of the pair are free of writes and the response has room
   logic [4:0] pair_busy;
   logic [2:0] held;
+  logic       read_valid;
   logic       land_valid;
   logic [1:0] skid_count;
   logic       out_valid;
@@ -224,8 +289,8 @@ module exp_ring (
   end
   assign pair_busy[4] = |pos_write;
 
-  assign held  = {2'b0, land_valid} + {1'b0, skid_count} + {2'b0, out_valid};
-  assign issue = head_valid & (held < 3'd3) & ~|(head_pick & pair_busy);
+  assign held  = {2'b0, read_valid} + {2'b0, land_valid} + {1'b0, skid_count} + {2'b0, out_valid};
+  assign issue = head_valid & (held < 3'd4) & ~|(head_pick & pair_busy);
 
   // Banks
   logic [7:0]   param_read;
@@ -234,8 +299,6 @@ module exp_ring (
   logic [1:0]   pos_enable;
   logic [7:0]   param_addr  [8];
   logic [7:0]   pos_addr    [2];
-  logic [127:0] param_rdata [8];
-  logic [127:0] pos_rdata   [2];
 
   for (genvar b = 0; b < 8; b++) begin : g_param_port
     assign param_read[b]   = issue & head_pick[b/2];
@@ -340,44 +403,48 @@ module exp_ring (
     .rdata  (pos_rdata[1])
   );
 
-  // Read word, one cycle after the bank read
-  logic [4:0]   land_pick;
+  // Read stages: the bank word is valid for one cycle after the read, when the
+  // channel registers take it, and the port word is formed from them a cycle later
+  logic [2:0]   read_pick;
+  logic [2:0]   land_pick;
   logic [255:0] land_data;
 
   always_ff @(posedge clk) begin
     if (read_rst) begin
+      read_valid <= 1'b0;
       land_valid <= 1'b0;
     end else begin
-      land_valid <= issue;
+      read_valid <= issue;
+      land_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    land_pick <= head_pick;
+    read_pick <= {head_pick[4], head_pick[1] | head_pick[3], head_pick[0] | head_pick[2]};
+    land_pick <= read_pick;
   end
 
-  always_comb begin
-    land_data[127:0]   = {128{land_pick[4]}} & pos_rdata[0];
-    land_data[255:128] = {128{land_pick[4]}} & pos_rdata[1];
-    for (int p = 0; p < 4; p++) begin
-      land_data[127:0]   = land_data[127:0]   | ({128{land_pick[p]}} & param_rdata[2*p]);
-      land_data[255:128] = land_data[255:128] | ({128{land_pick[p]}} & param_rdata[2*p+1]);
-    end
-  end
+  // Channels 0 and 1 hold pairs 0 and 2, channels 2 and 3 pairs 1 and 3
+  assign land_data[127:0]   = ({128{land_pick[0]}} & chan_read_data[0])
+                            | ({128{land_pick[1]}} & chan_read_data[2])
+                            | ({128{land_pick[2]}} & pos_read_data[0]);
+  assign land_data[255:128] = ({128{land_pick[0]}} & chan_read_data[1])
+                            | ({128{land_pick[1]}} & chan_read_data[3])
+                            | ({128{land_pick[2]}} & pos_read_data[1]);
 
   // Skid buffer; the landing word is always written at the write pointer, which
   // moves only when the output register does not take the word itself
-  logic         skid_write_ptr;
-  logic         skid_read_ptr;
+  logic [2:0]   skid_write;
+  logic [2:0]   skid_read;
   logic         skid_any;
-  logic [1:0]   skid_load;
-  logic [1:0]   skid_clk;
-  logic [255:0] skid_data [2];
+  logic [2:0]   skid_load;
+  logic [2:0]   skid_clk;
+  logic [255:0] skid_data [3];
 
   assign skid_any = skid_count != 2'd0;
 
-  for (genvar i = 0; i < 2; i++) begin : g_skid
-    assign skid_load[i] = land_valid & (skid_write_ptr == i[0]);
+  for (genvar i = 0; i < 3; i++) begin : g_skid
+    assign skid_load[i] = land_valid & skid_write[i];
 
     clock_gate_keep u_skid_gate (
       .clk       (clk),
@@ -397,16 +464,16 @@ module exp_ring (
 
   // Output register; ring_rsp_ready reaches only the gate enable and the
   // counters. out_pick is a one-hot copy of the skid state (landing word,
-  // skid entry 0, skid entry 1) that only steers the data, so the wide select
-  // tree stays off the control paths.
+  // skid entries 0 to 2) that only steers the data, so the wide select tree
+  // stays off the control paths.
   logic         out_open;
   logic         out_load;
   logic         out_clk;
   logic         skid_push;
   logic         skid_pop;
   logic [1:0]   skid_count_next;
-  logic         skid_read_next;
-  logic [2:0]   out_pick;
+  logic [2:0]   skid_read_next;
+  logic [3:0]   out_pick;
   logic [255:0] out_next;
 
   assign out_open        = ~out_valid | ring_rsp_ready;
@@ -414,11 +481,12 @@ module exp_ring (
   assign skid_pop        = out_open & skid_any;
   assign skid_push       = land_valid & ~(out_open & ~skid_any);
   assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
-  assign skid_read_next  = skid_read_ptr ^ skid_pop;
+  assign skid_read_next  = skid_pop ? {skid_read[1:0], skid_read[2]} : skid_read;
 
   assign out_next = ({256{out_pick[0]}} & land_data)
                   | ({256{out_pick[1]}} & skid_data[0])
-                  | ({256{out_pick[2]}} & skid_data[1]);
+                  | ({256{out_pick[2]}} & skid_data[1])
+                  | ({256{out_pick[3]}} & skid_data[2]);
 
   clock_gate_keep u_out_gate (
     .clk       (clk),
@@ -433,21 +501,22 @@ module exp_ring (
 
   always_ff @(posedge clk) begin
     if (read_rst) begin
-      out_valid      <= 1'b0;
-      skid_count     <= 2'd0;
-      skid_write_ptr <= 1'b0;
-      skid_read_ptr  <= 1'b0;
-      out_pick       <= 3'b001;
+      out_valid  <= 1'b0;
+      skid_count <= 2'd0;
+      skid_write <= 3'b001;
+      skid_read  <= 3'b001;
+      out_pick   <= 4'b0001;
     end else begin
       if (out_open) begin
         out_valid <= skid_any | land_valid;
       end
-      skid_count     <= skid_count_next;
-      skid_write_ptr <= skid_write_ptr ^ skid_push;
-      skid_read_ptr  <= skid_read_next;
-      out_pick[0]    <= skid_count_next == 2'd0;
-      out_pick[1]    <= (skid_count_next != 2'd0) & ~skid_read_next;
-      out_pick[2]    <= (skid_count_next != 2'd0) & skid_read_next;
+      if (skid_push) begin
+        skid_write <= {skid_write[1:0], skid_write[2]};
+      end
+      skid_count    <= skid_count_next;
+      skid_read     <= skid_read_next;
+      out_pick[0]   <= skid_count_next == 2'd0;
+      out_pick[3:1] <= {3{skid_count_next != 2'd0}} & skid_read_next;
     end
   end
 
@@ -459,7 +528,7 @@ module exp_ring (
 
   // The issue rule leaves room for every read word
   assert property (@(posedge clk) disable iff (read_rst)
-    !(skid_push & (skid_count == 2'd2)));
+    !(skid_push & (skid_count == 2'd3)));
 
   // Bits that the slot number or the even pair already implies
   logic unused_bits;
