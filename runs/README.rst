@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slacks are at the slow corner
+(SS, 5% derates, 30/75/8 ps uncertainties), with ideal clocks before the tree and
+parasitics estimated from placement. A record of each run stands beside this table.
+
+===== ========= ============= ============== ============ ========= ========= ========= ===================== ==============================
+run   commit    stage         WNS clk (ps)   TNS clk (ps) hold (ps) overflow  DRC       cell area (um2)       decision
+===== ========= ============= ============== ============ ========= ========= ========= ===================== ==============================
+S1    1b5607d   synthesis     --             --           --        --        --        7,559 (45,849 cells)  ``PACK_LANES`` = 16
+P1    e576b96   placement     -13.9          -13.9        met       --        --        9,595                 scan enable timed at shift
+P2    77e5322   placement     -127.2         -404.6       met       --        --        10,020                ring channel read registers
+P3    7c687be   placement     +27.0 (met)    0            met       --        --        10,072                trial netlist placed
+===== ========= ============= ============== ============ ========= ========= ========= ===================== ==============================
+
+Overflow and DRC counts start with global and detailed routing, which no run has
+reached yet. Hold is met at the slow corner with ideal clocks; hold at the fast corner
+is judged after the clock tree.
+
+* synthesis.rst: S1, the first synthesis and the lane count.
+* placement.rst: P1 to P3, the first placements and the two fixes they led to.
