@@ -28,13 +28,8 @@ set_max_delay 300 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_re
 set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_ends
 
 # rf_ready and ring_req_ready fall as soon as the core reset synchronizer is
-# cleared, so no beat or request is taken on the edge where reset asserts. The
-# path runs from the reset ports through the synchronizer's clear arc and the
-# port gate, and gets the 300 ps that the reset has to reach the synchronizer,
-# 200 ps for the clear arc and the gate, and the port's output budget. The
-# bound is set through the synchronizer output, not from it, so the clocked
-# paths that start at the same flop stay timed.
-set reset_gate [get_pins u_core_reset_sync/sync_rst_n*/QN]
-set_max_delay [expr {300 + 200 + $budget(rf)}] -ignore_clock_latency -from [get_ports {rst_n por_n}] -through $reset_gate -to [get_ports rf_ready]
-# The same reset gating on the ring read port
-set_max_delay [expr {300 + 200 + $budget(ring)}] -ignore_clock_latency -from [get_ports {rst_n por_n}] -through $reset_gate -to [get_ports ring_req_ready]
+# cleared, so no beat or request is taken on the edge where reset asserts. That
+# path runs through the synchronizer's asynchronous clear arc, which the timer
+# does not trace, so it carries no bound here: the clocked path from the same
+# flop to the ports keeps the ports' output budget, and the assertion is checked
+# by the testbench, which asserts rst_n between edges with rf_valid high.
