@@ -8,9 +8,15 @@ failing case, with the fix now in *Alvine-EXP specification* or *Alvine-EXP
 interface* and the test or run that covers it. Rows 1 to 12 come from the review of
 the plan, rows 13 to 18 from the review of the changes.
 
-The bench runs named below are those planned for the testbench (workload, formats,
-backpressure, ring_wrap, done_order, illegal, latency, resets_alone, resets_min,
-axi_drain, ahb).
+The bench runs named below are runs of the top-level testbench (workload, formats,
+latency, backpressure, ring_wrap, done_order, illegal, ahb, resets_alone, resets_min,
+axi_drain). Some checks are made in every run: done order and fields at every done,
+the done deadline of the discarded, color and memory exports at the head of the
+queue, ``rf_ready`` low after a two-pass beat, every ring response, link word and W
+beat against the bench's own expected data, and the ports during reset. A random
+start state comes from the sign-off's bench runs, which start every run from random
+states, and not from the testbench itself. Where a check is not yet made, the row
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +45,9 @@ axi_drain, ahb).
      - serious
      - A partial entry is written as soon as it reaches its channel and again, whole,
        when it fills. The macro models overwrite, and done follows the last write.
-     - bench run formats (every S from 1 to 16, with gaps inside exports, ring checked
-       through the read port), bench run latency
+     - bench run latency (every S from 1 to 16, with gaps inside exports, ring read
+       through the read port at the 8-cycle limit), bench run formats (ring contents
+       for every S)
    * - 3
      - An FP32 vec4 memory export at 0x1020 leaves line 0x1400 open. Its done waits for
        a 17th B response that needs a later export to close the line, 32 parameter
@@ -59,8 +66,9 @@ axi_drain, ahb).
      - ``axi_awready``, ``axi_wready`` and ``ring_rsp_ready`` drive their output
        registers' load enables through a buffer tree (about 170 ps against 544 ps).
        HREADYOUT and HRESP are decoded from HSEL, HTRANS and HREADY into their flops.
-     - bench run backpressure (ready toggled every cycle), bench run ahb (IDLE and
-       back-to-back transfers), port budgets in sign-off timing
+     - bench run backpressure (ring and AXI readies toggled every cycle and random),
+       bench run ahb (IDLE and back-to-back transfers). The port budgets in sign-off
+       timing are not yet covered, because sign-off timing has not been run.
    * - 5
      - A burst has its AW and one W beat accepted when ``rst_n`` falls. L2 still waits
        for WLAST and takes the next beat after reset into the old burst, and old B
@@ -79,22 +87,27 @@ axi_drain, ahb).
        a core reset an AHB access to a core-domain register waits for an acknowledge
        that never comes.
      - serious
-     - Each reset is synchronized into the other domain and clears that domain's half
-       of every crossing. The crossing is a four-phase handshake over holding
-       registers that are not reset, so a falling request is never a new write.
-       Core-domain accesses end with ERROR while the core domain is in reset. The
-       minimum lengths are derived (``rst_n`` and ``por_n`` 8 ``clk`` cycles,
-       ``hresetn`` 2 ``hclk`` cycles).
-     - bench run resets_alone, bench run resets_min (each reset in each cycle of a
-       register transfer, at minimum length, alone and together, from a random start
-       state)
+     - The crossing is a four-phase handshake over holding registers that are not
+       reset, so a falling request is never a new write. ``hresetn`` clears the
+       fabric half, and the core half drops its acknowledge when it sees the request
+       fall. A core reset clears the core half, which then answers only a request
+       that it has seen low, and reaches the fabric side through a register and a
+       synchronizer, so that core-domain accesses end with ERROR while the core
+       domain is in reset. The minimum lengths are derived (``rst_n`` and ``por_n``
+       8 ``clk`` cycles, ``hresetn`` 2 ``hclk`` cycles).
+     - bench run resets_min (each reset in each of 32 ``clk`` cycles of a register
+       transfer, at minimum length, alone and together), bench run resets_alone (each
+       reset alone in traffic), bench run ahb (a core-register access during a long
+       ``rst_n``). The random start state comes only from the sign-off's bench runs.
    * - 7
      - ``rst_n`` falls 0.3 ns after an edge. ``rf_ready``, cleared synchronously, stays
        high for 0.7 ns, and a beat is taken on the edge that clears E0 and is lost.
      - serious
      - ``rf_ready`` and ``ring_req_ready`` are gated by the asynchronously asserted
        reset at the port buffer (about 30 ps), bounded with set_max_delay.
-     - bench run resets_alone (reset asserted between edges with valid high)
+     - bench run resets_alone (reset asserted between edges with ``rf_valid`` high),
+       bench run resets_min (a core reset at ten phases of a ``clk`` cycle with a beat
+       offered)
    * - 8
      - The 1,908 SRAM inputs need 50 ps of hold plus 8 ps at FF, and a channel flop
        gives 42 to 47 ps, so each input needs one or more buffers: 1,900 to 9,500
@@ -103,15 +116,20 @@ axi_drain, ahb).
      - The SRAM clock pins hang a level or two above their channel registers' leaves,
        so the macros are clocked about 30 ps early. The read path keeps over 600 ps.
        Remaining hold buffers are counted in the cell budget.
-     - hold at FF after the clock tree, hold buffer count in the runs table
+     - Not yet covered. Hold at FF after the clock tree, with the hold buffers counted
+       in the runs table, waits for the first clock tree.
    * - 9
      - The address and strobe FIFO must be as deep as the 64-burst store, over 6,000
        flops, so the coalescer is about 12,000 cells, not 8,000. The planned 262 x 175
        um outline then lands at 59 to 62% utilization.
      - moderate
      - The coalescer budget is 12,000 cells, the estimate is rebuilt from the flops of
-       each unit (about 48,200 cells at 16 lanes) and the outline is 275 x 183 um.
-     - first synthesis run (cells by unit), placement run (utilization)
+       each unit (about 48,200 cells at 16 lanes) and the first outline is 275 x 183
+       um. Synthesis of the current RTL then gave 16,848 cells for the coalescer and
+       47,355 in all, and the outline is set from the placed cell area (279.45 x
+       186.30 um).
+     - synthesis run S1 (cells by unit), placement run P3 (53.7% placed, 56.6% with
+       15% growth)
    * - 10
      - A closed line writes both single-port burst RAMs in one cycle, and W beats 0
        and 1 read RAM 0 and RAM 1 in consecutive cycles, so one read in two collides
@@ -126,32 +144,38 @@ axi_drain, ahb).
        so a random start value survives the reset.
      - moderate
      - The ``clock_gate`` wrapper ORs the synchronized reset into its enable.
-     - bench run resets_min (random start state), four-state netlist simulation after
-       reset
+     - bench run resets_min, from the random start states of the sign-off's bench
+       runs. The four-state netlist simulation after reset is not yet covered, because
+       that script does not exist yet.
    * - 12
      - A read of entries 3 and 4 needs banks 3 and 4, which sustained FP32 parameter
        writes occupy in alternate cycles, so the pair is never free together.
      - moderate
      - A read names an even entry index. Both banks of an even pair lie in one granule
        and come free together, so a read waits at most one cycle.
-     - bench run workload (reads during sustained parameter writes, wait counted)
+     - bench run workload (reads during sustained parameter writes, wait counted).
+       The run fails a wait over 2 cycles, so the 1-cycle bound that
+       *Alvine-EXP interface* now states is not yet checked.
    * - 13
      - The AXI drain is exempt from ``rst_n``, so at power-up its state is random. It
        can offer a burst that was never written or wait for a B response that never
        comes, and nothing clears it.
      - serious
      - A power-on reset ``por_n``, asserted with L2's reset, clears the AXI side.
-     - bench run axi_drain (``por_n`` from a random start state), bench run resets_min
+     - every bench run, which begins with ``por_n`` from its start state (random in the
+       sign-off's bench runs), bench run axi_drain (``por_n`` with bursts under way and
+       B responses owed), bench run resets_min (``por_n`` at minimum length)
    * - 14
      - If done were reported in a wavefront age order other than acceptance order, a
        reader would return credits for a younger export while an older one still owns
        the entries before them, and count-based freeing would free the wrong entries.
      - serious
-     - None needed in the design. The specification defines wavefront age as the
-       order in which the shader sequencer issues exports, oldest first, so
-       acceptance order is age order, and allocation and done follow it. The
-       collision cannot arise at the ports as specified.
-     - bench run done_order, bench run ring_wrap (credits across the wrap)
+     - Settled in *Alvine-EXP specification*, section Done order and credits: wavefront
+       age is the order in which the shader sequencer issues exports, oldest first, so
+       age order is acceptance order, and allocation and done follow it. The
+       collision cannot arise at the ports as specified, and the design is unchanged.
+     - done order checked at every done in every bench run, bench run done_order,
+       bench run ring_wrap (credits across the wrap)
    * - 15
      - The slave's address capture is held by the synchronized fabric reset for 2
        edges after ``hresetn`` rises, so an AHB transfer in the first cycle after
@@ -184,5 +208,5 @@ axi_drain, ahb).
        must still send the old ones.
      - serious
      - These registers sit behind ``clock_gate_keep``, which has no reset term.
-     - bench run axi_drain (drained W data compared with the reference model), bench
-       run resets_alone
+     - bench run axi_drain (drained W beats compared with the bench's expected bursts),
+       bench run resets_alone

@@ -2,7 +2,7 @@ Alvine-EXP integration notes
 ============================
 
 Alvine-EXP is the export unit of one shader engine, and the GPU carries eight copies,
-one an engine. Each copy is a hard block ``alvine_exp`` of 275 x 183 um in ASAP7,
+one an engine. Each copy is a hard block ``alvine_exp`` of 279.45 x 186.30 um in ASAP7,
 with its signals on M1 to M7 and the top's power on M8 and M9. It takes exports from
 the engine's register file, writes the parameter and position rings that primitive
 setup reads, sends colors to the render backend and writes memory exports to L2 over
@@ -31,14 +31,21 @@ port        connect to                      notes
 block. After a core reset the block counts every ring entry as free and holds 8
 color-link credits, so the partners must restart empty as well: primitive setup with
 no export to read and no credit to return, and the color-link receiver with its
-8-word buffer empty. A credit that arrives while the block is in reset is dropped.
+8-word buffer empty. A credit that arrives while the block is in reset, the AXI drain
+included, is dropped.
+
+Primitive setup may return a credit for a ring entry only after it has taken every
+read response that carries that entry, because the block may reuse a credited entry
+at once. The shader sequencer must keep a beat on the port, with ``rf_valid`` high,
+until the block takes it.
 
 L2 must not be reset by ``rst_n``. On a core reset the block finishes every AXI burst
 that it owes (those whose AW or first W beat it has offered) and takes their B
 responses before it leaves reset, so L2 has to keep its clock and keep answering. The
 core domain stays in reset until then, which can take as long as L2 takes to answer.
 Bursts that were still waiting in the block's burst store are dropped, and no export
-that was open at the reset is reported as done.
+that was open at the reset is reported as done. The block never holds W data back
+until AW is accepted, so L2 may take the two channels in either order.
 
 ``por_n`` must be asserted whenever L2 is reset, and at power-up. It clears the AXI
 side at once, so nothing is drained and no B response is awaited.
@@ -47,9 +54,10 @@ side at once, so nothing is drained and no B response is awaited.
 register slave restarts. A transfer may be started in the first ``hclk`` cycle after
 ``hresetn`` rises, because the slave samples the port itself for it.
 
-An access to a core-domain register while the core domain is in reset gets an ERROR
-response, while ``ID`` answers at all times. Software that has to wait for the end of
-a core reset can read ``STATUS`` until it gets OKAY.
+An access to a core-domain register (0x04 to 0x1C, reads and writes alike) while the
+core domain is in reset gets an ERROR response, and so may one within 4 ``hclk``
+cycles after it leaves reset. ``ID`` answers at all times. Software that has to wait
+for the end of a core reset can read ``STATUS`` until it gets OKAY.
 
 Pins and budgets
 ----------------

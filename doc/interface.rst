@@ -25,10 +25,11 @@ Minimum reset lengths, measured at the port from the assertion to the release:
 =========== ===================== ===========================================================
 reset       minimum length        reason
 =========== ===================== ===========================================================
-rst_n       8 ``clk`` cycles      the fabric side must see it and clear its half of every
-                                  register crossing, which takes up to 7.6 ns
+rst_n       8 ``clk`` cycles      the fabric side must see the core reset through its
+                                  synchronizer, which needs over 1.6 ns
 por_n       8 ``clk`` cycles      as ``rst_n``; also clears the AXI drain state
-hresetn     2 ``hclk`` cycles     2 ``clk`` cycles are covered as well
+hresetn     2 ``hclk`` cycles     the core side must drop its acknowledge first, which
+                                  takes up to 3.1 ns after the first ``hclk`` edge in reset
 =========== ===================== ===========================================================
 
 What each reset does:
@@ -48,20 +49,22 @@ What each reset does:
 * ``por_n`` low: as ``rst_n``, and the AXI write side is also cleared at once:
   ``axi_awvalid`` and ``axi_wvalid`` fall from the first edge in reset and no B response
   is awaited. L2 must be in reset at the same time.
-* ``hresetn`` low: the AHB-Lite slave is reset. ``ahb_hreadyout`` is high and
-  ``ahb_hresp`` OKAY while ``hresetn`` is low. A register write in flight to the core
-  domain is either completed or not performed, never performed in part.
+* ``hresetn`` low: the AHB-Lite slave is reset. ``ahb_hreadyout`` and ``ahb_hresp`` are
+  flops, high and OKAY from the first ``hclk`` edge after ``hresetn`` falls for as long
+  as ``hresetn`` is low. A register write in flight to the core domain is either
+  completed or not performed, never performed in part.
 * The core domain is in reset from the assertion of ``rst_n`` or ``por_n`` until 2
   ``clk`` edges after its release, or until the end of the AXI drain if that is later.
   An AHB access to a core-domain register whose address phase ends while the core
   domain is in reset ends with an ERROR response. So may an access that is under way
-  when the core reset asserts, or whose address phase ends within 3 ``hclk`` cycles
+  when the core reset asserts, or whose address phase ends within 4 ``hclk`` cycles
   after the core domain leaves reset, because the fabric side sees the core reset
-  through a synchronizer. Every other access is performed. While the fabric domain is
-  in reset, the core domain keeps working.
+  through a register and a synchronizer. Every other access is performed. While the
+  fabric domain is in reset, the core domain keeps working.
 * An AHB transfer whose address phase ends in the first ``hclk`` cycle after ``hresetn``
-  rises is performed. The slave holds ``ahb_hreadyout`` low in its data phase until its
-  internal reset has ended.
+  rises is performed. The slave holds ``ahb_hreadyout`` low in its data phase for two
+  edges, until its internal reset has ended, and then answers as usual (an ``ID`` read
+  waits these two edges as well).
 
 Register-file input (west edge, ``clk``)
 ----------------------------------------
@@ -80,9 +83,13 @@ rf_last         in    this is the sixteenth beat of its export
 
 Every export is 16 beats (64 threads, beat b holds threads 4b to 4b+3). The block counts
 beats itself. The descriptor is taken from the first beat. The descriptor of later
-beats is read only to decide ``rf_ready`` (see below) and is otherwise ignored.
-If ``rf_last`` differs from the block's count (high on another beat, or low on the
-sixteenth), ``ERR.LAST`` is set and the count governs.
+beats is read only to decide ``rf_ready`` (see below) and is otherwise ignored, so a
+sender that changes it in mid-export loses nothing, but the 8-cycle latency below is
+then not guaranteed. If ``rf_last`` differs from the block's count (high on another
+beat, or low on the sixteenth), ``ERR.LAST`` is set and the count governs.
+
+Once ``rf_valid`` is high it stays high, with the same beat, until the beat is taken.
+Only a core reset, which also resets the shader sequencer, may withdraw it.
 
 Descriptor fields:
 
@@ -116,10 +123,11 @@ packed image of 64*S bytes. Components are stored little endian.
 Throughput. The block can take one beat an edge. After a beat that needs two cycles
 downstream, ``rf_ready`` is low for the next edge. A beat needs two cycles when the
 packer has 8 lanes, or when the type is position, color or memory and S is over 8
-(FP32 with 3 or 4 kept components). ``rf_ready`` is also low when the input skid buffer
-is full, while reset is active, and while ``CTRL.ENABLE`` is 0 at the start of an
-export. ``rf_ready`` never depends combinationally on ``rf_valid`` except through the
-reset gating.
+(FP32 with 3 or 4 kept components). A beat of a discarded export never needs two
+cycles, because the next state of ``rf_ready`` decodes every illegal field from the
+port as well. ``rf_ready`` is also low when the input skid buffer is full, while reset
+is active, and while ``CTRL.ENABLE`` is 0 at the start of an export. ``rf_ready`` never
+depends combinationally on ``rf_valid`` except through the reset gating.
 
 Latency. Without contention, the last byte of a parameter or position beat is written to
 its ring bank at most 8 edges after the beat is accepted (the write is visible on the
@@ -172,10 +180,12 @@ Responses return in request order. ``ring_rsp_ready`` may be low for any time; t
 block then holds ``ring_rsp_data``. A response returns the entries as written by the
 last bank write before its bank read. A write and a read on the same bank in one
 cycle: the write goes first and the read waits; in legal use the two are never on the
-same entry, because a reader reads only exports that are done. Read latency is at
-least 2 edges from the request and has no upper bound under sustained writes; a
-request waits at most 2 cycles for a bank while parameter exports of FP32 vec4 run at
-full rate.
+same entry, because a reader reads only exports that are done. A request taken at
+edge T, whose banks are free and whose older responses have been taken, is answered
+with ``ring_rsp_valid`` high from edge T+3. A bank busy with a write delays the
+response by one cycle for each cycle that it waits, without an upper bound under
+sustained writes. While parameter exports of FP32 vec4 run at full rate, a request
+waits at most 1 cycle for its banks.
 
 Export done and reader credits (north edge, ``clk``)
 ----------------------------------------------------
@@ -206,15 +216,20 @@ the block carries no other age. An export is done when:
 * memory: every one of its bursts has had its B response;
 * discarded: its last beat has been accepted.
 
-Its done leaves within 3 edges after it is done, or later when an older export is
-still not done. At most 32 exports are open (accepted but not reported); the 33rd waits at
-its first beat.
+Its done leaves within 3 edges after it is done, or on the edge after the done of the
+export before it, whichever is later. The port reports at most one export an edge.
+``done_wave``, ``done_type``, ``done_base`` and ``done_error`` are 0 while
+``done_valid`` is low. At most 32 exports are open (accepted but not reported); the
+33rd waits at its first beat.
 
 Credits. A reader frees entries in the order in which they were allocated, by any
-count per cycle. Credits are added to the free count one cycle after they arrive. A
-first beat of a parameter or position export is accepted into the pipeline only when
-4*S entries are free. If credits would raise the free count above the ring size, the
-count saturates and ``ERR.CREDIT`` is set.
+count per cycle. It may credit an entry only after it has taken the response of every
+read request that it made for that entry, because a freed entry can be overwritten by
+the next allocation before a later bank read. Credits are added to the free count one
+cycle after they arrive. A first beat of a parameter or position export is accepted
+into the pipeline only when 4*S entries are free. If credits would raise the free count
+above the ring size, the count saturates and ``ERR.CREDIT`` is set. Credits that
+arrive while the core domain is in reset, the AXI drain included, are ignored.
 
 Color link (east edge, ``clk``)
 -------------------------------
@@ -234,7 +249,14 @@ A color export sends its packed image in order as 2*S words of 32 bytes (word k 
 bytes 32k to 32k+31). Words of different exports never interleave. The block starts
 with 8 credits after reset, spends one on each word and gets one back on each
 ``col_credit`` pulse. It never sends a word without a credit. Credits beyond 8 are
-ignored and set ``ERR.CREDIT``.
+ignored and set ``ERR.CREDIT``, and ``col_credit`` pulses during a core reset are
+ignored.
+
+Color throughput. The color queue holds 4 words, and each color pass keeps its word
+from its issue at E1 until the word is sent. A color export of FP32 vec4 (32 words)
+therefore takes about 56 cycles when credits come back at once, 0.57 words a cycle,
+which is below the link's one word (32 bytes) a cycle. The input is held back for the
+difference.
 
 AXI4 write master (south edge, ``clk``)
 ---------------------------------------
@@ -267,15 +289,20 @@ Addresses wrap at 2^32. Lines are closed in address order, and both open
 lines are closed at the export's last beat, so bursts of two exports never merge, and
 two exports to one line give two bursts in export order. The block offers a burst's AW
 in the same cycle as its first W beat or earlier, and keeps ``axi_awvalid`` and
-``axi_wvalid`` high until each is accepted. ``axi_bready`` is high whenever a burst is
-outstanding. Memory exports run at one burst every 2 cycles when L2 does not stall.
+``axi_wvalid`` high until each is accepted. ``axi_wvalid`` never waits for
+``axi_awready``, so L2 may take W beats before it accepts their AW, or insist on
+either order. ``axi_bready`` is high whenever a burst is outstanding. When L2 does
+not stall, back-to-back aligned FP32 vec4 memory exports reach 0.994 W beats a cycle
+(one burst every 2 cycles), and unaligned ones about 0.95, because each writes 17
+lines for 16 lines of data.
 
 AXI reset drain. When ``rst_n`` asserts (without ``por_n``), L2 keeps running, so every
 burst whose AW or first W beat has been offered is finished: the AW stays offered until
 accepted, all its W beats are sent from the burst store, and its B response is taken.
-No new burst is started. Only then does the core domain leave reset (``rf_ready``
-stays low until then). An error response during the drain is not reported: its
-export was abandoned by the reset, and no done is reported for it. Bursts that were written to the burst store but not offered are dropped.
+No new burst is started. Only then does the core domain leave reset (``rf_ready`` and
+``ring_req_ready`` stay low until then). An error response during the drain is not
+reported, because its export was abandoned by the reset and gets no done. Bursts that
+were written to the burst store but not offered are dropped.
 
 AHB-Lite slave (north edge, ``hclk``)
 -------------------------------------
@@ -297,11 +324,23 @@ ahb_hrdata[31:0]    out
 
 A transfer is taken when ``ahb_hsel`` and ``ahb_hready`` are high and ``htrans`` is
 NONSEQ or SEQ. A transfer with ``hsize`` other than 2 or ``haddr[1:0]`` not 0 gets an
-ERROR response and does nothing. A read of an unused address returns 0, and a write
-to an unused or read-only address is ignored, both with OKAY. Registers of the core
-domain are reached through a handshake across the clocks, so their accesses insert
-wait states (about 3 ``hclk`` cycles); ``ID`` answers with no wait state. IDLE and BUSY
-transfers get a zero-wait OKAY.
+ERROR response and does nothing. ``ID`` and every address from 0x20 up answer at
+once with OKAY and no wait state: a read of an unused address returns 0 and a write
+there or to ``ID`` is ignored. Every other address (0x04 to 0x1C) is a core-domain
+register, reached through a handshake across the clocks, and its accesses insert wait
+states:
+
+=============================================== ===========================
+access                                          wait states (``hclk``)
+=============================================== ===========================
+read                                            3 or 4
+write, isolated                                 5 or 6
+write back to back with a core-register access  about 2 more than isolated
+=============================================== ===========================
+
+A write to a read-only core register (0x08, 0x10 to 0x1C) goes through the handshake,
+with the same wait states, and is ignored with OKAY. During a core reset it gets ERROR
+like any core-register access. IDLE and BUSY transfers get a zero-wait OKAY.
 
 Registers
 ---------

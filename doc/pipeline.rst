@@ -16,10 +16,12 @@ edge  unit           work
 ===== ============== ===================================================================
 E0    exp_input      input register, 2-entry skid buffer, beat count, descriptor decode
 E1    exp_swizzle    issue (the only stall point), allocation at the first pass, swizzle
+                     and component drop: each thread's kept components on lanes 0 to n-1
 E2    exp_packer     conversion, first half
 E3    exp_packer     conversion, second half
-E4    exp_compact    component drop and thread packing
-E5    exp_compact    alignment to 16-byte entry slots, partial-entry merge
+E4    exp_compact    narrowing to the format's width, threads packed at S bytes
+E5    exp_compact    rotation by whole entries into the 16-byte entry slots, merge of the
+                     partial entry
 E6    back end       channel register beside the banks, color queue, coalescer lines
 E7    back end       the SRAM captures the write
 ===== ============== ===================================================================
@@ -41,23 +43,28 @@ no reset pin).
 ================ ======== ==============================================================
 signal           clock    meaning
 ================ ======== ==============================================================
-core_rst         clk      core domain in reset: ``rst_n`` or ``por_n`` low (asserted
-                          at once through the synchronizer's asynchronous clear, released
-                          after 2 edges), extended while the AXI drain runs
-core_rst_async_n clk      low from the asynchronous assertion of ``rst_n`` or ``por_n``
-                          until ``core_rst`` ends (the synchronizer output ANDed with
-                          the drain's busy flop); gates ``rf_ready`` and
+core_rst_async_n clk      the reset synchronizer's output AND NOT ``core_rst_seen`` AND
+                          NOT the drain's busy flop; low at once when ``rst_n`` or
+                          ``por_n`` asserts, and gates ``rf_ready`` and
                           ``ring_req_ready`` at the port
-drain_rst        clk      ``por_n`` low, synchronized; clears the AXI side
+core_rst         clk      NOT ``core_rst_async_n``: the core domain is in reset from the
+                          assertion until 2 edges after the release, or until the AXI
+                          drain ends if that is later. The ring's read side is reset
+                          with the rest of the core.
 core_rst_seen    clk      ``rst_n`` low, synchronized on both assertion and release
                           (plain 2-flop synchronizer); starts the drain
+drain_rst        clk      ``por_n`` low, synchronized; clears the AXI side
 fab_rst          hclk     ``hresetn`` low, synchronized
-core_rst_fab     hclk     ``core_rst`` through a plain 2-flop synchronizer; clears the
-                          fabric half of every register crossing, and core-domain
-                          accesses end with ERROR while it is high
-fab_rst_core     clk      ``fab_rst`` through a plain 2-flop synchronizer; clears the
-                          core half of every register crossing
+core_rst_fab     hclk     ``core_rst`` registered once in ``clk``, then through a plain
+                          2-flop synchronizer; a core-domain access ends with ERROR
+                          while it is high
 ================ ======== ==============================================================
+
+The AHB slave's state, request, ``ahb_hreadyout`` and ``ahb_hresp`` flops are reset
+synchronously from the ``hresetn`` port rather than from ``fab_rst``, so that the
+address phase in the first cycle after release is captured. Its other flops with a
+reset use ``fab_rst``. The core half of the register handshake is reset by ``core_rst`` alone
+and drops its acknowledge when it sees the request fall, within 3 ``clk`` edges.
 
 Clock gates
 -----------
@@ -85,7 +92,8 @@ alloc_grant          out   combinational: queue entry and ring space available; 
                            pass issues
 alloc_tag[4:0]       out   done-queue entry of the export (valid with alloc_grant)
 alloc_base[10:0]     out   its first ring entry (valid with alloc_grant)
-drop_done            in    pulse: the last beat of a discarded export has left E1
+drop_done            in    registered pulse in the cycle after E1 takes the last beat
+                           of a discarded export
 drop_tag[4:0]        in
 ==================== ===== =============================================================
 
@@ -123,6 +131,11 @@ mem_ready_e1         out   of ``exp_coalesce``
 mem_issue_e1         in    to ``exp_coalesce``: a memory pass was issued at this edge
 ==================== ===== =============================================================
 
+The color unit keeps one row of its 4-word queue for every color pass from its issue
+until the word is sent. The coalescer counts burst rows: a memory pass closes at most
+two lines, but ``mem_ready_e1`` reserves three of the 64 rows for every memory pass
+between E1 and the ``cp_*`` bus, as the protocol models do.
+
 Packed pass bus (E5 out of ``exp_compact``)
 -------------------------------------------
 
@@ -159,11 +172,19 @@ entry is written whole and written again when it fills). The color unit forms wo
 from entries 2k and 2k+1 once both are full. The coalescer takes full entries only, with
 their strobes. On the last pass every entry of the export is full.
 
+On the read side, ``exp_ring`` holds a request at the head of a two-entry queue until
+no write holds either bank of its even pair. Each bank channel registers its bank's
+read word one edge after the read, and the 256-bit word is formed from those channel
+registers a cycle later, into the output register or, while the reader stalls, a
+three-word skid buffer. A request is thus answered 3 edges after it is taken when its
+banks are free, and requests can follow each other every cycle.
+
 Register side (``exp_regs``)
 ----------------------------
 
-Core-domain inputs of ``exp_regs``: from ``exp_input`` and ``exp_swizzle``,
-``ev_desc_err`` and ``ev_last_err`` (pulses) with ``ev_front_wave[5:0]``; from
+Core-domain inputs of ``exp_regs``: from ``exp_input``, ``ev_desc_err`` and
+``ev_last_err`` (pulses one edge after the beat that raises them) with
+``ev_front_wave[5:0]``, the export's wave for both; from
 ``exp_sequencer``, ``ev_axi_err`` with ``ev_axi_wave[5:0]``, ``ev_done``,
 ``open_count[5:0]``, ``param_free[11:0]`` and ``pos_free[9:0]``; ``ev_credit_err``
 (pulse, from the sequencer or the color unit). When errors of several kinds arrive at

@@ -31,27 +31,33 @@ Input stage          ``exp_input``                input register and 2-entry ski
 Export sequencer     ``exp_sequencer``            one-cycle ring allocation, credit counters,
                                                   32-entry done queue
 Swizzle crossbar     ``exp_swizzle``              per thread, each output component picks x,
-                                                  y, z, w, 0.0 or 1.0
+                                                  y, z, w, 0.0 or 1.0, and unkept components
+                                                  are dropped
 Format packer        ``exp_packer``               ``PACK_LANES`` converters (16 planned, 8
                                                   accepted), two stages
-Compaction           ``exp_compact``              drops unkept components, packs threads,
-                                                  aligns to 16-byte entry slots
+Compaction           ``exp_compact``              narrows to the format's width, packs
+                                                  threads, aligns to 16-byte entry slots
 Ring write and read  ``exp_ring``, 10 ring banks  bank writes, 256-bit read port of even
                                                   entry pairs
 Color output         ``exp_color``                4-entry queue, 8 link credits
-Burst coalescer      ``exp_coalesce``, 2 burst    two open 64-byte lines, 64-burst store,
-                     RAMs                         AXI4 write master with the reset drain
+Burst coalescer      ``exp_coalesce``,            two open 64-byte lines, 64-burst store,
+                     ``exp_axi_write``, 2 burst   AXI4 write master with the reset drain
+                     RAMs
 Registers            ``exp_regs``                 AHB-Lite slave on ``hclk``, crossings to
                                                   ``clk``
 ==================== ============================ ===========================================
 
 A beat is accepted at edge E0 and moves one stage an edge without stalls after E1:
-E1 swizzles (and allocates ring space for the first beat of an export), E2 and E3
-convert, E4 and E5 compact and align, E6 is the channel register beside the banks and
-the SRAM captures the write at E7. E1 is the only stall point. Parameter beats pass in
-one cycle. A beat that carries more than 32 bytes to the position ring, the color link
-or L2 (FP32 with three or four kept components), and every beat at 8 lanes, takes two
-passes. ``rf_ready`` then drops for the next edge, so the next beat never waits at E1.
+E1 swizzles and puts each thread's kept components on its first lanes (and allocates
+ring space for the first beat of an export), E2 and E3 convert, E4 narrows each
+component to the format's width and packs the threads, E5 rotates the result by whole
+entries into the entry slots and merges the partial entry, E6 is the channel register
+beside the banks and the SRAM captures the write at E7. E1 is the only stall point.
+Parameter beats pass in one cycle. A beat that carries more than 32 bytes to the
+position ring, the color link or L2 (FP32 with three or four kept components), and
+every legal beat at 8 lanes, takes two passes. ``rf_ready`` then drops for the next
+edge, so the next beat never waits at E1. Beats of a discarded export make no passes
+and are taken one an edge.
 
 A partial ring entry is written as soon as it reaches its channel and written again,
 whole, when a later beat fills it, so no byte waits for a later beat. The color unit
@@ -109,42 +115,67 @@ stands at 16, and primitive setup reads the export as the pairs 2,040, 2,042, 2,
 The burst store keeps bytes 0 to 31 of each line in RAM 0 and bytes 32 to 63 in RAM 1.
 A line is written to both RAMs in one cycle when it closes, and a burst is read from
 both in one cycle into the W holding register, so writes and reads alternate without
-collisions. The strobes and addresses of the 64 stored bursts are held in flops.
+collisions. The strobes of the 64 stored bursts are held in flops, one row each. The
+first line address and the done tag are kept once for each export, in a 32-entry FIFO,
+because a burst's address follows from its export's first line and its place in the
+export.
 
 Sizes and margins
 -----------------
 
 Cells. The estimate is built from the flops that each unit must hold, at 0.3645 um2 a
-scan flop (``SDFHx1``) and about 0.10 um2 for other cells. Every figure in the table
-is an estimate until the first synthesis.
+scan flop (``SDFHx1``) and about 0.10 um2 for other cells. The last column is the
+synthesis of the current RTL at 16 lanes: 47,355 cells, 17,316 of them registers.
 
-=================== ======== ============ ========= =================================================
-unit                flops    other cells  total     main flops
-=================== ======== ============ ========= =================================================
-``exp_input``       1,750    1,250        3,000     input register and two skid entries of 579 bits
-``exp_sequencer``   750      750          1,500     32 done-queue entries, pointers, credit counters
-``exp_swizzle``     550      1,450        2,000     E1 register
-``exp_packer``      1,050    12,950       14,000    16 converters, E2 and E3 registers
-``exp_compact``     1,700    3,800        5,500     E4 and E5 registers, partial-entry holding
-``exp_ring``        1,600    3,400        5,000     channel write registers, read registers, response
-``exp_color``       1,300    900          2,200     4 x 256-bit queue, word assembly
-``exp_coalesce``    8,500    3,500        12,000    64 x 98-bit address and strobe FIFO, two lines
-``exp_regs``        450      1,050        1,500     registers and crossings
-repeaters           0        1,500        1,500     512-bit input and four 128-bit slot buses
-total               17,650   30,550       48,200
-=================== ======== ============ ========= =================================================
+=================== ======== ============ ========= =========== =========================================
+unit                flops    other cells  estimate  synthesized main flops
+=================== ======== ============ ========= =========== =========================================
+``exp_input``       1,750    1,250        3,000     1,895       input register and two skid entries of
+                                                                579 bits
+``exp_sequencer``   750      750          1,500     2,034       32 done-queue entries, pointers, credit
+                                                                counters
+``exp_swizzle``     550      1,450        2,000     2,926       E1 register
+``exp_packer``      1,050    12,950       14,000    9,103       16 converters, E2 and E3 registers
+``exp_compact``     1,700    3,800        5,500     5,349       E4 and E5 registers, partial-entry holding
+``exp_ring``        1,600    3,400        5,000     5,867       channel write and read registers, skid
+                                                                buffer, response
+``exp_color``       1,300    900          2,200     2,737       4 x 256-bit queue, word assembly
+``exp_coalesce``    8,500    3,500        12,000    16,848      64 strobe rows, 32 export addresses, two
+                                                                lines and a spare
+``exp_regs``        450      1,050        1,500     525         registers and crossings
+top level           0        0            0         71          reset synchronizers and gating
+repeaters           0        1,500        1,500     --          512-bit input and four 128-bit slot buses
+total               17,650   30,550       48,200    47,355
+=================== ======== ============ ========= =========== =========================================
 
-At 8 lanes the packer shrinks to about 7,500 cells and the block to about 41,700, so
-16 lanes is nearest the planned 50,000 and stays the plan until the first synthesis
-sets ``PACK_LANES``. Hold buffers are counted on top once the clock tree exists.
+Without the repeaters, which placement adds, the estimate was 46,700 cells, and
+synthesis gave 1.4% more, though not unit by unit. The packer is a
+third smaller, because each lane shares one magnitude datapath among the four
+normalized formats. The coalescer is 40% over: its 64 strobe rows of 65 flops with
+their read mux, the 16-way word rotation and the two open lines with a spare line
+take most of it. The ring grew by 1,350 cells when each bank channel got its own read
+register (see Read wait below). The sequencer forms every next state both with and
+without the cycle's allocation, so that the grant drives only the last 2:1 muxes, and
+came out at 2,034 cells against 1,500. Repeaters are added by placement and are not in
+the synthesized count.
 
-Area and outline. The cells take 17,650 x 0.3645 + 30,550 x 0.10 = 9,490 um2, grown by
-15% for the clock tree and timing repair to about 10,900 um2. The ten ring banks take
-10 x 16.72 x 84.0 = 14,045 um2 and the two burst RAMs 2 x 33.25 x 46.8 = 3,112 um2, so
-17,157 um2 in all. At 56% utilization (cells, taps and macros over the core) the core
-needs (10,900 + 17,157) / 0.56 = 50,100 um2, which is 274 x 183 um as a 3:2 rectangle.
-The outline is 275 x 183 um (55.8%), to be set again from the first placed cell area.
-Standard cells then fill about a third of the area left beside the macros.
+The first synthesis gave 45,849 cells at 16 lanes and 39,760 at 8, before the ring's
+read registers. With the 15% that the clock tree and repair add, 16 lanes come to
+about 52,700 cells and 8 lanes to about 45,700, so ``PACK_LANES`` is 16, nearest the
+planned 50,000. Hold buffers are counted on top once the clock tree exists.
+
+Area and outline. The estimate was 17,650 x 0.3645 + 30,550 x 0.10 = 9,490 um2 of
+cells, grown by 15% for the clock tree and timing repair to about 10,900 um2. The ten
+ring banks take 10 x 16.72 x 84.0 = 14,045 um2 and the two burst RAMs 2 x 33.25 x 46.8
+= 3,112 um2, so 17,157 um2 in all. At 56% utilization (cells, taps and macros over the
+core) the core needs (10,900 + 17,157) / 0.56 = 50,100 um2, which is 274 x 183 um as
+a 3:2 rectangle.
+
+The outline is now set from the placed cell area of the current netlist. Placement
+run P3 places 10,072 um2 of cells and 182 um2 of taps, so with the macros it fills
+(10,072 + 182 + 17,157) / 51,060 = 53.7% of a 51,060 um2 core, and 56.6% with 15%
+growth for the tree and repair. The die is 279.45 x 186.30 um. Standard cells fill
+about a third of the area left beside the macros.
 
 Port budgets. Each budget is the external delay at the port. What remains of the cycle
 after the setup uncertainty is what the block may spend between the port and its flop.
@@ -169,7 +200,9 @@ is built), the flop's clock-to-output (about 60 ps at SS) and one buffer with it
 (about 50 ps), about 310 ps against at least 470 ps. An input keeps the rest of the
 cycle for a few gates and the flop's setup. The exceptions are the ready inputs of the
 block's own outputs, which drive their output registers' load enables through a buffer
-tree, and the reset gating of ``rf_ready`` and ``ring_req_ready``. The scan ports get
+tree, and the reset gating of ``rf_ready`` and ``ring_req_ready``. ``axi_wready`` also
+reaches the W holding register's clock gate enable and its load pointer, through 2 or 3
+gates behind the tree. The scan ports get
 20% of the 5 ns shift period.
 
 Commit latency. The requirement allows 8 cycles from an accepted beat to its committed
@@ -204,16 +237,37 @@ take 32 cycles at the input, so L2 keeps pace when it does not stall. The burst 
 sees one line written and one burst read every 2 cycles, in alternate cycles. An
 unaligned export of the same size touches 17 lines (34 W cycles), so a stream of them
 runs at 16/17 of the input rate, the difference being taken up by ``mem_ready_e1``.
+Measured on the RTL, back-to-back unaligned exports reach about 0.95 W beats a cycle
+and aligned ones 0.994.
+
+A memory pass carries at most 32 bytes and closes at most two lines, because a line
+closes as soon as its last word arrives. E1 still reserves three burst rows for every
+memory pass in flight, the bound that the protocol models checked, so the coalescer
+can never be handed a line that has no row.
+
+Color rate. The color queue holds 4 words, and E1 reserves one for every color pass
+from its issue until the word is sent, about 7 cycles later. A color export of FP32
+vec4 (32 words, one pass each) therefore takes about 56 cycles, 0.57 words a cycle,
+against the link's one word (32 bytes) a cycle. The requirements give no color
+throughput target, and *Alvine-EXP interface*, section Color link, states this rate.
 
 Read wait. FP32 vec4 parameter exports at full rate write four entries a cycle from a
 granule boundary, so they occupy banks 0 to 3 and banks 4 to 7 in alternate cycles. An
 even pair lies within one of these halves, so it is free every second cycle and a read
-waits at most one cycle for its banks, inside the 2 cycles that the interface allows.
+waits at most one cycle for its banks.
+
+Read latency. A request is taken at edge T into a two-entry queue and reads its banks
+at T+1 when no write holds them. The ring row is about 250 um wide, so a five-way
+select across it, after the bank read, does not fit one cycle. Each channel therefore
+registers its bank's read word at T+2, and the word is formed from those registers
+into the output register at T+3. While the reader stalls, words land in a three-word
+skid buffer instead, which keeps reads back to back. The latency is exactly 3 edges
+when the banks are free.
 
 Floorplan
 ---------
 
-The outline is 275 x 183 um, with the long edges north and south. Signals are routed
+The die is 279.45 x 186.30 um, with the long edges north and south. Signals are routed
 on M1 to M7, and M8 and M9 carry the top's power straps only.
 
 ::
@@ -259,11 +313,11 @@ tracks (0.24 um):
 ======= =============================================== ====== ===============
 edge    groups                                          pins   span (um)
 ======= =============================================== ====== ===============
-west    ``rf_``, ``clk``, ``rst_n``, ``por_n``          584    140 of 183
-north   ``ring_``, ``done_``, ``cred_``, ``ahb_``,      391    94 of 275
+west    ``rf_``, ``clk``, ``rst_n``, ``por_n``          584    140 of 186
+north   ``ring_``, ``done_``, ``cred_``, ``ahb_``,      391    94 of 279
         ``hclk``, ``hresetn``
-east    ``col_``                                        268    64 of 183
-south   ``axi_`` (east half), ``scan_`` (west half)     375    90 of 275
+east    ``col_``                                        268    64 of 186
+south   ``axi_`` (east half), ``scan_`` (west half)     375    90 of 279
 ======= =============================================== ====== ===============
 
 The color link takes the north part of the east edge, beside the bank row. Below it
@@ -308,10 +362,12 @@ Resets
 Each of the three resets is asserted asynchronously and released through a two-stage
 reset synchronizer in its own domain, which asserts its output at once and releases it
 at the second edge after the port rises. Flops reset synchronously from these outputs,
-so they run again from the third edge. Each domain also sees the other's reset through
-a plain two-flop synchronizer: ``core_rst_fab`` is ``core_rst`` sampled by ``hclk`` and
-``fab_rst_core`` is ``fab_rst`` sampled by ``clk``. The signals are listed in
-*Alvine-EXP pipeline and internal buses*, section Resets inside the block.
+so they run again from the third edge. The fabric domain sees the core reset as
+``core_rst_fab``: ``core_rst`` is registered once in ``clk`` and then passes a plain
+two-flop synchronizer in ``hclk``. The register is there because ``core_rst`` combines
+several flops and the crossing check wants a single source flop. The core domain needs
+no copy of the fabric reset. The signals are listed in *Alvine-EXP pipeline and
+internal buses*, section Resets inside the block.
 
 =========== ===================================== ======================================== ==================================
 reset       resets                                keeps                                    ports while in reset
@@ -325,15 +381,17 @@ reset       resets                                keeps                         
                                                                                            ``axi_wvalid`` low from the first
                                                                                            edge
 ``hresetn`` the AHB slave and the fabric half of  the core domain, which keeps running;    ``ahb_hreadyout`` high, OKAY
-            the crossings                         ``CTRL`` keeps its value
+            the crossings                         ``CTRL`` keeps its value                 from the first ``hclk`` edge
 =========== ===================================== ======================================== ==================================
 
 While the core domain is in reset, an AHB access to one of its registers ends with an
-ERROR response and ``ID`` still answers. Credits that arrive during a core reset are
-dropped, which is safe because ``rst_n`` also resets primitive setup and the color-link
-receiver. No port takes a transfer while the logic behind it is in reset: the two
-ready outputs are gated by the asynchronously asserted reset at the port buffer, the
-valid outputs are cleared, and the AXI side is not in reset while it drains.
+ERROR response and ``ID`` still answers. Credits and completion pulses that arrive
+while ``core_rst`` is high, the AXI drain included, are ignored. That is safe because
+``rst_n`` also resets primitive setup and the color-link receiver, and every export
+that a completion pulse could name was abandoned by the reset. No port takes a
+transfer while the logic behind it is in reset: the two ready outputs are gated by the
+asynchronously asserted reset at the port buffer, the valid outputs are cleared, and
+the AXI side is not in reset while it drains.
 
 Register crossings. Each access to a core-domain register is a four-phase handshake.
 The fabric side loads the address and write data into holding registers, then raises
@@ -342,35 +400,51 @@ performs the access in one edge, loads the read data into its own holding regist
 and raises an acknowledge. The fabric side sees the acknowledge through a two-flop
 synchronizer, ends the transfer and drops the request, and the core side drops the
 acknowledge when it sees the request low. A new request waits until the acknowledge
-is seen low. The holding registers are not reset. Each half clears its request or
-acknowledge flop directly from its own reset and from the copy of the other domain's
-reset, with no further register stage, because the minimum lengths below count on it.
-Since a falling request is never a new access, a write caught by a reset is either
-performed whole or not at all.
+is seen low. The holding registers are not reset. The fabric half clears its request
+at the first ``hclk`` edge in reset, because the slave's state flops reset
+synchronously from the ``hresetn`` port. The core half clears its acknowledge from
+``core_rst``, and after a core reset it answers only a request that it has seen low
+since the reset, so a request left high across the reset is never taken for a new one.
+A fabric reset does not reach the core half at all: it drops its acknowledge when it
+sees the request fall, within 3 ``clk`` edges, as at the end of any transfer. A
+transfer that is waiting for the core when the core reset asserts ends with ERROR once
+``core_rst_fab`` is high. Since a falling request is never a new access, a write
+caught by a reset is either performed whole or not at all.
 
 Minimum lengths. Times run from the assertion of the reset at t = 0. The capture
 window of a synchronizer flop is w, a few tens of ps, and a flop's clock-to-output
 plus setup is about 0.1 ns at SS.
 
-* ``rst_n``. ``core_rst`` rises at once. The first flop of ``core_rst_fab`` captures it
-  at an ``hclk`` edge no later than 2.5 ns + w, its output follows at the next edge
-  (5 ns + w) and the fabric half clears its request at the edge after (7.5 ns + w).
-  After ``rst_n`` rises at t = L, the core half runs from the third ``clk`` edge, where
-  it reads the request as its synchronizer sampled it at the first edge after L. So L
-  must exceed 7.5 ns + w + 0.1 ns, about 7.6 ns. The minimum of 8 ``clk`` cycles
-  (8.0 ns) leaves 0.4 ns. Three ``hclk`` cycles (7.5 ns) alone would be too short.
-  The same length lets ``core_rst_seen`` catch the reset for the drain (one ``clk``
-  period), and ``core_rst``, which lasts at least L + 1 ns, spans an ``hclk`` period
-  as a plain synchronizer needs.
+* ``rst_n``. ``core_rst`` rises at once and falls no earlier than the second ``clk``
+  edge after ``rst_n`` rises at t = L, so after L + 1 ns. Its registered copy takes it
+  at the first ``clk`` edge (by 1 ns + w) and drops it one edge after ``core_rst``, so
+  it is high for more than L + 1 ns - w. The fabric side must see this pulse: a
+  transfer that was waiting for the core when the reset cleared the core half is ended
+  only by ``core_rst_fab``, with ERROR, and would otherwise wait for ever. A plain
+  synchronizer is sure to catch a pulse longer than its period plus w, so
+  L + 1 ns - w must exceed 2.5 ns + w, about 1.6 ns. ``core_rst_seen`` must also catch
+  ``rst_n`` for the drain, which needs one ``clk`` period plus w. The minimum of 8
+  ``clk`` cycles (8.0 ns) leaves over 6 ns. The fabric side need not drop its request
+  before the core leaves reset, because the core half waits to see the request low.
+* ERROR window after a core reset. ``core_rst`` falls at a ``clk`` edge X, its
+  registered copy one edge later, the synchronizer's first flop takes that at an
+  ``hclk`` edge by X + 3.5 ns + w, and ``core_rst_fab`` falls at the next ``hclk``
+  edge, by X + 6 ns + w. An access whose address phase ends at that edge or earlier
+  still gets ERROR. *Alvine-EXP interface* allows 4 ``hclk`` cycles (10 ns) for it.
 * ``por_n``. It reaches ``core_rst`` and the fabric copy exactly as ``rst_n`` does, so
   its minimum is also 8 ``clk`` cycles. ``drain_rst`` needs one edge of it.
-* ``hresetn``. ``fab_rst`` rises at once and the fabric half clears its request at the
-  first ``hclk`` edge (2.5 ns). ``fab_rst_core`` rises within 2 ns + w and the core half
-  clears its acknowledge at the next edge (3 ns + w). After ``hresetn`` rises at t = L,
-  the fabric half runs from its third ``hclk`` edge and reads the acknowledge as sampled
-  at the first edge after L, so L must exceed 3 ns + w + 0.1 ns, about 3.1 ns. The
-  minimum of 2 ``hclk`` cycles (5 ns) leaves 1.9 ns, and ``fab_rst`` lasts at least
-  7.5 ns, far more than the ``clk`` period that ``fab_rst_core`` needs.
+* ``hresetn``. ``fab_rst`` rises at once, and the fabric half clears its request at the
+  first ``hclk`` edge in reset, at t_h (2.5 ns at most). The core half sees the request
+  low through its synchronizer and drops its acknowledge within 3 ``clk`` edges, by
+  t_h + 3 ns + w. After ``hresetn`` rises at t = L, the slave holds a new transfer
+  until ``fab_rst`` ends, and then reads the acknowledge as its synchronizer sampled it
+  at the first ``hclk`` edge after L. That sample must be low, or the old acknowledge
+  would end the new transfer, so the first edge after L must come later than
+  t_h + 3.1 ns. With the minimum of 2 ``hclk`` cycles (5 ns), L is past
+  t_h + 2.5 ns, so that edge comes at t_h + 5 ns or later, 1.9 ns after the
+  acknowledge has fallen. ``fab_rst`` then lasts at least 3 ``hclk`` edges, and the
+  slave's flops that reset from the port see at least 2 edges in reset, where one is
+  enough.
 
 Every other flop sees its reset at every edge from the assertion to the release, at
 least 9 edges of ``clk`` or 3 of ``hclk``, and one is enough for each of them. The
@@ -388,12 +462,19 @@ never samples an asynchronously asserted reset. The drain's own state is cleared
 by the power-on reset ``por_n``, which the chip asserts with L2's reset, because at
 power-up that state is random and there is nothing to drain. The burst FIFO rows, the
 W holding register and the crossing data sit behind ``clock_gate_keep``, so the gate
-forced open by a reset does not overwrite data that the drain must still send.
+forced open by a reset does not overwrite data that the drain must still send. A B
+response with an error that is taken during the drain is not reported, because its
+export was abandoned by the reset and gets no done.
 
-AHB after ``hresetn``. The address-phase capture of the slave is qualified by the
-``hresetn`` port rather than by the synchronized ``fab_rst``, so a transfer whose
-address phase ends in the first ``hclk`` cycle after release is taken. ``ahb_hreadyout``
-is then held low in its data phase until ``fab_rst`` ends, two edges later.
+AHB after ``hresetn``. The slave's state flops, the request flop, ``ahb_hreadyout``
+and ``ahb_hresp`` reset synchronously from the ``hresetn`` port rather than from the
+synchronized ``fab_rst``, so a transfer whose address phase ends in the first ``hclk``
+cycle after release is captured. ``ahb_hreadyout`` is then held low in its data phase
+for two edges, until ``fab_rst`` ends, and an ``ID`` read waits as well. Because the
+port drives these flops as data, the paths from ``hresetn`` to them are timed: the
+constraints bound them with ``set_max_delay`` at the ``hclk`` period less the AHB
+budget. ``ahb_hreadyout`` and ``ahb_hresp`` are high and OKAY from the first ``hclk``
+edge after ``hresetn`` falls.
 
 Done order and credits
 ----------------------
@@ -405,6 +486,18 @@ allocation and emptied from the head, so an export that finishes early (a parame
 export behind a memory export waiting for B responses, for example) waits for every
 older one.
 
+A back end marks its export complete with a pulse, and the head of the queue leaves on
+the done port at the edge after it was complete, one export an edge. ``ring_done`` is
+high in the cycle that ends with the E7 write of the last entry, so that done leaves 1
+edge after the write. ``col_done`` and ``mem_done`` are registered, 1 edge after the
+last word or the last B, so their dones leave 2 edges after. ``drop_done`` is a
+registered pulse in the cycle after E1 takes the last beat of a discarded export, so
+that done leaves 3 edges after the beat was accepted. Several exports can become done
+in one cycle, and the port then reports them on consecutive edges. The rule that
+*Alvine-EXP interface* states, and that the protocol models checked, is therefore: a
+done leaves within 3 edges after its export is done, or on the edge after the done of
+the export before it, whichever is later.
+
 Ring space is allocated in acceptance order, so entries are allocated in age order and
 a reader, which reads only exports that are done, frees them in that order. Credits
 are plain counts, and a count always frees the oldest allocated entries. A done out of
@@ -412,6 +505,12 @@ age order could let a reader free entries of a younger export while an older one
 owns the entries before them, but with exports accepted in age order and reported in
 acceptance order that collision cannot arise at the ports as specified. Credits that
 would push the free count above the ring size saturate it and set ``ERR.CREDIT``.
+
+A reader may credit an entry only after it has taken every read response that carries
+it. A credit for an entry whose request has been taken but not yet answered would let
+the next allocation overwrite the entry before its bank read, and the response would
+carry the new export's data. The block cannot see this, so the rule stands in
+*Alvine-EXP interface*, section Export done and reader credits.
 
 Reference model
 ---------------
@@ -422,7 +521,8 @@ their strobes, done order and fields, and the registers as the AHB side sees the
 converts in integer arithmetic, bit for bit as *Alvine-EXP interface*, section
 Conversion rules, says. It has no notion of cycles, so the testbench tells it when a
 first beat was accepted, when credits and B responses arrive, and which bursts had
-been offered when a core reset asserted. Its tests run with pytest or as
+been offered when a core reset asserted. An error response to a drained burst is not
+reported, as in the block. Its tests run with pytest or as
 ``python3 tests/test_model.py``.
 
 Note that in the normalized formats the only input that falls exactly halfway between

@@ -106,9 +106,11 @@ class Descriptor:
 def two_passes(desc, lanes=16):
     """A beat of this descriptor takes two cycles downstream.
 
-    Only the type, format and mask decide, as in the ready decode at the port, so a discarded export
-    runs at the rate its legal twin would (formats 6 and 7 count as not FP32).
+    A discarded export is taken at one beat an edge at either lane count, because the ready decode at
+    the port checks every illegal field as well.
     """
+    if not desc.legal():
+        return False
     if lanes == 8:
         return True
     kept = bin(desc.cmask & 0xF).count("1")
@@ -317,7 +319,8 @@ class AlvineModel:
         """rst_n asserted: the core domain but not the AXI write side, the ring contents or the fabric side.
 
         offered_bursts counts the bursts still waiting for B whose AW or first W beat was offered when the
-        reset asserted (all of them if None). Those are drained without a done; the rest are dropped.
+        reset asserted (all of them if None). Those are drained without a done, and an error response
+        among them is not reported, because its export was abandoned. The rest are dropped.
         """
         waiting = self.waiting_bursts()
         keep = len(waiting) if offered_bursts is None else offered_bursts
@@ -336,7 +339,6 @@ class AlvineModel:
         self.err = 0
         self.err_wave = 0
         self.done_count = 0
-        self.drain_failed = False
         self.core_in_reset = True
 
     def assert_power_on_reset(self):
@@ -348,9 +350,6 @@ class AlvineModel:
         if self.waiting_bursts():
             raise ModelError("the core domain left reset with a drained burst still waiting for B")
         self.core_in_reset = False
-        if self.drain_failed:
-            self.err |= ERR_AXI
-        self.drain_failed = False
 
     def reset_core(self):
         self.assert_core_reset()
@@ -445,7 +444,6 @@ class AlvineModel:
         failed = resp in (BRESP_SLVERR, BRESP_DECERR)
         record = burst.owner
         if record is None:
-            self.drain_failed |= failed
             return
         record.axi_error |= failed
         record.bursts_left -= 1

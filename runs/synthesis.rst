@@ -3,12 +3,12 @@ S1: first synthesis at 16 lanes
 
 The first synthesis of the full RTL, with every unit and all 12 macros, gave 45,849
 cells (16,240 registers) at ``PACK_LANES`` = 16, against the specification's planned
-50,000. A scratch run at 8 lanes, with the parameter overridden on the command line
+50,000 (the plan estimate column is the architecture plan's unit table). A scratch run at 8 lanes, with the parameter overridden on the command line
 and nothing committed, gave 39,760.
 
-================== ========== ========== ==========
-unit               16 lanes   8 lanes    plan
-================== ========== ========== ==========
+================== ========== ========== ==============
+unit               16 lanes   8 lanes    plan estimate
+================== ========== ========== ==============
 exp_input          1,898      1,893      2,500
 exp_sequencer      1,994      2,046      1,500
 exp_swizzle        2,925      1,890      2,000
@@ -20,7 +20,7 @@ exp_coalesce       16,731     16,715     12,000
 exp_regs           532        533        1,500
 top level          71         74         --
 total              45,849     39,760     46,000
-================== ========== ========== ==========
+================== ========== ========== ==============
 
 With the 15% that the clock tree and repair add, 16 lanes come to about 52,700 cells
 and 8 lanes to about 45,700, so 16 lanes lie nearest 50,000 and the parameter stays

@@ -147,7 +147,9 @@ def test_two_passes():
     assert not am.two_passes(am.Descriptor(type=am.MEMORY, fmt=convert.FP16))
     assert am.two_passes(am.Descriptor(type=am.PARAMETER, fmt=convert.UNORM8), lanes=8)
     assert not am.two_passes(am.Descriptor(type=am.POSITION, fmt=7))
-    assert am.two_passes(am.Descriptor(type=am.MEMORY, addr=0x1001))
+    assert not am.two_passes(am.Descriptor(type=am.MEMORY, addr=0x1001))
+    assert not am.two_passes(am.Descriptor(type=am.POSITION, swizzle=(0, 1, 2, 6)))
+    assert not am.two_passes(am.Descriptor(cmask=0), lanes=8)
     assert am.AlvineModel().export_cycles(am.Descriptor()) == 16
     assert am.AlvineModel(lanes=8).export_cycles(am.Descriptor()) == 32
 
@@ -380,6 +382,10 @@ def test_registers():
     assert model.ahb_read(am.REG_CTRL, size=1) == (am.ERROR, 0)
     assert model.ahb_write(am.REG_ID, 0) == am.OKAY
     assert model.ahb_read(am.REG_ID)[1] == 0x41455850
+    for address in (am.REG_STATUS, am.REG_ERR_WAVE, am.REG_PARAM_FREE, am.REG_POS_FREE, am.REG_DONE_COUNT):
+        before = model.ahb_read(address)
+        assert model.ahb_write(address, 0xFFFFFFFF) == am.OKAY
+        assert model.ahb_read(address) == before
 
     model.accept(uniform_export(am.Descriptor(wave=5, cmask=0), (0,) * 4))
     model.credit(True, 1)
@@ -412,6 +418,8 @@ def test_core_reset_drains_offered_bursts():
     model.assert_core_reset(offered_bursts=3)
     assert model.ahb_read(am.REG_CTRL) == (am.ERROR, 0)
     assert model.ahb_read(am.REG_ID) == (am.OKAY, 0x41455850)
+    assert model.ahb_write(am.REG_STATUS, 0) == am.ERROR
+    assert model.ahb_write(am.REG_ID, 0) == am.OKAY
     assert len(model.waiting_bursts()) == 3
     assert sum(burst.state == "dropped" for burst in model.bursts) == 12
     raised = False
@@ -421,12 +429,13 @@ def test_core_reset_drains_offered_bursts():
         raised = True
     assert raised
 
+    # An error response in the drain belongs to an abandoned export and is not reported
     model.b_response(am.BRESP_OKAY)
     model.b_response(am.BRESP_DECERR)
     model.b_response(am.BRESP_OKAY)
     model.release_core_reset()
     assert model.done == []
-    assert model.err == am.ERR_AXI and model.err_wave == 0
+    assert model.err == 0 and model.err_wave == 0
     assert model.ahb_read(am.REG_CTRL) == (am.OKAY, 1)
     assert model.param_ring.free == 2048 and model.param_ring.pointer == 0
     assert model.param_ring.contents[0] is not None
