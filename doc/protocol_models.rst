@@ -410,3 +410,19 @@ design choices that the design review and decision 2 rejected. Counterexamples 3
 with a registered ``drop_done``. Counterexample 1 comes from a variant of primitive
 setup. None of these variants is kept in the repository. The committed models pass
 with the choices above.
+
+Differences from the RTL as built
+---------------------------------
+
+Three decisions above were taken differently in the RTL, and the models were not
+rerun on them:
+
+* Decision 10: the coalescer keeps one address and tag entry per export, 32 deep,
+  rather than a 64-deep tag FIFO filled when AW is offered. Rows are freed only by their
+  B responses and at most 32 exports are open, so AW never waits on the tag store.
+* Decision 12: the ring's read side is held in reset through the AXI drain, together
+  with the rest of the core, and ``ring_req_ready`` rises only when the drain has ended.
+  No port then accepts a request while the logic behind it is in reset.
+* Decision 4: ``drop_done`` is a registered pulse, but it leaves the issue stage on the
+  edge on which the last beat is taken there, so a lone discarded export is still
+  reported within 3 edges of its last beat.
