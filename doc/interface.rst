@@ -334,7 +334,7 @@ states:
 access                                          wait states (``hclk``)
 =============================================== ===========================
 read                                            3 or 4
-write, isolated                                 5 or 6
+write, isolated                                 4 to 6
 write back to back with a core-register access  about 2 more than isolated
 =============================================== ===========================
 

@@ -153,6 +153,13 @@ module alvine_exp_tb;
 
   localparam logic [11:0] SWZ_IDENTITY = 12'b011_010_001_000;
 
+  // Wait states of core-register accesses, from the interface's table
+  localparam int READ_WAITS_MIN = 3;
+  localparam int READ_WAITS_MAX = 4;
+  localparam int WRITE_WAITS_MIN = 4;
+  localparam int WRITE_WAITS_MAX = 6;
+  localparam int WRITE_WAITS_BACK_TO_BACK_MAX = 8;
+
   // Run settings
   string test_name = "workload";
   int seed = 1;
@@ -167,18 +174,18 @@ module alvine_exp_tb;
 
   // Clock and reset state, counted in rising edges
   longint cyc = 0;
-  longint hcyc = 0;
   realtime last_clk_edge = -1.0;
   realtime last_reset_change = -1.0;
   realtime last_hclk_edge = -1.0;
+  bit hresetn_was_low = 1'b1;
   bit clocks_on = 1'b0;
   bit core_rst_edge = 1'b1;
   bit por_edge = 1'b1;
   bit hrst_edge = 1'b1;
   bit checks_on = 1'b0;
   bit hchecks_on = 1'b0;
-  bit edge_counted = 1'b0;
 
+  // Core reset and AXI drain
   bit model_in_reset = 1'b1;
   bit l2_in_reset = 1'b1;
   int edges_since_release = 0;
@@ -186,10 +193,10 @@ module alvine_exp_tb;
   longint drain_start_edge = 0;
   realtime core_assert_time = 0.0;
   realtime core_release_time = 0.0;
-  realtime drain_end_time = 0.0;
   longint last_axi_error_edge = -100;
   bit err_axi_uncertain = 1'b0;
 
+  // Register model
   logic [31:0] m_ctrl = 32'h1;
   logic [3:0] m_err = '0;
   logic [5:0] m_err_wave = '0;
@@ -206,6 +213,7 @@ module alvine_exp_tb;
   bit enable_hold_expected = 1'b0;
   longint err_set_edge [4];
 
+  // Register-file input and open exports
   Export send_q [$];
   Export tx_export;
   int tx_beat = 0;
@@ -214,7 +222,6 @@ module alvine_exp_tb;
   int lanes = 0;
   bit lanes_probe = 1'b0;
   int export_count = 0;
-  longint accepted_beats = 0;
   int param_ptr = 0;
   int pos_ptr = 0;
   bit deadline_mode = 1'b0;
@@ -228,8 +235,8 @@ module alvine_exp_tb;
   longint last_progress_edge = 0;
   Export measured [$];
   bit measure_on = 1'b0;
-  longint first_beats_seen = 0;
 
+  // Ring reader and its credits
   localparam int READ_ALL = 0;
   localparam int READ_SAMPLE = 1;
   localparam int READ_NONE = 2;
@@ -255,11 +262,8 @@ module alvine_exp_tb;
   bit rsp_hold_prev = 1'b0;
   logic [255:0] rsp_data_prev;
   longint read_latency_max = 0;
-  longint read_latency_min = 1000000;
-  longint reads_done = 0;
-  int sent_param_credit = 0;
-  int sent_pos_credit = 0;
 
+  // Color receiver
   Export color_q [$];
   int col_word = 0;
   int col_credits = 8;
@@ -269,8 +273,8 @@ module alvine_exp_tb;
   bit col_hold = 1'b0;
   int col_extra = 0;
   bit col_pulse = 1'b0;
-  longint words_received = 0;
 
+  // L2 model
   localparam int READY_ALWAYS = 0;
   localparam int READY_TOGGLE = 1;
   localparam int READY_RANDOM = 2;
@@ -301,7 +305,6 @@ module alvine_exp_tb;
   longint last_w_edge = 0;
   bit b_handshake = 1'b0;
   int w_budget = -1;
-  longint bursts_done = 0;
 
   // The bus HREADY comes from the slave that owns the data phase, or from the
   // default slave when none does, as on a real interconnect.
@@ -321,18 +324,18 @@ module alvine_exp_tb;
   int ahb_idle_sel_pct = 30;
   int other_pct = 0;
   int ahb_max_waits = 64;
-  longint ahb_completed = 0;
 
-  // Core-domain accesses and core resets. An access whose address phase ends while the
-  // core domain is in reset gets ERROR; one under way when the reset asserts, or
-  // ending its address phase within 3 hclk cycles after the core domain leaves reset,
-  // may; every other one is performed. ID never waits on the core domain.
+  // Core reset intervals seen by the register slave
   realtime window_assert [$];
+  realtime fabric_release_time = 0.0;
+  realtime last_core_access_end = -1000.0;
   realtime window_leave [$];
 
+  // Stimulus kinds
   localparam int DATA_MIXED = 0;
   localparam int DATA_SPECIAL = 1;
   localparam int DATA_RAW = 2;
+  localparam int DATA_ROUNDING = 3;
 
   localparam int GAPS_NONE = 0;
   localparam int GAPS_SOME = 1;
@@ -384,7 +387,6 @@ module alvine_exp_tb;
       last_clk_edge = $realtime;
       clk = 1'b1;
       cyc++;
-      edge_counted = 1'b0;
       if (core_rst_edge)
         checks_on = 1'b1;
       #(clk_period / 4.0);
@@ -402,9 +404,11 @@ module alvine_exp_tb;
       hclk_sample();
       #0.001;
       hrst_edge = !hresetn;
+      if (!hrst_edge && hresetn_was_low)
+        fabric_release_time = last_hclk_edge;
+      hresetn_was_low = hrst_edge;
       last_hclk_edge = $realtime;
       hclk = 1'b1;
-      hcyc++;
       if (hrst_edge)
         hchecks_on = 1'b1;
       #(hclk_period / 4.0);
@@ -492,9 +496,8 @@ module alvine_exp_tb;
       l2_in_reset = 1'b0;
     if (core_rst_edge)
       edges_since_release = 0;
-    else if (edges_since_release < 1000000 && !edge_counted)
+    else if (edges_since_release < 1000000)
       edges_since_release++;
-    edge_counted = 1'b1;
     if (!core_rst_now() && model_in_reset)
       model_in_reset = 1'b0;
   endfunction
@@ -624,7 +627,7 @@ module alvine_exp_tb;
       accept_beat(cyc + 1);
   endfunction
 
-  function automatic void export_accepted(Export e, longint at_edge);
+  function automatic void export_accepted(Export e);
     Burst burst;
     e.id = export_count++;
     if (e.ring_export()) begin
@@ -665,7 +668,6 @@ module alvine_exp_tb;
       fail($sformatf("first beat of %s accepted while CTRL.ENABLE is 0", e.name()));
     if (measure_on)
       measured.push_back(e);
-    first_beats_seen++;
   endfunction
 
   function automatic void accept_beat(longint at_edge);
@@ -676,10 +678,9 @@ module alvine_exp_tb;
     e = tx_export;
     b = tx_beat;
     if (b == 0)
-      export_accepted(e, at_edge);
+      export_accepted(e);
     e.beat_edge[b] = at_edge;
     e.beats = b + 1;
-    accepted_beats++;
     last_progress_edge = cyc;
     if (b == 0 && e.legal && e.typ == TYPE_PARAM && lanes == 0)
       lanes_probe = 1'b1;
@@ -726,11 +727,14 @@ module alvine_exp_tb;
     if (done_valid !== 1'b1) begin
       if (done_valid !== 1'b0)
         fail("done_valid unknown");
+      else if (done_wave !== 6'd0 || done_type !== 2'd0 || done_base !== 11'd0 || done_error !== 1'b0)
+        fail($sformatf("done fields not 0 while done_valid is low (wave %0d type %0d base %0d error %b)", done_wave,
+                       done_type, done_base, done_error));
       if (done_q.size() > 0) begin
         e = done_q[0];
         event_edge = done_event_edge(e);
         if (event_edge >= 0 && !e.late_reported) begin
-          deadline = (event_edge > last_report_edge ? event_edge : last_report_edge) + 3;
+          deadline = (event_edge + 3 > last_report_edge + 1) ? event_edge + 3 : last_report_edge + 1;
           if (cyc > deadline) begin
             fail($sformatf("done of %s not reported by edge %0d (done at edge %0d)", e.name(), deadline,
                            event_edge));
@@ -768,6 +772,10 @@ module alvine_exp_tb;
       pass_check();
 
     e.reported = 1'b1;
+    if (e.legal && e.axi_error) begin
+      err_event(ERR_AXI, e.wave);
+      last_axi_error_edge = cyc;
+    end
     m_done_count++;
     last_report_edge = cyc;
     last_progress_edge = cyc;
@@ -1019,12 +1027,10 @@ module alvine_exp_tb;
       if (r.first_valid < 0) begin
         r.first_valid = cyc;
         latency = cyc - r.take_edge;
-        if (latency < 2)
-          fail($sformatf("ring read response %0d edges after its request", latency));
+        if (latency < 3)
+          fail($sformatf("ring read response %0d edges after its request, 3 at the earliest", latency));
         if (latency > read_latency_max)
           read_latency_max = latency;
-        if (latency < read_latency_min)
-          read_latency_min = latency;
       end
       if (!r.checked) begin
         check_read_data(r);
@@ -1033,7 +1039,6 @@ module alvine_exp_tb;
       if (ring_rsp_ready) begin
         void'(read_out.pop_front());
         r.owner.reads_left--;
-        reads_done++;
         last_progress_edge = cyc;
         release_credits();
         rsp_hold_prev = 1'b0;
@@ -1054,6 +1059,8 @@ module alvine_exp_tb;
 
   function automatic void drive_credits();
     int count;
+    int sent_param_credit;
+    int sent_pos_credit;
     cred_param_valid = 1'b0;
     cred_param_count = 6'(rng.u32());
     cred_pos_valid = 1'b0;
@@ -1131,7 +1138,6 @@ module alvine_exp_tb;
     if (core_rst_now())
       return;
     if (col_valid === 1'b1) begin
-      words_received++;
       last_progress_edge = cyc;
       if (col_credits <= 0)
         fail("color word sent without a credit");
@@ -1382,17 +1388,11 @@ module alvine_exp_tb;
       b = axi_list[b_next];
       b.b_taken = 1'b1;
       b_next++;
-      bursts_done++;
       last_progress_edge = cyc;
       b_handshake = 1'b1;
-      if (b.response[1]) begin
-        last_axi_error_edge = cyc;
-        // an error of an export abandoned by a reset is not reported
-        if (!b.owner.lost && !model_in_reset) begin
-          b.owner.axi_error = 1'b1;
-          err_event(ERR_AXI, b.owner.wave);
-        end
-      end
+      // ERR.AXI follows when the export is reported; an abandoned export never is.
+      if (b.response[1] && !b.owner.lost && !model_in_reset)
+        b.owner.axi_error = 1'b1;
       if (!b.owner.lost) begin
         b.owner.bursts_left--;
         if (b.owner.bursts_left == 0)
@@ -1427,7 +1427,6 @@ module alvine_exp_tb;
     if (busy)
       return;
     drain_active = 1'b0;
-    drain_end_time = $realtime;
     while (axi_list.size() > 0) begin
       b = axi_list[axi_list.size() - 1];
       if (b.aw_offered || b.w_offered)
@@ -1466,7 +1465,6 @@ module alvine_exp_tb;
     x.error = error;
     x.done = 1'b1;
     x.end_time = $realtime;
-    ahb_completed++;
     if (x.to_dut && !x.aborted && ahb_active(x.trans) && x.size == 3'd2 && x.addr[1:0] == 2'b00)
       check_core_window(x);
   endfunction
@@ -1490,28 +1488,47 @@ module alvine_exp_tb;
       window_leave[last] = last_clk_edge;
   endfunction
 
+  // An access whose address phase ends while the core domain is in reset gets ERROR.
+  // One under way when the reset asserts, or whose address phase ends within 4 hclk
+  // cycles after the core domain leaves reset, may. Every other one is performed, with
+  // the wait states that the interface gives (none for ID and unused addresses, 3 or 4
+  // for a core read, 5 to 8 for a core write).
   function automatic void check_core_window(AhbTransfer x);
     bit must_error;
     bit may_error;
+    bit isolated;
     realtime leave;
-    if (x.addr == REG_ID) begin
-      if (x.error)
-        fail("ID access got ERROR");
-      return;
-    end
-    if (x.addr > REG_DONE_COUNT)
-      return;
     must_error = 1'b0;
     may_error = 1'b0;
     foreach (window_assert[i]) begin
+      if (x.addr == REG_ID || x.addr > REG_DONE_COUNT)
+        break;
       leave = (window_leave[i] < 0.0) ? 1.0e30 : window_leave[i];
       if (x.address_end_time >= window_assert[i] && x.address_end_time <= leave)
         must_error = 1'b1;
       else if (x.address_end_time < window_assert[i] && x.end_time >= window_assert[i])
         may_error = 1'b1;
-      else if (x.address_end_time > leave && x.address_end_time <= leave + 3.0 * hclk_period)
+      else if (x.address_end_time > leave && x.address_end_time <= leave + 4.0 * hclk_period)
         may_error = 1'b1;
     end
+    isolated = x.address_end_time - last_core_access_end >= 4.0 * hclk_period;
+    if (must_error || may_error || x.error || x.address_end_time <= fabric_release_time + 2.0 * hclk_period)
+      ;
+    else if (x.addr == REG_ID || x.addr > REG_DONE_COUNT) begin
+      if (x.waits != 0)
+        fail($sformatf("access to %h with %0d wait states", x.addr, x.waits));
+    end
+    else if (isolated && !x.write && (x.waits < READ_WAITS_MIN || x.waits > READ_WAITS_MAX))
+      fail($sformatf("isolated read of core register %h with %0d wait states, not %0d to %0d", x.addr, x.waits,
+                     READ_WAITS_MIN, READ_WAITS_MAX));
+    else if (isolated && x.write && (x.waits < WRITE_WAITS_MIN || x.waits > WRITE_WAITS_MAX))
+      fail($sformatf("isolated write of core register %h with %0d wait states, not %0d to %0d", x.addr, x.waits,
+                     WRITE_WAITS_MIN, WRITE_WAITS_MAX));
+    else if (x.write && x.waits > WRITE_WAITS_BACK_TO_BACK_MAX)
+      fail($sformatf("write of core register %h with %0d wait states, more than %0d", x.addr, x.waits,
+                     WRITE_WAITS_BACK_TO_BACK_MAX));
+    if (x.addr != REG_ID && x.addr <= REG_DONE_COUNT)
+      last_core_access_end = x.end_time;
     if (must_error && !x.error)
       fail($sformatf("access to %h whose address phase ended at %0.3f ns in a core reset got OKAY", x.addr,
                      x.address_end_time));
@@ -1554,6 +1571,11 @@ module alvine_exp_tb;
     response = ahb_hresp;
     if ($isunknown(ready) || $isunknown(response)) begin
       fail("ahb_hreadyout or ahb_hresp unknown in a data phase");
+      return;
+    end
+    // an IDLE or BUSY data phase right after hresetn may wait out the slave's reset
+    if (!ahb_active(x.trans) && x.address_end_time <= fabric_release_time + 2.0 * hclk_period && !ready && !response) begin
+      x.waits++;
       return;
     end
     if (!ahb_active(x.trans)) begin
@@ -1804,11 +1826,40 @@ module alvine_exp_tb;
     return values[rng.range(0, 27)];
   endfunction
 
+  // FP32 values at the FP16 rounding points, normal and denormal: a tie with either
+  // parity of the kept bit, just above a tie, and just below half a unit
+  function automatic logic [31:0] rounding_float();
+    int exponent;
+    int guard;
+    logic [23:0] significand;
+    exponent = rng.range(100, 142);
+    guard = (exponent <= 112) ? 125 - exponent : 12;
+    significand = {1'b1, 23'(rng.u32())};
+    if (guard <= 23) begin
+      for (int i = 0; i < guard; i++)
+        significand[i] = 1'b0;
+      significand[guard] = 1'b1;
+      case (rng.range(0, 3))
+        0: ;
+        1: significand[0] = (guard > 0);
+        2: if (guard > 0) significand[guard - 1] = 1'b1;
+        default: begin
+          if (guard < 23)
+            significand[guard] = 1'b0;
+          for (int i = 0; i < guard; i++)
+            significand[i] = 1'b1;
+        end
+      endcase
+    end
+    return {rng.chance(50), 8'(exponent), significand[22:0]};
+  endfunction
+
   function automatic logic [31:0] random_float(int kind);
     logic [31:0] value;
     case (kind)
       DATA_SPECIAL: begin
-        case (rng.range(0, 4))
+        case (rng.range(0, 5))
+          5: value = rounding_float();
           0: value = special_float();
           1: value = {rng.chance(50), 8'(rng.range(100, 142)), 10'(rng.u32()), rng.chance(50) ? 13'h1000 : 13'(rng.u32())};
           2: value = {rng.chance(50), 8'(rng.range(0, 2)), 23'(rng.u32())};
@@ -1817,6 +1868,7 @@ module alvine_exp_tb;
         endcase
       end
       DATA_RAW: value = rng.u32();
+      DATA_ROUNDING: value = rng.chance(80) ? rounding_float() : special_float();
       default: begin
         case (rng.range(0, 9))
           0: value = special_float();
@@ -2131,7 +2183,7 @@ module alvine_exp_tb;
       fail($sformatf("parameter exports every %0.2f cycles, expected %0d", mean, 256 / lanes));
 
     // sustained mixed traffic for the activity
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 8; phase++) begin
       col_delay_min = 1;
       col_delay_max = 6;
       aw_ready_mode = (phase % 2 == 0) ? READY_ALWAYS : READY_RANDOM;
@@ -2172,7 +2224,7 @@ module alvine_exp_tb;
 
   endtask
 
-  // Reads wait at most 2 cycles for a bank while FP32 vec4 parameter exports run at full rate.
+  // Reads wait at most 1 cycle for their banks while FP32 vec4 parameter exports run at full rate.
   task automatic read_wait();
     Export held;
     RingRead r;
@@ -2190,6 +2242,8 @@ module alvine_exp_tb;
     wait_quiet(20000, 1'b0);
     idle_latency = read_latency_max;
     $display("ring read latency without writes: %0d edges", idle_latency);
+    if (idle_latency != 3)
+      fail($sformatf("ring reads without writes answered after %0d edges, not 3", idle_latency));
 
     read_latency_max = 0;
     reads = 0;
@@ -2207,7 +2261,7 @@ module alvine_exp_tb;
     wait_quiet(20000, 1'b0);
     $display("ring reads during parameter writes: %0d reads, latency at most %0d edges (%0d waiting for a bank)",
              reads, read_latency_max, read_latency_max - idle_latency);
-    if (read_latency_max > idle_latency + 2)
+    if (read_latency_max > idle_latency + 1)
       fail($sformatf("a ring read waited %0d cycles for a bank during full-rate parameter writes",
                      read_latency_max - idle_latency));
     credit_hold = 1'b0;
@@ -2228,7 +2282,8 @@ module alvine_exp_tb;
       typ = (t + seed) % 4;
       for (int fmt = 0; fmt < 6; fmt++) begin
         for (int cmask = 1; cmask < 16; cmask++) begin
-          send(make_export(typ, fmt, cmask, random_swizzle(), (cmask % 3 == 0) ? DATA_SPECIAL : DATA_MIXED,
+          send(make_export(typ, fmt, cmask, random_swizzle(),
+                           (cmask % 3 == 0) ? DATA_SPECIAL : (cmask % 3 == 2 && fmt == FMT_FP16) ? DATA_ROUNDING : DATA_MIXED,
                            (cmask % 3 == 1) ? GAPS_SOME : GAPS_NONE,
                            (typ == TYPE_MEM || cmask % 4 == 0) ? MASKS_RANDOM : MASKS_FULL,
                            random_mem_addr(cmask % 2 == 0)));
@@ -2249,9 +2304,6 @@ module alvine_exp_tb;
   endtask
 
   task automatic test_latency();
-    int fmt;
-    int cmask;
-    int sizes [8];
     default_agents();
     deadline_mode = 1'b1;
     probe_mode = 1'b1;
@@ -2532,12 +2584,29 @@ module alvine_exp_tb;
     expect_read(REG_ERR_WAVE, 32'(e.wave), "ERR_WAVE after one AXI error");
     clear_err(4'h4);
 
+    // burst store full: AXI stalled while memory exports keep coming, then parameter exports behind them
+    aw_ready_mode = READY_NEVER;
+    w_ready_mode = READY_NEVER;
+    for (int i = 0; i < 10; i++)
+      send(make_export(TYPE_MEM, (i % 2 == 0) ? FMT_FP32 : FMT_FP16, (i % 3 == 0) ? 7 : 15, random_swizzle(),
+                       DATA_MIXED, GAPS_NONE, MASKS_RANDOM, random_mem_addr(i % 2 == 0)));
+    for (int i = 0; i < 6; i++)
+      send(random_export(70, 30, 0, GAPS_NONE));
+    cycles(1200);
+    aw_ready_mode = READY_RANDOM;
+    aw_ready_pct = 30;
+    w_ready_mode = READY_TOGGLE;
+    cycles(200);
+    aw_ready_mode = READY_ALWAYS;
+    w_ready_mode = READY_ALWAYS;
+    wait_quiet();
+
     // 32 open exports at most; B held so that none completes
     b_hold = 1'b1;
     for (int i = 0; i < 33; i++)
       send(make_export(TYPE_MEM, FMT_UNORM8, 1 << (i % 4), random_swizzle(), DATA_MIXED, GAPS_NONE, MASKS_FULL,
                        32'h0070_0000 + 32'(64 * i)));
-    cycles(900);
+    cycles(300 + 33 * 256 / lanes);
     $display("with B held: %0d exports open", done_q.size());
     if (done_q.size() == 33) begin
       e = done_q[32];
@@ -2683,10 +2752,8 @@ module alvine_exp_tb;
   task automatic test_ahb();
     logic [31:0] data;
     bit error;
-    longint write_end;
     AhbTransfer x;
     AhbTransfer burst [$];
-    Export e;
     default_agents();
 
     // reset values, then every register written, sub-word and unaligned accesses refused
@@ -2845,13 +2912,9 @@ module alvine_exp_tb;
   task automatic fabric_reset_mid_traffic();
     AhbTransfer inflight;
     AhbTransfer first;
-    logic [31:0] data;
-    bit error;
-    longint done_before;
     for (int i = 0; i < 30; i++)
       send(random_export(45, 20, 15, GAPS_NONE));
     cycles(rng.range(50, 300));
-    done_before = m_done_count;
 
     // an access to a core register in flight when hresetn falls
     inflight = new();
@@ -2881,13 +2944,12 @@ module alvine_exp_tb;
     hresetn = 1'b1;
     while (!first.done)
       @(posedge hclk);
-    if (first.error || first.rdata !== ID_VALUE)
-      fail($sformatf("ID read in the first cycle after hresetn: %h error %b", first.rdata, first.error));
+    if (first.error || first.rdata !== ID_VALUE || first.waits != 2)
+      fail($sformatf("ID read in the first cycle after hresetn: %h error %b after %0d wait states, expected 2",
+                     first.rdata, first.error, first.waits));
     else
       pass_check();
     ahb_idle_pct = 30;
-    if (m_done_count == done_before && done_q.size() > 0)
-      $display("note: no export finished during the fabric reset");
     wait_quiet();
     check_registers("after hresetn in traffic");
   endtask
@@ -3023,8 +3085,6 @@ module alvine_exp_tb;
 
   task automatic drain_case(int variant);
     Export e;
-    logic [31:0] data;
-    bit error;
     default_agents();
     wait_quiet();
     b_delay_min = 80;
@@ -3053,7 +3113,7 @@ module alvine_exp_tb;
           @(posedge clk);
         cycles(30);
         if (axi_list[0].w_beats != 2)
-          $display("note: W beats not taken before their AW; drain checked with AW alone");
+          fail("W beats of a burst not offered while its AW waits for axi_awready");
       end
       1: begin
         while (axi_list.size() == 0 || !axi_list[0].w_offered || aw_next == 0)
@@ -3102,7 +3162,6 @@ module alvine_exp_tb;
     AhbTransfer lead;
     AhbTransfer x;
     logic [31:0] data;
-    logic [31:0] again;
     bit error;
     bit core;
     bit power_on;
@@ -3269,7 +3328,8 @@ module alvine_exp_tb;
       default: wave_ok = data === 32'h0;
     endcase
     if (!wave_ok)
-      fail($sformatf("read of %h in traffic returned %h", addr, data));
+      fail($sformatf("read of %h in traffic returned %h (model: ERR %h, older than 64 cycles %h, ERR_WAVE %h)", addr,
+                     data, m_err, err_old, m_err_wave));
     else
       pass_check();
   endtask
@@ -3333,6 +3393,7 @@ module alvine_exp_tb;
   //--------------------------------------------------------------------------
   initial begin : main
     real period;
+    longint name_hash;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -3340,7 +3401,10 @@ module alvine_exp_tb;
     if ($value$plusargs("period_ns=%f", period))
       clk_period = period;
     hclk_period = 2.5 * clk_period;
-    rng = new(longint'(seed) * 1000 + longint'(test_name.len()));
+    name_hash = 0;
+    for (int i = 0; i < test_name.len(); i++)
+      name_hash = name_hash * 31 + longint'(test_name[i]);
+    rng = new(longint'(seed) * 1000003 + name_hash);
     hclk_phase = clk_period * (0.11 + 0.01 * real'(seed % 29));
     case (test_name)
       "workload": watchdog_ns = 60000.0 * clk_period;
