@@ -381,10 +381,11 @@ def check_macros(design, lef, failures):
     if labels != RING_ORDER:
         faults.append(f"banks from west to east are {labels}")
     for index, (_, name) in enumerate(banks):
-        wanted = "FN" if index % 2 == 0 else "N"
+        wanted = "S" if index % 2 == 0 else "FS"
         orient = design["components"][name]["orient"]
         if orient != wanted:
-            faults.append(f"{name} is {orient}, wanted {wanted} so its pins face the channel")
+            faults.append(f"{name} is {orient}, wanted {wanted} so its pins face the channel "
+                          "and its read pins the read-port strip")
     if len({boxes[name][1] for _, name in banks}) != 1:
         faults.append("banks are not in one row")
     elif banks and boxes[banks[0][1]][3] < y1 - 0.12 * (y1 - y0):

@@ -109,7 +109,10 @@ if {[llength $param_banks] != 8 || [llength $pos_banks] != 2} {
 
 # Ring banks
 # Banks j and j+4 share a slot bus, so they stand as a mirrored pair around one pin channel.
-# Pairs from west to east: P0|P4, P1|P5, Q0|Q1, P2|P6, P3|P7, under the read-port strip.
+# Pairs from west to east: P0|P4, P1|P5, Q0|Q1, P2|P6, P3|P7, under the read-port strip. The
+# banks stand upside down (R180 and MX), so that their read data pins, at the foot of the pin
+# edge, face the read-port strip and the write data pins come near the channel's mouth. Upright,
+# both buses crossed in the lower channel and the band under the row overflowed at global route.
 set read_strip_height 10.8
 set pairs [list \
   [list [lindex $param_banks 0] [lindex $param_banks 4]] \
@@ -123,13 +126,15 @@ if {$spare_width < 0} {
 }
 
 # Spare width goes between the pairs only where it makes rows of some use, else to both ends.
+# Pairs without rows between them still stand 0.54 um apart, because the M4 obstructions of
+# abutting banks come closer than the spacing rule allows.
 set least_gap [expr {14.0 + 2 * $macro_halo}]
 if {$spare_width / 6.0 >= $least_gap} {
   set pair_gap [expr {$spare_width / 6.0}]
   set end_gap $pair_gap
 } else {
-  set pair_gap 0.0
-  set end_gap [expr {$spare_width / 2.0}]
+  set pair_gap 0.54
+  set end_gap [expr {($spare_width - 4 * $pair_gap) / 2.0}]
 }
 set bank_y [expr {$core_top - $read_strip_height - $bank_height}]
 set x [expr {$core_left + $end_gap}]
@@ -137,9 +142,9 @@ set channels {}
 foreach pair $pairs {
   lassign $pair west_bank east_bank
   set x [snap $x $site_width]
-  place_macro -macro_name $west_bank -location [list $x $bank_y] -orientation MY
+  place_macro -macro_name $west_bank -location [list $x $bank_y] -orientation R180
   set east_x [expr {$x + $bank_width + $channel_width}]
-  place_macro -macro_name $east_bank -location [list $east_x $bank_y] -orientation R0
+  place_macro -macro_name $east_bank -location [list $east_x $bank_y] -orientation MX
   lappend channels [list [expr {$x + $bank_width}] $east_x]
   set x [expr {$x + $pair_width + $pair_gap}]
 }

@@ -80,7 +80,7 @@ $(PNR_DIR)/%.func.sha256: $(PNR_DIR)/%.odb $(FLOW_SCRIPTS)/timing.tcl $(PNR_DIR)
 $(PNR_DIR)/%.shift.sha256: $(PNR_DIR)/%.odb $(FLOW_SCRIPTS)/timing.tcl $(PNR_DIR)/settings.sha256 FORCE
 	$(call stage_stamp,$(FLOW_SHIFT_SDC))
 
-.PRECIOUS: $(PNR_DIR)/%.sha256
+.PRECIOUS: $(PNR_DIR)/%.func.sha256 $(PNR_DIR)/%.shift.sha256 $(PNR_DIR)/%.image.sha256
 
 $(PNR_DIR)/5_place.check.sha256: $(PNR_DIR)/5_place.odb $(FLOW_SCRIPTS)/check_floorplan.py \
   $(wildcard $(FLOW_SCRIPTS)/*.tcl) FORCE

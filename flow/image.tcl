@@ -1,4 +1,4 @@
-# Picture of a placed design, drawn from its DEF
+# Picture of a placed or routed design, drawn from its DEF
 
 set platform $::env(PLATFORM_DIR)
 
@@ -10,7 +10,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(FLOW_DEF)
 
-# Cells, macros, pins and regions, without the supply straps and signal wires
+# Cells, macros, pins and regions, without the supply straps, and signal wires where asked
 gui::show {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
@@ -19,5 +19,11 @@ gui::show {
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(FLOW_WIRES)]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+  }
   save_image -width 1600 $::env(FLOW_IMAGE)
 } false

@@ -5,9 +5,9 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 
 # Compaction density
-# Cells of the compaction region are padded so that, at the placement density of 60%, they fill
-# their region at about 35%.
-set place_density 0.6
+# Cells of the compaction region are padded so that, at the placement density of 65%, they fill
+# their region at about 35%. At 60% the wires were 2% longer and global route overflowed more.
+set place_density 0.65
 set compact_density 0.35
 set compact_names {}
 set compact_sites 0
@@ -27,6 +27,47 @@ set padding [expr {round($average_sites * ($place_density / $compact_density - 1
 set_placement_padding -instances [get_cells $compact_names] -left $padding -right $padding
 puts [format "Compaction cells: %d, %.1f sites on average, padded by %d on each side" \
   [llength $compact_names] $average_sites $padding]
+
+# Port buffers
+# Every port that switches meets a buffer, an inverter or a register, never logic directly, so that
+# its pin sees one known cell. Ports that synthesis left on logic get a buffer here, held through
+# placement and repair, which would otherwise take out buffers that they did not make.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+      -buffer_name ${name}_port -net_name ${name}_port]
+  } else {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
+      -buffer_name ${name}_port -net_name ${name}_port]
+  }
+  lappend port_buffers $buffer
+}
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
+}
+puts "Port buffers: [llength $port_buffers]"
 
 # Global placement
 # The scan enable tree is held through it, and freed for the stitch and for repair.

@@ -83,7 +83,37 @@ puts $channel ""
 close $channel
 
 # Clock trees
+# Insertion delay and spread over the registers' clock pins, macros and clock gates left out, each
+# pin at the mean of its early and late arrival, then the timer's own latency and skew reports.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set block [ord::get_db_block]
+  set channel [open $report a]
+  puts $channel [format "%-6s %-6s %9s %9s %9s %9s %9s" clock corner registers "min ps" "mean ps" "max ps" "spread"]
+  foreach clock $clocks {
+    foreach corner $corners {
+      set arrivals {}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL" || [[$iterm getInst] isBlock] ||
+            [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+          lappend arrivals [expr {($early + $late) / 2.0}]
+        }
+      }
+      if {[llength $arrivals] == 0} {
+        error "no register clock arrival of $clock at $corner"
+      }
+      set sorted [lsort -real $arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts $channel [format "%-6s %-6s %9d %9.1f %9.1f %9.1f %9.1f" $clock $corner [llength $arrivals] \
+        [lindex $sorted 0] $mean [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+    }
+  }
+  puts $channel ""
+  close $channel
   foreach corner $corners {
     report_clock_latency -corner $corner >> $report
     report_clock_skew -setup -corner $corner >> $report
