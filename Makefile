@@ -56,7 +56,7 @@ endif
 -include model/murphi/model.mk
 
 # Continuous integration: the function checks of sign-off, the flow through
-# placement with its checks, equivalence of the placed flow's netlist, and the
+# placement with its checks, equivalence of the placed netlist with the RTL, and the
 # early sign-off of the placed design
 CI_CHECKS ?= lock,design,bench,mutants
 CI_CORES ?= 8
@@ -73,7 +73,7 @@ ci-function:
 ci-layout: test-model
 	$(MAKE) synth
 	$(MAKE) place-ci
-	$(MAKE) equiv
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_place.def --out build/signoff/ci_early -j 4
 
 # Reference model's own tests

@@ -335,3 +335,5 @@ check_supplies
 
 write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def
+# Netlist of the placed design, with scan, for the equivalence proof
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} [file rootname $::env(FLOW_OUT)].v
