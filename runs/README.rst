@@ -12,11 +12,14 @@ S1    1b5607d   synthesis     --             --           --        --        --
 P1    e576b96   placement     -13.9          -13.9        met       --        --        9,595                 scan enable timed at shift
 P2    77e5322   placement     -127.2         -404.6       met       --        --        10,020                ring channel read registers
 P3    7c687be   placement     +27.0 (met)    0            met       --        --        10,072                trial netlist placed
+R1    b02e540*  GDS           +51.4 (met)    0            +6.9 FF   3         0         10,117                first full pass
 ===== ========= ============= ============== ============ ========= ========= ========= ===================== ==============================
 
-Overflow and DRC counts start with global and detailed routing, which no run has
-reached yet. Hold is met at the slow corner with ideal clocks; hold at the fast corner
-is judged after the clock tree.
+R1 ran the flow of commit b02e540 on an older netlist (marked \*), whose coalescer
+was not yet committed and which had no ring channel read registers; its DRC figure is
+the router's violation count, not the kit's deck, which has not run. Hold before the
+clock tree is met at the slow corner with ideal clocks.
 
 * synthesis.rst: S1, the first synthesis and the lane count.
 * placement.rst: P1 to P3, the first placements and the two fixes they led to.
+* layout_first_pass.rst: R1, the first pass through the tree and routing to GDS.
