@@ -13,6 +13,12 @@ SLOW_LIBERTY := $(strip $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ S
                   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
 MACRO_LIBERTY := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
 
+# Layout's repair also uses RVT cells, so the equivalence check of a layout
+# netlist reads every flavour
+RVT_LIBERTY := $(strip $(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                 $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*)))
+EQUIV_LIBERTY := $(SLOW_LIBERTY) $(RVT_LIBERTY) $(MACRO_LIBERTY)
+
 # Versions that go into the stage stamps
 SYNTH_TOOL_VERSION := $(shell $(GATESYN) --version 2>&1 | head -1)
 EQUIV_TOOL_VERSION := $(shell $(EQCHECK) --version 2>&1 | head -1)
@@ -35,7 +41,7 @@ endef
 # Equivalence: the check refuses paths through links, so it runs in the real
 # folder, with its inputs one folder below.
 EQUIV_WALL_S := 3600
-EQUIV_TOOL_FILES := tools/eqcheck_job.py tools/tools.mk $(SLOW_LIBERTY) $(MACRO_LIBERTY)
+EQUIV_TOOL_FILES := tools/eqcheck_job.py tools/tools.mk $(EQUIV_LIBERTY)
 
 define run_equivalence
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/report.json $(EQUIV_DIR)/eqcheck.log
@@ -44,6 +50,6 @@ define run_equivalence
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	$(PYTHON) tools/eqcheck_job.py --work $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) \
 	  --findings $(EQUIV_DIR)/in/findings.txt --top $(TOP) --clock clk --clock hclk --constant scan_en=0 \
-	  --remove-port scan_out --liberty $(SLOW_LIBERTY) $(MACRO_LIBERTY) --wall $(EQUIV_WALL_S)
+	  --remove-port scan_out --liberty $(EQUIV_LIBERTY) --wall $(EQUIV_WALL_S)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml
 endef
