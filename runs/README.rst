@@ -13,6 +13,8 @@ P1    e576b96   placement     -13.9          -13.9        met       --        --
 P2    77e5322   placement     -127.2         -404.6       met       --        --        10,020                ring channel read registers
 P3    7c687be   placement     +27.0 (met)    0            met       --        --        10,072                trial netlist placed
 R1    b02e540*  GDS           +51.4 (met)    0            +6.9 FF   3         0         10,117                first full pass
+P4    d82aed8   placement     -59.6          -141.0       met       --        --        10,001                packer stage 2 is next
+R2    d82aed8   GDS           +81.3 (met)    0            +5.5 FF   3         0         --                    committed design routed
 ===== ========= ============= ============== ============ ========= ========= ========= ===================== ==============================
 
 R1 ran the flow of commit b02e540 on an older netlist (marked \*), whose coalescer
@@ -23,3 +25,4 @@ clock tree is met at the slow corner with ideal clocks.
 * synthesis.rst: S1, the first synthesis and the lane count.
 * placement.rst: P1 to P3, the first placements and the two fixes they led to.
 * layout_first_pass.rst: R1, the first pass through the tree and routing to GDS.
+* current.rst: P4 and R2, the committed design placed by CI and routed to GDS.
