@@ -10,7 +10,10 @@ the plan, rows 13 to 18 from the review of the changes.
 
 The bench runs named below are runs of the top-level testbench (workload, formats,
 latency, backpressure, ring_wrap, done_order, illegal, ahb, resets_alone, resets_min,
-axi_drain). Some checks are made in every run: done order and fields at every done,
+axi_drain). Runs named "directed run" belong to the second, directed testbench
+(credit_hold, w_first, done_timing, unaligned, axi_reset, por_ahb, fp16_merge,
+mem_stall), which replays the protocol models' counterexamples and these rows' cases.
+Some checks are made in every run: done order and fields at every done,
 the done deadline of the discarded, color and memory exports at the head of the
 queue, ``rf_ready`` low after a two-pass beat, every ring response, link word and W
 beat against the bench's own expected data, and the ports during reset. A random
@@ -164,7 +167,8 @@ says so.
      - A power-on reset ``por_n``, asserted with L2's reset, clears the AXI side.
      - every bench run, which begins with ``por_n`` from its start state (random in the
        sign-off's bench runs), bench run axi_drain (``por_n`` with bursts under way and
-       B responses owed), bench run resets_min (``por_n`` at minimum length)
+       B responses owed), bench run resets_min (``por_n`` at minimum length), directed
+       run por_ahb (power-up and ``por_n`` alone in mid-traffic)
    * - 14
      - If done were reported in a wavefront age order other than acceptance order, a
        reader would return credits for a younger export while an older one still owns
@@ -175,7 +179,8 @@ says so.
        age order is acceptance order, and allocation and done follow it. The
        collision cannot arise at the ports as specified, and the design is unchanged.
      - done order checked at every done in every bench run, bench run done_order,
-       bench run ring_wrap (credits across the wrap)
+       bench run ring_wrap (credits across the wrap), directed run credit_hold
+       (credits only after the response, last pair held back)
    * - 15
      - The slave's address capture is held by the synchronized fabric reset for 2
        edges after ``hresetn`` rises, so an AHB transfer in the first cycle after
@@ -184,7 +189,8 @@ says so.
      - The capture is qualified by the ``hresetn`` port, and ``ahb_hreadyout`` stays
        low in the transfer's data phase until the internal reset ends.
      - bench run ahb, bench run resets_alone (access in the first cycle after
-       ``hresetn``)
+       ``hresetn``), directed run por_ahb (a CTRL write in the first cycle after
+       release, HREADY from a default slave, read back)
    * - 16
      - ``rst_n`` falls while a burst's AW is offered but not accepted. The drain counts
        only accepted bursts, drops ``axi_awvalid`` before ``axi_awready`` and leaves
@@ -192,7 +198,8 @@ says so.
      - serious
      - AW stays offered through the drain until accepted, and a burst is owed once its
        AW or its first W beat has been offered.
-     - bench run axi_drain (reset with AW offered and ``axi_awready`` low)
+     - bench run axi_drain (reset with AW offered and ``axi_awready`` low), directed
+       run axi_reset (AW offered and not accepted while L2 holds both W beats)
    * - 17
      - The drain's state machine reads ``core_rst``, which asserts asynchronously, as
        data, so the reset can arrive inside a flop's setup window and the state can go
@@ -200,8 +207,10 @@ says so.
      - serious
      - The drain is controlled from ``core_rst_seen``, a copy of ``rst_n`` synchronized
        on both its assertion and its release.
-     - clock-domain crossing check in sign-off, bench run resets_min (reset asserted
-       at every phase of a ``clk`` cycle)
+     - bench run resets_min (reset asserted at every phase of a ``clk`` cycle),
+       directed run w_first (``rst_n`` in the cycle after AWVALID rises). The crossing
+       check of sign-off has not passed yet: its first run found the crossings
+       unlisted. No simulation shows metastability itself.
    * - 18
      - The ``clock_gate`` wrapper opens the gate during reset, so the burst FIFO rows,
        the W holding register and the crossing data load new values while the drain
@@ -209,4 +218,5 @@ says so.
      - serious
      - These registers sit behind ``clock_gate_keep``, which has no reset term.
      - bench run axi_drain (drained W beats compared with the bench's expected bursts),
-       bench run resets_alone
+       bench run resets_alone, directed run axi_reset (12 drained bursts with partial
+       strobes, each checked against its own data and strobes)
