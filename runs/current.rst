@@ -53,10 +53,21 @@ about 4,700 hold buffers over the tree and routing stages. The ``clk`` tree reac
 FF (spread 55 ps); the tree builder kept 43 ps of skew back against its 30 ps bound.
 ``hclk`` reaches 59 registers at 113 ps and 64 ps, spread under 2 ps.
 
-Not yet run on R2 when this record was written: the full sign-off (DRC, LVS, power,
-IR drop, gate simulation, equivalence of the final netlist, crossings). The register
-spread at SS (64 ps) is larger than the ports' skew budget allows for port registers,
-which the sign-off clocks check will judge.
+A first full sign-off run on R2 had given these verdicts when this record was written
+(DRC, gate simulation, mutants and the clocks check had not finished):
+
+.. code-block:: text
+
+   PASS  size, design, bench, coverage, placement, grid, lvs, parasitics,
+         electrical, slack (39 of 39), corners, macros
+   FAIL  structure   21 constant outputs and 31 unread inputs not listed
+   FAIL  crossings   171 crossings with no [[crossing]] entry
+   FAIL  equiv       16 scan outputs and 17,306 registers differ (scan not declared)
+   ERROR power, ir   workload fails on the final netlist: scan_out not 0
+
+The equivalence failures come from the inserted scan, which the configuration now
+declares under [[inserted]]. The power and IR errors come from the testbench, which
+requires ``scan_out`` to stay 0, true of the RTL but not of the stitched netlist.
 
 .. image:: alvine_exp_routed.png
    :width: 480
