@@ -7,17 +7,18 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Slow corner, LVT first since the first Liberty file sets the units. RVT is
-# kept for leakage recovery after routing, so synthesis maps to LVT and SLVT.
-SLOW_LIBERTY := $(strip $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
-                  $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+# Slow-corner cell Liberty of the flavours given, in that order
+slow_liberty = $(strip $(foreach vt,$(1),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                 $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+
+# LVT first since the first Liberty file sets the units. RVT is kept for leakage
+# recovery after routing, so synthesis maps to LVT and SLVT.
+SLOW_LIBERTY := $(call slow_liberty,LVT SLVT)
 MACRO_LIBERTY := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
 
 # Layout's repair also uses RVT cells, so the equivalence check of a layout
 # netlist reads every flavour
-RVT_LIBERTY := $(strip $(foreach group,AO INVBUF OA SEQ SIMPLE,\
-                 $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*)))
-EQUIV_LIBERTY := $(SLOW_LIBERTY) $(RVT_LIBERTY) $(MACRO_LIBERTY)
+EQUIV_LIBERTY := $(call slow_liberty,LVT SLVT RVT) $(MACRO_LIBERTY)
 
 # Versions that go into the stage stamps
 SYNTH_TOOL_VERSION := $(shell $(GATESYN) --version 2>&1 | head -1)
