@@ -1,8 +1,9 @@
 // One packer lane: FP32 to the export format in two register stages. The first
 // stage classifies the input and forms the part of the scaled significand that can
-// reach the result, as a 17-bit word with a right shift still to apply. The second
-// stage shifts, rounds to nearest even and negates in one incrementer. Constant
-// results (clamps, infinities, NaN, zeros) and FP32 skip the second stage's logic.
+// reach the result, as a 17-bit word with a right shift still to apply, and decodes
+// that shift. The second stage shifts, rounds to nearest even and negates, with the
+// increment formed beside the rounding decision. Constant results (clamps,
+// infinities, NaN, zeros) and FP32 skip the second stage's logic.
 module exp_convert (
   input  logic        clk_e2,
   input  logic        clk_e3,
@@ -10,10 +11,6 @@ module exp_convert (
   input  logic [31:0] value,
   output logic [31:0] result
 );
-
-  localparam logic [1:0] MODE_RAW   = 2'd0;
-  localparam logic [1:0] MODE_ROUND = 2'd1;
-  localparam logic [1:0] MODE_CONST = 2'd2;
 
   // Input fields
   logic        sign;
@@ -47,7 +44,6 @@ module exp_convert (
   // or its guard, and shift it right by 126 + 16 - k - e. Because 2^k - 1 is odd, the
   // bits below the guard are all zero only for v = 0.5, so the sticky bit needs no
   // shifter of its own.
-  logic [39:0] minuend;
   logic [39:0] subtrahend;
   logic [16:0] scaled;
   logic [4:0]  norm_amount;
@@ -55,13 +51,46 @@ module exp_convert (
   logic        norm_under;
   logic        norm_sticky;
 
-  assign minuend     = {significand, 16'd0};
   assign subtrahend  = {16'd0, significand} << low_shift;
-  assign scaled      = 17'((minuend - subtrahend) >> 23);
   assign norm_amount = 5'(8'd126 + {4'd0, low_shift} - exponent);
   assign norm_over   = exponent >= 8'd127;
   assign norm_under  = exponent < 8'd110 + {4'd0, low_shift};
   assign norm_sticky = (exponent != 8'd126) | (fraction != 23'd0);
+
+  // The minuend's low 16 bits are zero, so they only pass a borrow when the
+  // subtrahend's are zero too. The upper 24 bits are a parallel-prefix adder of the
+  // significand and the inverted subtrahend, which keeps the stage to a few levels.
+  logic [23:0] sum_a;
+  logic [23:0] sum_b;
+  logic        carry_low;
+  logic [23:0] generate_bits;
+  logic [23:0] propagate_bits;
+  logic [23:0] group_generate;
+  logic [23:0] group_propagate;
+  logic [23:0] carries;
+  logic [23:0] difference;
+
+  assign sum_a          = significand;
+  assign sum_b          = ~subtrahend[39:16];
+  assign carry_low      = subtrahend[15:0] == 16'd0;
+  assign generate_bits  = sum_a & sum_b;
+  assign propagate_bits = sum_a ^ sum_b;
+
+  always_comb begin
+    group_generate     = generate_bits;
+    group_propagate    = propagate_bits;
+    group_generate[0]  = generate_bits[0] | (propagate_bits[0] & carry_low);
+    for (int span = 1; span < 24; span = span * 2) begin
+      for (int i = 23; i >= span; i--) begin
+        group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i - span];
+      end
+    end
+  end
+
+  assign carries    = {group_generate[22:0], carry_low};
+  assign difference = propagate_bits ^ carries;
+  assign scaled     = difference[23:7];
 
   // FP16: normal results keep the exponent field above the fraction, so a carry out
   // of the rounding reaches the exponent and 0x7BFF rounds up to infinity.
@@ -88,16 +117,24 @@ module exp_convert (
 
   assign half_small_sticky = (fraction & half_keep) != 23'd0;
 
-  // First stage result: mode and payload. A rounded payload holds the word in
-  // [16:0], the shift in [21:17], sticky, negate, FP16 sign and 8-bit width above.
-  logic [1:0]  mode;
+  // First stage result: the payload, and whether it is to be rounded. A rounded
+  // payload holds sticky, negate, FP16 sign and 8-bit width above bit 16, and the
+  // FP16 word in [16:0]. The normalized formats' word is registered straight from
+  // the subtraction instead, since that is the stage's longest path. The right
+  // shift travels beside them, decoded into a coarse select (0, 4, 8, 12 or 16
+  // bits) and a fine one (0 to 3 bits), so that the second stage shifts in two
+  // AND-OR levels.
+  logic        round;
+  logic        normalized;
   logic [31:0] payload;
+  logic [4:0]  amount;
 
   always_comb begin
-    mode    = MODE_CONST;
-    payload = 32'd0;
+    round      = 1'b0;
+    normalized = 1'b0;
+    payload    = 32'd0;
+    amount     = 5'd0;
     if (is_fp32) begin
-      mode    = MODE_RAW;
       payload = value;
     end else if (is_fp16) begin
       if (is_nan) begin
@@ -105,13 +142,14 @@ module exp_convert (
       end else if (half_over) begin
         payload[15:0] = {sign, 15'h7C00};
       end else if (half_normal) begin
-        mode    = MODE_ROUND;
+        round   = 1'b1;
         payload = {6'd0, 1'b0, sign, 1'b0, half_normal_sticky, 5'd0,
                    1'b0, exponent[4:0] + 5'd16, fraction[22:12]};
       end else if (half_small) begin
-        mode    = MODE_ROUND;
-        payload = {6'd0, 1'b0, sign, 1'b0, half_small_sticky, half_amount,
+        round   = 1'b1;
+        payload = {6'd0, 1'b0, sign, 1'b0, half_small_sticky, 5'd0,
                    6'd0, significand[23:13]};
+        amount  = half_amount;
       end else begin
         payload[15:0] = {sign, 15'h0000};
       end
@@ -128,58 +166,104 @@ module exp_convert (
           default: payload[15:0] = 16'h0081;
         endcase
       end else begin
-        mode    = MODE_ROUND;
-        payload = {6'd0, narrow, 1'b0, is_signed & sign, norm_sticky, norm_amount,
-                   scaled};
+        round      = 1'b1;
+        normalized = 1'b1;
+        payload    = {6'd0, narrow, 1'b0, is_signed & sign, norm_sticky, 5'd0,
+                      17'd0};
+        amount     = norm_amount;
       end
     end
   end
 
-  logic [1:0]  mode_q;
-  logic [31:0] payload_q;
+  // Shift decode. Rounded amounts lie in 0 to 16.
+  logic [4:0] coarse_select;
+  logic [3:0] fine_select;
 
-  always_ff @(posedge clk_e2) begin
-    mode_q    <= mode;
-    payload_q <= payload;
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      coarse_select[k] = amount[4:2] == 3'(k);
+    end
+    for (int j = 0; j < 4; j++) begin
+      fine_select[j] = amount[1:0] == 2'(j);
+    end
   end
 
-  // Second stage: shift, round to nearest even, negate as ~(q) + (1 - round_up)
+  // FP32 and constant results pass as they stand
+  logic round_wide;
+
+  assign round_wide = round & ~payload[25];
+
+  logic        round_q;
+  logic        round_wide_q;
+  logic        normalized_q;
+  logic [16:0] scaled_q;
+  logic [31:0] payload_q;
+  logic [4:0]  coarse_select_q;
+  logic [3:0]  fine_select_q;
+
+  always_ff @(posedge clk_e2) begin
+    round_q         <= round;
+    round_wide_q    <= round_wide;
+    normalized_q    <= normalized;
+    scaled_q        <= scaled;
+    payload_q       <= payload;
+    coarse_select_q <= coarse_select;
+    fine_select_q   <= fine_select;
+  end
+
+  // Second stage: shift, round to nearest even, negate as ~(q) + (1 - round_up).
+  // The increment is formed beside the rounding decision, which then only selects.
   logic [16:0] word;
-  logic [4:0]  amount;
   logic        sticky;
   logic        negate;
   logic        half_sign;
-  logic        narrow_q;
+  logic [16:0] coarse;
   logic [16:0] shifted;
   logic [15:0] quotient;
   logic        round_up;
+  logic [15:0] flipped;
+  logic [15:0] bumped;
+  logic        carry_in;
   logic [15:0] rounded;
-  logic [15:0] low;
   logic [31:0] result_next;
 
-  assign word      = payload_q[16:0];
-  assign amount    = payload_q[21:17];
+  assign word      = normalized_q ? scaled_q : payload_q[16:0];
   assign sticky    = payload_q[22];
   assign negate    = payload_q[23];
   assign half_sign = payload_q[24];
-  assign narrow_q  = payload_q[25];
-
-  assign shifted  = word >> amount;
-  assign quotient = shifted[16:1];
-  assign round_up = shifted[0] & (sticky | quotient[0]);
-  assign rounded  = (quotient ^ {16{negate}}) + {15'd0, round_up ^ negate};
 
   always_comb begin
-    low     = narrow_q ? {8'd0, rounded[7:0]} : rounded;
-    low[15] = low[15] | half_sign;
+    for (int i = 0; i < 17; i++) begin
+      coarse[i] = 1'b0;
+      for (int k = 0; k < 5; k++) begin
+        if (i + 4 * k < 17) begin
+          coarse[i] = coarse[i] | (coarse_select_q[k] & word[i + 4 * k]);
+        end
+      end
+    end
+    for (int i = 0; i < 17; i++) begin
+      shifted[i] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        if (i + j < 17) begin
+          shifted[i] = shifted[i] | (fine_select_q[j] & coarse[i + j]);
+        end
+      end
+    end
   end
 
+  assign quotient = shifted[16:1];
+  assign round_up = shifted[0] & (sticky | quotient[0]);
+  assign flipped  = quotient ^ {16{negate}};
+  assign bumped   = flipped + 16'd1;
+  assign carry_in = round_up ^ negate;
+  assign rounded  = carry_in ? bumped : flipped;
+
+  // Narrow results keep their low byte; the FP16 sign joins bit 15
   always_comb begin
-    case (mode_q)
-      MODE_RAW:   result_next = payload_q;
-      MODE_ROUND: result_next = {16'd0, low};
-      default:    result_next = {16'd0, payload_q[15:0]};
-    endcase
+    result_next[31:16] = round_q ? 16'd0 : payload_q[31:16];
+    result_next[15]    = (round_wide_q & rounded[15]) | (round_q & half_sign) | (~round_q & payload_q[15]);
+    result_next[14:8]  = round_wide_q ? rounded[14:8] : (round_q ? 7'd0 : payload_q[14:8]);
+    result_next[7:0]   = round_q ? rounded[7:0] : payload_q[7:0];
   end
 
   always_ff @(posedge clk_e3) begin
