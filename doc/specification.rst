@@ -274,7 +274,7 @@ on M1 to M7, and M8 and M9 carry the top's power straps only.
 
    north:  AHB  done  credits      ring read port                       (hclk)
    +-------------------------------------------------------------------------+
-   |  read-port strip: read muxes and output registers (14 um)         |     |
+   |  read-port strip: read muxes and output registers (10.8 um)       |     |
    | [P0|ch|P4] [P1|ch|P5] [Q0|ch|Q1] [P2|ch|P6] [P3|ch|P7]   84 um    |color|-> color link
    |-------------------------------------------------------------------|     |
    | input, sequencer | swizzle | packer | compaction    | coalescer   |     |
@@ -283,29 +283,36 @@ on M1 to M7, and M8 and M9 carry the top's power straps only.
    +-------------------------------------------------------------------------+
    south:  scan                                        AXI4 (east half)
 
-The ten ring banks stand in one row under a 14 um read-port strip along the north
-edge, as five mirrored pairs whose pins (all on the macros' west edge, M4) face a
-shared 15 um channel. A pair is 48.4 um wide. The row starts 4 um from the west edge,
-with 3 um gaps between the pairs that are kept free of cells and carry routing only,
-so it ends 258 um from the west edge and leaves a 17 um column along the east edge.
-Each channel holds its pair's write and read registers, and the slot bus for its two
-banks rises into it from the south. The position banks take the middle pair, nearest
-the compaction. The ring read port's pins lie over the row, above the read-port strip.
-The macros block M1 to M4 only, so the done, credit and AHB signals cross the row on
-M5 to M7 to their pins at the west end of the north edge. The done and credit port
-registers sit at the west end of the read-port strip, under their pins, and the
-register slave sits beside the sequencer, where the 1 ns AHB budget leaves ample time
-for the wires across the row.
+The ten ring banks stand in one row under a 10.8 um read-port strip along the north
+edge, as five mirrored pairs whose pins (all on one long edge of each macro, M4) face a
+shared 18.36 um channel. The banks are turned (R180 on the west bank of a pair, MX on
+the east), so that their read data pins, at the foot of the pin edge, face the
+read-port strip and the write data pins come near the channel's mouth. With the banks
+upright both buses crossed in the lower channel, and the band under the row
+overflowed at global routing. A pair is 51.8 um wide and the five take 259 um of the
+275 um core. Spare width would go between the pairs only if each gap could hold rows
+(14 um between the halos), so the pairs stand 0.54 um apart, the least that keeps the
+M4 obstructions of neighbouring banks at their spacing rule, and the rest is split
+between the two ends of the row. Each channel holds its pair's write and read
+registers in a placement region, and the slot bus for its two banks rises into it
+from the south. The position banks take the middle pair, nearest the compaction. The
+ring read port's pins lie over the row, above the read-port strip. The macros block
+M1 to M4 only, so the done, credit and AHB signals cross the row on M5 to M7 to their
+pins at the west end of the north edge. The done and credit port registers sit at the
+west end of the read-port strip, under their pins, and the register slave sits beside
+the sequencer, where the 1 ns AHB budget leaves ample time for the wires across the
+row.
 
-The data flow runs west to east through the lower 85 um. The color queue and the
-color link's port registers take the east column beside the bank row. The burst RAMs
-stand mirrored about their own 15 um channel in the south-east corner, about 10 um
-from the south edge and from the east column, so that the AXI port registers between
-them and the edges reach the south pins now and the east pins after the ECO without
-moving far from their clock leaves. The compaction crossbar, where the 512-bit data
-fans out to the slot buses and congestion is expected, is placed in a region of about
-60 x 70 um held to a placement density of about 30%, against nearly 60% in the rest of
-the lower half.
+The data flow runs west to east through the lower part of the core. The color queue
+and the color link's port registers sit at the east end, below the bank row and next
+to their pins. The burst RAMs stand mirrored about their own 18.36 um channel in the
+south-east corner, 10.8 um above the south edge of the core and 19.44 um from its east
+edge, so that the AXI port registers between them and the edges reach the south pins
+now and the east pins after the ECO without moving far from their clock leaves. The
+compaction crossbar, where the 512-bit data fans out to the slot buses and congestion
+is expected, is placed in a region 40 um high under the bank row, west of the burst
+RAMs, sized for its cells at a density of 35%. The placer pads those cells so that
+they stand at about that density, against 65% in the rest of the core.
 
 Pins are placed on the edges that the requirements give, at a pitch of five M4 or M5
 tracks (0.24 um):
@@ -342,6 +349,31 @@ the 1,908 SRAM inputs meets hold with about 9 ps to spare and few hold buffers a
 needed (estimate, typical-only SRAM views). The read path gives up nothing: the macro's
 218 ps access time (240 ps derated) starts 30 ps early, which leaves over 600 ps for
 the read muxes and wires (estimate, typical-only SRAM views).
+
+The tree is held to these limits, which the layout checks of ``make signoff`` measure on
+the final layout, one corner at a time, over the registers' clock pins:
+
+====== ================================= ===================================
+clock  insertion delay at SS             spread (latest minus earliest)
+====== ================================= ===================================
+clk    at most 350 ps                    at most 80 ps at every corner
+hclk   at most 250 ps                    at most 40 ps at every corner
+====== ================================= ===================================
+
+The insertion limit comes from the port budgets. An output register launches at the
+insertion delay, and its clock-to-output, port buffer and wire take about 120 ps at SS,
+so 350 ps leaves about 80 ps of the 550 ps that a 450 ps external budget allows inside
+the block. The spread costs setup and hold directly, and 80 ps is 8% of the ``clk``
+period. ``hclk`` reaches only the register slave's 59 flops.
+
+Hold buffers are budgeted at 5,500, about 11% of the planned cells. Most of them sit on
+short paths between neighbouring flops: scan shift paths from QN to the next SI, and
+functional paths between pipeline registers of one unit that the 8 ps hold
+uncertainty and the 5% derate of a clock tree of about 300 ps leave without margin.
+Large ASAP7 blocks with scan needed about one hold buffer for every three to four
+flops, which for 17,300 flops gives 4,300 to 5,800. None is expected at the SRAM
+inputs, given the early SRAM clock. The SDC sets no slew limit on clock paths, so
+clock-pin slew is held only to the library limits that the sign-off command checks.
 
 Clock gates are the kit's ICG behind two wrappers. ``clock_gate`` ORs the synchronized
 reset into its enable, so registers behind it see their reset even when their own

@@ -1,0 +1,361 @@
+#!/usr/bin/env python3
+"""Holds the final layout's figures, written by check_layout.tcl, to the block's targets."""
+
+import argparse
+import os
+import re
+import shlex
+import sys
+
+import check_floorplan as floorplan
+
+# Limits
+# Clock trees, from the specification, section "Clocking and scan": insertion is judged at the slow
+# corner, spread at every corner.
+CLOCK_LIMITS = {
+    "clk": {"insertion_ps": 350.0, "spread_ps": 80.0},
+    "hclk": {"insertion_ps": 250.0, "spread_ps": 40.0},
+}
+INSERTION_CORNER = "slow"
+CORNERS = ("slow", "fast")
+SLVT_SHARE_LIMIT = 35.0
+ASPECT_TOLERANCE = 0.02
+HOLD_BUFFER_LIMIT = 5500
+MACRO_COUNT = 12
+
+MODE_SDC = ("constraints/alvine_exp.func.sdc", "constraints/alvine_exp.shift.sdc")
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+class ReportError(ValueError):
+    pass
+
+
+# Report
+NUMBER = r"-?[0-9]+(?:\.[0-9]+)?"
+LINE_FORMS = {
+    "cells": {
+        "units": rf"units (\d+)",
+        "die": rf"die ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})",
+        "core": rf"core ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})",
+        "class": rf"class (\w+) (\d+) ({NUMBER})",
+        "flavour": r"flavour (LVT|RVT|SLVT|unknown) (\d+)",
+        "hold": r"hold (scan|functional|shared|open|sram) (\d+)",
+    },
+    "ports": {
+        "count": r"count (\d+)",
+        "port": rf"port (\S+) (INPUT|OUTPUT|INOUT) (?:(unplaced)|(-?\d+) (-?\d+) (\S+))",
+    },
+    "clocks": {
+        "parasitics": r"parasitics (extracted|spef \S+)",
+        "clock": rf"clock (\w+) registers (\d+) missing (\d+)"
+                 rf"(?: min ({NUMBER}) mean ({NUMBER}) max ({NUMBER}) late_max ({NUMBER}))?",
+        "macros": r"macros (\d+)",
+        "macro": rf"macro (\S+) (\w+) (?:(none)|({NUMBER}))",
+    },
+}
+
+
+def read_reports(paths):
+    """Sections by name, cells and ports once, clocks once for each corner."""
+    sections = {}
+    designs = set()
+    for path in paths:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        current = None
+        for number, line in enumerate(lines, 1):
+            where = f"{path}:{number}"
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if current is None and words[0] == "design" and len(words) == 2:
+                designs.add(words[1])
+                continue
+            if current is None:
+                if words[0] != "begin" or len(words) != (3 if words[1:2] == ["clocks"] else 2) \
+                        or words[1] not in LINE_FORMS:
+                    raise ReportError(f"{where}: unparsed line outside a section: {line}")
+                key = tuple(words[1:]) if words[1] == "clocks" else words[1]
+                if key in sections:
+                    raise ReportError(f"{where}: section {key} given twice")
+                current = {"name": words[1], "key": key, "lines": []}
+                continue
+            if words == ["end", current["name"]]:
+                sections[current["key"]] = current["lines"]
+                current = None
+                continue
+            form = LINE_FORMS[current["name"]].get(words[0])
+            match = re.fullmatch(form, line.strip()) if form else None
+            if not match:
+                raise ReportError(f"{where}: unparsed line in section {current['name']}: {line}")
+            current["lines"].append((words[0], match.groups(), where))
+        if current is not None:
+            raise ReportError(f"{path}: section {current['name']} has no end")
+    if len(designs) > 1:
+        raise ReportError(f"reports of different layouts: {', '.join(sorted(designs))}")
+    wanted = ["cells", "ports"] + [("clocks", corner) for corner in CORNERS]
+    missing = [key for key in wanted if key not in sections]
+    if missing:
+        raise ReportError("missing sections: " + ", ".join(
+            " ".join(key) if isinstance(key, tuple) else key for key in missing))
+    return sections
+
+
+def single(lines, kind):
+    found = [groups for name, groups, _ in lines if name == kind]
+    if len(found) != 1:
+        raise ReportError(f"wanted one {kind} line, found {len(found)}")
+    return found[0]
+
+
+def cell_figures(lines):
+    figures = {"class": {}, "flavour": {}, "hold": {}}
+    for kind, groups, where in lines:
+        if kind in ("units", "die", "core"):
+            continue
+        name = groups[0]
+        if name in figures[kind]:
+            raise ReportError(f"{where}: {kind} {name} given twice")
+        if kind == "class":
+            figures[kind][name] = (int(groups[1]), float(groups[2]))
+        else:
+            figures[kind][name] = int(groups[1])
+    for kind, names in (("class", ("standard", "tap", "fill", "decap", "macro", "hold")),
+                        ("flavour", ("LVT", "RVT", "SLVT", "unknown")),
+                        ("hold", ("scan", "functional", "shared", "open", "sram"))):
+        absent = [name for name in names if name not in figures[kind]]
+        if absent:
+            raise ReportError(f"no {kind} line for {', '.join(absent)}")
+    return figures
+
+
+# Checks
+def check_utilization(lines, figures, failures):
+    x0, y0, x1, y1 = (float(value) for value in single(lines, "core"))
+    units = int(single(lines, "units")[0])
+    core = (x1 - x0) * (y1 - y0) / units / units
+    classes = figures["class"]
+    unknown = sorted(set(classes) - {"standard", "tap", "fill", "decap", "macro", "hold"})
+    if unknown:
+        failures.check("cell classes", False, f"cells of no known class: {', '.join(unknown)}")
+    cells, taps, macros, hold = (classes[name][1] for name in ("standard", "tap", "macro", "hold"))
+    target = floorplan.UTILIZATION_TARGET
+    tolerance = floorplan.UTILIZATION_TOLERANCE
+    final = 100 * (cells + taps + macros) / core
+    without_hold = 100 * (cells - hold + taps + macros) / core
+    failures.check("utilization", abs(final - target) <= tolerance,
+                   f"{final:.1f}% (cells {cells:.0f}, taps {taps:.0f}, macros {macros:.0f} um2 over a core of "
+                   f"{core:.0f} um2), {without_hold:.1f}% without the {classes['hold'][0]} hold buffers "
+                   f"({hold:.0f} um2); target {target:.0f}% within {tolerance:.0f}")
+
+
+def check_flavours(figures, failures):
+    flavours = figures["flavour"]
+    standard = figures["class"]["standard"][0]
+    total = sum(flavours.values())
+    if total != standard or flavours["unknown"] or total == 0:
+        failures.check("SLVT share", False,
+                       f"{flavours['unknown']} cells of no known flavour, {total} counted against "
+                       f"{standard} standard cells")
+        return
+    shares = {name: 100 * count / total for name, count in flavours.items()}
+    failures.check("SLVT share", shares["SLVT"] <= SLVT_SHARE_LIMIT,
+                   f"SLVT {shares['SLVT']:.1f}% ({flavours['SLVT']} of {total} standard cells, taps, fill "
+                   f"and decap aside), at most {SLVT_SHARE_LIMIT:.0f}%; LVT {shares['LVT']:.1f}%, "
+                   f"RVT {shares['RVT']:.1f}%")
+
+
+def check_outline(cell_lines, port_lines, failures):
+    units = int(single(cell_lines, "units")[0])
+    die = tuple(int(float(value)) for value in single(cell_lines, "die"))
+    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    ratio = width / height
+    wanted = floorplan.ASPECT_RATIO
+    failures.check("outline", abs(ratio / wanted - 1) <= ASPECT_TOLERANCE and width > height,
+                   f"die {width:.2f} x {height:.2f} um, ratio {ratio:.3f} against {wanted:.1f} within "
+                   f"{100 * ASPECT_TOLERANCE:.0f}%, long edges {'north and south' if width > height else 'east and west'}")
+
+    count = int(single(port_lines, "count")[0])
+    pins = {}
+    for kind, groups, where in port_lines:
+        if kind != "port":
+            continue
+        name, direction, unplaced, x, y, layer = groups
+        pins[name] = {"direction": direction, "layer": layer,
+                      "placed": None if unplaced else (int(x), int(y))}
+    if len(pins) != count:
+        failures.check("pin sides", False, f"{len(pins)} ports listed of {count}")
+        return
+    floorplan.check_pins({"units": units, "die": die, "pins": pins}, failures)
+
+
+def clock_figures(lines):
+    clocks = {}
+    macros = {}
+    for kind, groups, where in lines:
+        if kind == "clock":
+            name, registers, missing, *figures = groups
+            if name in clocks:
+                raise ReportError(f"{where}: clock {name} given twice")
+            clocks[name] = {"registers": int(registers), "missing": int(missing),
+                            "figures": None if figures[0] is None else [float(value) for value in figures]}
+        elif kind == "macro":
+            pin, clock, none, arrival = groups
+            macros[pin] = (clock, None if none else float(arrival))
+    expected = int(single(lines, "macros")[0])
+    return clocks, macros, expected
+
+
+def check_clocks(sections, failures):
+    for corner in CORNERS:
+        lines = sections[("clocks", corner)]
+        parasitics = single(lines, "parasitics")[0]
+        clocks, macros, expected = clock_figures(lines)
+        for clock, limits in CLOCK_LIMITS.items():
+            name = f"clock {clock} {corner}"
+            tree = clocks.get(clock)
+            if tree is None or tree["figures"] is None or tree["missing"] or tree["registers"] == 0:
+                failures.check(name, False, "no register arrivals" if tree is None else
+                               f"{tree['registers']} registers with an arrival, {tree['missing']} without")
+                continue
+            low, mean, high, late = tree["figures"]
+            spread = high - low
+            passed = spread <= limits["spread_ps"]
+            detail = (f"{tree['registers']} registers, insertion min {low:.1f} mean {mean:.1f} max {high:.1f} ps "
+                      f"(late {late:.1f}), spread {spread:.1f} ps of at most {limits['spread_ps']:.0f}")
+            if corner == INSERTION_CORNER:
+                passed = passed and high <= limits["insertion_ps"]
+                detail += f", insertion at most {limits['insertion_ps']:.0f}"
+            failures.check(name, passed, f"{detail}; {parasitics}")
+
+        unknown = sorted(set(clocks) - set(CLOCK_LIMITS))
+        if unknown:
+            failures.check(f"clocks {corner}", False, f"clocks without limits: {', '.join(unknown)}")
+        timed = [arrival for clock, arrival in macros.values() if arrival is not None]
+        name = f"macro clocks {corner}"
+        if expected != MACRO_COUNT or len(macros) != expected or len(timed) != expected:
+            failures.check(name, False, f"{len(timed)} of {expected} macro clock pins timed, "
+                           f"{MACRO_COUNT} macros expected")
+            continue
+        offsets = []
+        for pin, (clock, arrival) in sorted(macros.items()):
+            tree = clocks.get(clock)
+            if tree is None or tree["figures"] is None:
+                failures.check(name, False, f"{pin} is on {clock}, which has no register arrivals")
+                break
+            offsets.append((tree["figures"][1] - arrival, pin))
+        else:
+            offsets.sort()
+            listing = ", ".join(f"{pin.split('/')[-2]} {offset:.1f}" for offset, pin in offsets)
+            failures.check(name, True, f"{expected} macro clock pins {offsets[0][0]:.1f} to "
+                           f"{offsets[-1][0]:.1f} ps ahead of their clock's register mean (reported only): "
+                           f"{listing}")
+
+
+def check_hold_buffers(figures, failures):
+    total = figures["class"]["hold"][0]
+    hold = figures["hold"]
+    counted = hold["scan"] + hold["functional"] + hold["shared"] + hold["open"]
+    if total == 0 or counted != total or hold["open"]:
+        failures.check("hold buffers", False,
+                       f"{total} named as hold repair names them, {counted} followed to their loads, "
+                       f"{hold['open']} drive nothing")
+        return
+    failures.check("hold buffers", total <= HOLD_BUFFER_LIMIT,
+                   f"{total} of at most {HOLD_BUFFER_LIMIT}: {hold['scan']} on scan shift paths (ending on SI "
+                   f"pins only), {hold['functional']} on functional paths, {hold['shared']} on both, "
+                   f"{hold['sram']} feeding SRAM pins")
+
+
+# Clock-path slew
+# The check measures nothing, so it fails once the constraints limit slew on a clock path.
+def tcl_commands(text):
+    joined = re.sub(r"\\\n", " ", text)
+    for number, line in enumerate(joined.splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        for command in line.split(";"):
+            if command.strip():
+                yield number, command.strip()
+
+
+def shown_path(path):
+    inside = os.path.relpath(path, REPOSITORY)
+    return path if inside.startswith("..") else inside
+
+
+def clock_path_limits(paths, failures):
+    pending = list(paths)
+    read = []
+    limits = []
+    unresolved = []
+    while pending:
+        path = pending.pop(0)
+        full = path if os.path.isabs(path) else os.path.join(REPOSITORY, path)
+        if full in read:
+            continue
+        try:
+            with open(full) as handle:
+                text = handle.read()
+        except OSError as error:
+            unresolved.append(f"{path}: {error.strerror}")
+            continue
+        read.append(full)
+        for number, command in tcl_commands(text):
+            try:
+                words = shlex.split(command, posix=True)
+            except ValueError:
+                words = command.split()
+            if words[0] == "source":
+                if len(words) != 2 or "$" in words[1] or "[" in words[1]:
+                    unresolved.append(f"{path}:{number}: source that cannot be followed: {command}")
+                else:
+                    pending.append(words[1])
+            elif "set_max_transition" in words:
+                on_clocks = re.search(r"get_clocks|all_clocks", command) and "-data_path" not in words
+                if "-clock_path" in words or on_clocks:
+                    limits.append(f"{shown_path(full)}:{number}")
+    shown = ", ".join(shown_path(path) for path in read)
+    if unresolved:
+        failures.check("clock-path slew", False, "constraints not read: " + "; ".join(unresolved))
+    elif limits:
+        failures.check("clock-path slew", False,
+                       f"a clock-path slew limit is set ({', '.join(limits)}) but this check does not measure "
+                       "clock-path slew; the slew at every clock tree pin must be measured at each corner and mode")
+    else:
+        failures.check("clock-path slew", True,
+                       f"not measured, because no constraint limits slew on a clock path ({len(read)} files read: "
+                       f"{shown})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("reports", nargs="+", help="reports of check_layout.tcl, one for each corner")
+    parser.add_argument("--sdc", nargs="+", default=list(MODE_SDC),
+                        help="mode constraints, read with every file that they source")
+    args = parser.parse_args()
+
+    failures = floorplan.Failures()
+    try:
+        sections = read_reports(args.reports)
+        figures = cell_figures(sections["cells"])
+        check_utilization(sections["cells"], figures, failures)
+        check_flavours(figures, failures)
+        check_outline(sections["cells"], sections["ports"], failures)
+        check_clocks(sections, failures)
+        check_hold_buffers(figures, failures)
+    except (OSError, ReportError, KeyError, IndexError) as error:
+        failures.check("report", False, f"{type(error).__name__}: {error}")
+    clock_path_limits(args.sdc, failures)
+
+    if failures.failed:
+        print(f"FAILED: {', '.join(failures.failed)}")
+        return 1
+    print("PASSED")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
