@@ -443,6 +443,18 @@ transfer that is waiting for the core when the core reset asserts ends with ERRO
 ``core_rst_fab`` is high. Since a falling request is never a new access, a write
 caught by a reset is either performed whole or not at all.
 
+The slave's state, request and response flops take the ``hresetn`` port itself as a
+synchronous clear. Its release is synchronous to ``hclk``, but its assertion is not,
+so at the edge where it falls some of these flops can take the reset and others their
+next value, and ``fab_rst`` can reach the dispatch logic of different flops at
+different times. The request holding register is therefore loaded wherever a request
+may rise next, without the ``fab_rst`` term, and never while the request is high. A
+request that rises at that edge then carries the data it was raised with, and a mixed
+state lasts one edge, because ``hresetn`` is low for at least 2 ``hclk`` cycles. An
+earlier form loaded the register from the next state alone, and a fall of
+``hresetn`` between a write's wait and busy states could reload it under a high
+request with the bus's data of the reset cycle.
+
 Minimum lengths. Times run from the assertion of the reset at t = 0. The capture
 window of a synchronizer flop is w, a few tens of ps, and a flop's clock-to-output
 plus setup is about 0.1 ns at SS.

@@ -211,7 +211,17 @@ module exp_regs (
   logic [2:0]  hold_index;
   logic [3:0]  hold_data;
 
-  assign hold_load = (next_state == S_BUSY) & (state != S_BUSY);
+  // The register loads wherever a request may rise next, with fab_rst left out,
+  // and never while the request is high. The hresetn port falls asynchronously into
+  // the state flops above, so for one edge they can hold a mix of reset and next
+  // values; the request flop then decides, and a high request always keeps the
+  // data it was raised with.
+  logic load_from_dispatch;
+  logic load_from_wait;
+
+  assign load_from_dispatch = ((from_live & taken) | (state == S_HOLD)) & (dispatch_state == S_BUSY);
+  assign load_from_wait     = (state == S_WAIT) & ~core_rst_fab & ~ack_sync;
+  assign hold_load          = (load_from_dispatch | load_from_wait) & ~req;
 
   clock_gate_keep u_hold_gate (
     .clk       (hclk),
