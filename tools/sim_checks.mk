@@ -1,0 +1,96 @@
+# Simulation checks of the top Makefile: scan shift of the final netlist and a short four-state run
+
+POPPY ?= poppy
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+SIM_THREADS ?= 4
+SIM_CHECK_DIR ?= build/simchecks
+
+# Cell models
+# The kit models only its RVT cells. The LVT and SLVT cells share their function, so
+# run-time copies under those names are made in the build folder.
+KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_$(group)_RVT_TT_*.v))
+FLAVOUR_CELL_MODELS := $(SIM_CHECK_DIR)/cells/asap7_L.v $(SIM_CHECK_DIR)/cells/asap7_SL.v
+CELL_MODELS := $(KIT_CELL_MODELS) $(FLAVOUR_CELL_MODELS)
+MACRO_MODELS := rtl/macro_models/fakeram_256x128.v rtl/macro_models/fakeram7_64x256.v
+
+$(SIM_CHECK_DIR)/cells/asap7_%.v: $(KIT_CELL_MODELS)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models in $(KIT_CELL_DIR)" >&2; exit 1; }
+	@mkdir -p $(@D)
+	cat $(KIT_CELL_MODELS) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# Poppy runs in four states from X, with cell timing off. A run that does not end in
+# time fails like any other.
+SIM_TIMEOUT_S ?= 900
+POPPY_SIM = timeout $(SIM_TIMEOUT_S) $(POPPY) sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps
+
+SIM_NETLIST ?= build/pnr/8_final.v
+
+.PHONY: scan-shift four-state
+
+# Scan shift
+# The chains are traced from the netlist and the bench expects what the trace found,
+# unless SCAN_CHAINS names another chain list. The simulation runs even when the
+# trace fails, so every chain gets its line.
+SCAN_CHAINS ?=
+SCAN_WORK ?= $(SIM_CHECK_DIR)/scan
+SCAN_TRACE_OPTIONS := --clock 0-14=clk --clock 15=hclk --balanced 0-14
+
+scan-shift: $(FLAVOUR_CELL_MODELS)
+	rm -rf $(SCAN_WORK)
+	mkdir -p $(SCAN_WORK)
+	@test -f $(SIM_NETLIST) || { echo "SCAN SHIFT FAIL: no netlist $(SIM_NETLIST)"; exit 1; }
+	@trace=0; \
+	$(PYTHON) tb/scan_chains.py trace --netlist $(SIM_NETLIST) --models $(KIT_CELL_MODELS) $(MACRO_MODELS) \
+	  --rtl $(RTL_FILES) $(SCAN_TRACE_OPTIONS) --out $(SCAN_WORK)/traced_chains.txt \
+	  > $(SCAN_WORK)/trace.log 2>&1 || trace=1; \
+	cat $(SCAN_WORK)/trace.log; \
+	chains=$(or $(SCAN_CHAINS),$(SCAN_WORK)/traced_chains.txt); \
+	echo "Expected chains from $$chains"; \
+	$(PYTHON) tb/scan_chains.py include --chains $$chains --out $(SCAN_WORK)/scan_chains.svh \
+	  || { echo "SCAN SHIFT FAIL: no chain list to simulate"; exit 1; }; \
+	simulation=0; \
+	$(POPPY_SIM) -I $(SCAN_WORK) $(CELL_MODELS) $(MACRO_MODELS) $(SIM_NETLIST) tb/scan_shift_tb.sv \
+	  --top scan_shift_tb > $(SCAN_WORK)/shift.log 2>&1 || simulation=1; \
+	grep -E '^(SCAN |FATAL|ERROR|Error)' $(SCAN_WORK)/shift.log; \
+	lines=$$(grep -c -E '^SCAN chain [0-9]+ .*: (PASS|FAIL)' $(SCAN_WORK)/shift.log); \
+	if [ $$trace -ne 0 ] || [ $$simulation -ne 0 ] || [ "$$lines" -ne 16 ] \
+	   || [ "$$(tail -1 $(SCAN_WORK)/shift.log)" != "SCAN SHIFT PASS" ]; then \
+	  echo "SCAN SHIFT FAIL: trace exit $$trace, simulation exit $$simulation, $$lines chain lines (see $(SCAN_WORK))"; \
+	  exit 1; \
+	fi; \
+	echo "SCAN SHIFT PASS: $(SIM_NETLIST)"
+
+# Four-state run
+# The bench runs on the RTL and on the netlist with the kit's cell models. Design
+# assertions that fire after reset fail the run as well. FOUR_STATE_PLUSARGS passes
+# the bench's options, such as +skip_reset=por_n.
+FOUR_STATE_WORK ?= $(SIM_CHECK_DIR)/four_state
+FOUR_STATE_PLUSARGS ?=
+
+define four_state_verdict
+	grep -E '^(FOUR-STATE|FOUR STATE|resets released|[0-9]+ exports)' $(1); \
+	grep 'ProcAssertFail' $(1) | grep -oE '^ERROR: [^ ]+' | sort | uniq -c \
+	  | awk '{print "FOUR-STATE design assertion " $$3 " failed " $$1 " times"}'; \
+	if [ $$status -ne 0 ] || grep -q 'ProcAssertFail' $(1) || [ "$$(grep -c '^FOUR STATE PASS$$' $(1))" -ne 1 ]; then \
+	  echo "FOUR STATE FAIL on $(2): exit $$status (see $(1))"; failed=1; \
+	else \
+	  echo "FOUR STATE PASS on $(2)"; \
+	fi
+endef
+
+four-state: $(FLAVOUR_CELL_MODELS)
+	rm -rf $(FOUR_STATE_WORK)
+	mkdir -p $(FOUR_STATE_WORK)
+	@test -f $(SIM_NETLIST) || { echo "FOUR STATE FAIL: no netlist $(SIM_NETLIST)"; exit 1; }
+	@failed=0; \
+	status=0; \
+	$(POPPY_SIM) $(RTL_FILES) $(MACRO_MODELS) $(SIM_CHECK_DIR)/cells/asap7_L.v tb/four_state_tb.sv \
+	  --top four_state_tb $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_WORK)/rtl.log 2>&1 || status=$$?; \
+	$(call four_state_verdict,$(FOUR_STATE_WORK)/rtl.log,the RTL); \
+	status=0; \
+	$(POPPY_SIM) $(CELL_MODELS) $(MACRO_MODELS) $(SIM_NETLIST) tb/four_state_tb.sv \
+	  --top four_state_tb $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_WORK)/netlist.log 2>&1 || status=$$?; \
+	$(call four_state_verdict,$(FOUR_STATE_WORK)/netlist.log,$(SIM_NETLIST)); \
+	exit $$failed
