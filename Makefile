@@ -55,6 +55,10 @@ endif
 # Protocol models
 -include model/murphi/model.mk
 
+# The project's own sign-off checks: layout figures, scan shift, four-state run
+-include flow/layout_checks.mk
+-include tools/sim_checks.mk
+
 # Continuous integration: the function checks of sign-off, the flow through
 # placement with its checks, equivalence of the placed netlist with the RTL, and the
 # early sign-off of the placed design
@@ -79,3 +83,32 @@ ci-layout: test-model
 # Reference model's own tests
 test-model:
 	python3 tests/test_model.py
+
+# Sign-off
+# The design is rebuilt to GDS, the sign-off command runs every check on it, and
+# the project's own checks run after it whatever its verdict. The target fails if
+# any of them fails, and prints each verdict.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_CORES ?= 8
+LAYOUT_THREADS ?= 8
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) synth
+	$(MAKE) layout PNR_THREADS=$(LAYOUT_THREADS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) > build/signoff.log 2>&1 \
+	  && verdict=pass || { verdict=FAIL; status=1; }; \
+	cat build/signoff.log; \
+	for check in layout-checks scan-shift four-state; do \
+	  if $(MAKE) --no-print-directory $$check > build/$$check.log 2>&1; then \
+	    eval "verdict_$$(echo $$check | tr - _)=pass"; \
+	  else \
+	    eval "verdict_$$(echo $$check | tr - _)=FAIL"; status=1; \
+	  fi; \
+	  grep -E '^(PASS|FAIL|PASSED|FAILED|SCAN|FOUR STATE|make)' build/$$check.log; \
+	done; \
+	echo "make signoff: signoff run $$verdict, layout checks $$verdict_layout_checks," \
+	  "scan shift $$verdict_scan_shift, four-state $$verdict_four_state"; \
+	exit $$status
