@@ -383,13 +383,32 @@ module exp_compact #(
     cp_tag        <= e4_tag;
     cp_wave       <= e4_wave;
     cp_target     <= e4_target;
-    cp_addr       <= e4_addr;
     cp_first      <= e4_first;
     cp_last       <= e4_last;
     cp_slot_entry <= slot_entry_next;
     cp_slot_data  <= slot_data_next;
     cp_slot_full  <= slot_full_next;
     cp_slot_strb  <= slot_strb_next;
+  end
+
+  // The coalescer steers its idle line selects from the address, so the address
+  // is reset to keep them known before the first pass, in four-state simulation too
+  logic cp_addr_clk;
+
+  clock_gate u_cp_addr_gate (
+    .clk       (clk),
+    .enable    (e4_valid),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .gated_clk (cp_addr_clk)
+  );
+
+  always_ff @(posedge cp_addr_clk) begin
+    if (rst) begin
+      cp_addr <= 32'd0;
+    end else begin
+      cp_addr <= e4_addr;
+    end
   end
 
   always_ff @(posedge clk) begin
