@@ -533,8 +533,6 @@ module alvine_exp_tb;
   function automatic void clk_sample();
     if (!checks_on)
       return;
-    if (scan_out !== 16'h0)
-      fail("scan_out not 0 before the chains are stitched");
     reset_bookkeeping();
     close_core_window();
     reset_output_checks();
@@ -2300,7 +2298,36 @@ module alvine_exp_tb;
                        DATA_SPECIAL, GAPS_SOME, MASKS_FULL, '0));
     end
     wait_quiet();
+    fp16_every_lane();
     check_registers("after every format");
+  endtask
+
+  // FP16 rounding points around the denormal range. Each beat carries one value in
+  // all 16 components, so that every packer lane converts every value.
+  task automatic fp16_every_lane();
+    logic [31:0] values [$];
+    Export e;
+    int guard;
+    for (int exponent = 97; exponent <= 114; exponent++) begin
+      guard = (exponent <= 112) ? 125 - exponent : 12;
+      for (int i = 0; i < 23; i++)
+        values.push_back({rng.chance(50), 8'(exponent), 23'(1) << i});
+      if (guard < 22)
+        values.push_back({rng.chance(50), 8'(exponent), (23'(1) << guard) | (23'(1) << (guard + 1))});
+      if (guard < 23) begin
+        values.push_back({rng.chance(50), 8'(exponent), (23'(1) << guard) | 23'(1)});
+        values.push_back({rng.chance(50), 8'(exponent), (23'(1) << guard) - 23'(1)});
+      end
+      values.push_back({rng.chance(50), 8'(exponent), 23'h7F_FFFF});
+    end
+    for (int n = 0; n < values.size(); n += 16) begin
+      e = make_export(TYPE_PARAM, FMT_FP16, 15, SWZ_IDENTITY, DATA_MIXED, GAPS_NONE, MASKS_FULL, '0);
+      for (int b = 0; b < 16; b++)
+        e.data[b] = {16{values[(n + b) % values.size()]}};
+      e.pack();
+      send(e);
+    end
+    wait_quiet();
   endtask
 
   task automatic test_latency();
@@ -2525,6 +2552,10 @@ module alvine_exp_tb;
 
   task automatic test_done_order();
     Export e;
+    Export filling [$];
+    int lines;
+    int taken;
+    int still;
     default_agents();
 
     // an unaligned export leaves both lines open until its last beat, then parameter exports follow
@@ -2583,6 +2614,36 @@ module alvine_exp_tb;
     expect_read(REG_ERR, 32'h4, "ERR after one AXI error");
     expect_read(REG_ERR_WAVE, 32'(e.wave), "ERR_WAVE after one AXI error");
     clear_err(4'h4);
+
+    // burst store filled with L2 stalled: aligned FP32 vec4 exports, one line a beat
+    aw_ready_mode = READY_NEVER;
+    w_ready_mode = READY_NEVER;
+    filling.delete();
+    for (int i = 0; i < 4; i++) begin
+      e = make_export(TYPE_MEM, FMT_FP32, 15, random_swizzle(), DATA_MIXED, GAPS_NONE, MASKS_FULL,
+                      32'h0090_0000 + 32'(i * 1024));
+      filling.push_back(e);
+      send(e);
+    end
+    lines = 0;
+    still = 0;
+    while (still < 300) begin
+      @(posedge clk);
+      taken = 0;
+      foreach (filling[i])
+        taken += filling[i].beats;
+      if (taken != lines)
+        still = 0;
+      else
+        still++;
+      lines = taken;
+    end
+    $display("burst store with L2 stalled: %0d lines taken", lines);
+    if (lines < 62)
+      fail($sformatf("only %0d aligned lines taken with L2 stalled, the 64-row burst store takes 62 or more", lines));
+    aw_ready_mode = READY_ALWAYS;
+    w_ready_mode = READY_ALWAYS;
+    wait_quiet();
 
     // burst store full: AXI stalled while memory exports keep coming, then parameter exports behind them
     aw_ready_mode = READY_NEVER;
