@@ -87,10 +87,12 @@ test-model:
 # Sign-off
 # The design is rebuilt to GDS, the sign-off command runs every check on it, and
 # the project's own checks run after it whatever its verdict. The target fails if
-# any of them fails, and prints each verdict.
+# any of them fails, and prints each verdict. SIGNOFF_FLAGS=--record renews the
+# figures in runs/signoff.csv, which later runs are held to.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_CORES ?= 8
 LAYOUT_THREADS ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
@@ -98,7 +100,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) layout PNR_THREADS=$(LAYOUT_THREADS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) > build/signoff.log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 \
 	  && verdict=pass || { verdict=FAIL; status=1; }; \
 	cat build/signoff.log; \
 	for check in layout-checks scan-shift four-state; do \
