@@ -125,35 +125,39 @@ Sizes and margins
 
 Cells. The estimate is built from the flops that each unit must hold, at 0.3645 um2 a
 scan flop (``SDFHx1``) and about 0.10 um2 for other cells. The last column is the
-synthesis of the current RTL at 16 lanes: 47,355 cells, 17,316 of them registers.
+synthesis of the frozen RTL at 16 lanes: 51,534 cells, 17,748 of them registers.
 
 =================== ======== ============ ========= =========== =========================================
 unit                flops    other cells  estimate  synthesized main flops
 =================== ======== ============ ========= =========== =========================================
-``exp_input``       1,750    1,250        3,000     1,895       input register and two skid entries of
+``exp_input``       1,750    1,250        3,000     1,907       input register and two skid entries of
                                                                 579 bits
-``exp_sequencer``   750      750          1,500     2,034       32 done-queue entries, pointers, credit
+``exp_sequencer``   750      750          1,500     2,056       32 done-queue entries, pointers, credit
                                                                 counters
-``exp_swizzle``     550      1,450        2,000     2,926       E1 register
-``exp_packer``      1,050    12,950       14,000    9,103       16 converters, E2 and E3 registers
-``exp_compact``     1,700    3,800        5,500     5,349       E4 and E5 registers, partial-entry holding
-``exp_ring``        1,600    3,400        5,000     5,867       channel write and read registers, skid
+``exp_swizzle``     550      1,450        2,000     2,927       E1 register
+``exp_packer``      1,050    12,950       14,000    10,938      16 converters, E2 and E3 registers
+``exp_compact``     1,700    3,800        5,500     5,365       E4 and E5 registers, partial-entry holding
+``exp_ring``        1,600    3,400        5,000     5,865       channel write and read registers, skid
                                                                 buffer, response
-``exp_color``       1,300    900          2,200     2,737       4 x 256-bit queue, word assembly
-``exp_coalesce``    8,500    3,500        12,000    16,848      64 strobe rows, 32 export addresses, two
+``exp_color``       1,300    900          2,200     2,755       4 x 256-bit queue, word assembly
+``exp_coalesce``    8,500    3,500        12,000    19,120      64 strobe rows, 32 export addresses, two
                                                                 lines and a spare
-``exp_regs``        450      1,050        1,500     525         registers and crossings
-top level           0        0            0         71          reset synchronizers and gating
+``exp_regs``        450      1,050        1,500     529         registers and crossings
+top level           0        0            0         72          reset synchronizers and gating
 repeaters           0        1,500        1,500     --          512-bit input and four 128-bit slot buses
-total               17,650   30,550       48,200    47,355
+total               17,650   30,550       48,200    51,534
 =================== ======== ============ ========= =========== =========================================
 
 Without the repeaters, which placement adds, the estimate was 46,700 cells, and
-synthesis gave 1.4% more, though not unit by unit. The packer is a
-third smaller, because each lane shares one magnitude datapath among the four
-normalized formats. The coalescer is 40% over: its 64 strobe rows of 65 flops with
-their read mux, the 16-way word rotation and the two open lines with a spare line
-take most of it. The ring grew by 1,350 cells when each bank channel got its own read
+synthesis gives 10% more, though not unit by unit. The packer is a fifth smaller,
+because each lane shares one magnitude datapath among the four normalized formats;
+it grew by 1,800 cells when each lane got a parallel-prefix subtraction and a decoded
+shift to meet placed timing. The coalescer is 60% over: its 64 strobe rows of 65
+flops with their read mux, the 16-way word rotation and the two open lines with a
+spare line take most of it. Its count moves by a few thousand cells between
+syntheses of nearly the same RTL while its area moves by under 1% (reset of the pass
+bus address: 16,873 to 19,120 cells, 25,367 to 25,533 um2 for the whole block), so
+area is the better guide. The ring grew by 1,350 cells when each bank channel got its own read
 register (see Read wait below). The sequencer forms every next state both with and
 without the cycle's allocation, so that the grant drives only the last 2:1 muxes, and
 came out at 2,034 cells against 1,500. Repeaters are added by placement and are not in

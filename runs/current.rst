@@ -1,8 +1,13 @@
 P4 and R2: the committed design with the full flow
 ==================================================
 
-Both runs start from a clean checkout of commit d82aed8 (the RTL of run P3 with the
-flow of run R1). P4 is the placement that CI makes, on 4 threads; R2 is
+Both runs were meant to start from a clean checkout of commit d82aed8 (the RTL of run
+P3 with the flow of run R1). The layout that the build folder held as R2's, which the
+crossing, structure and gate-level checks of the next record first read, turned out to
+be of an older netlist, from before the ring's channel read registers (its ring reads
+answer 2 edges after the request, where the interface requires 3). Whether the figures
+below came from that netlist or from d82aed8's is not known, so the runs of
+``signoff_first.rst`` replace them. P4 is the placement that CI makes, on 4 threads; R2 is
 ``make synth layout`` on 8 threads, through the tree, routing, the final views and
 the GDS.
 
