@@ -14,15 +14,28 @@ P2    77e5322   placement     -127.2         -404.6       met       --        --
 P3    7c687be   placement     +27.0 (met)    0            met       --        --        10,072                trial netlist placed
 R1    b02e540*  GDS           +51.4 (met)    0            +6.9 FF   3         0         10,117                first full pass
 P4    d82aed8   placement     -59.6          -141.0       met       --        --        10,001                packer stage 2 is next
-R2    d82aed8   GDS           +81.3 (met)    0            +5.5 FF   3         0         --                    committed design routed
+R2    d82aed8*  GDS           +81.3 (met)    0            +5.5 FF   3         0         --                    committed design routed
+P5    0adf6c1   placement     -35.1          -119.9       met       --        --        --                    packer lane rebalanced
+R3    0adf6c1   GDS           +39.3 signoff  0            +3.9 FF   2         deck pass 11,033                register slave next
+R4    5ef625a   GDS           +89.0 signoff  0            +5.0 FF   5         deck pass 10,951                pass bus address reset
+P6    7c3cc12   placement     +2.4 (met)     0            met       --        --        10,495                placed bar met
+R5    7c3cc12   GDS           +79.2 signoff  0            +6.5 FF   5         deck pass 11,246                SIGNOFF PASS, RTL freeze
 ===== ========= ============= ============== ============ ========= ========= ========= ===================== ==============================
 
 R1 ran the flow of commit b02e540 on an older netlist (marked \*), whose coalescer
 was not yet committed and which had no ring channel read registers; its DRC figure is
-the router's violation count, not the kit's deck, which has not run. Hold before the
+the router's violation count, not the kit's deck, which had not run. The layout kept
+as R2's was of an older netlist too, as its record explains. From R3 on, the GDS rows
+give the sign-off command's worst setup and hold slack over every corner and both
+modes, and "deck pass" its DRC verdict. Hold before the
 clock tree is met at the slow corner with ideal clocks.
 
 * synthesis.rst: S1, the first synthesis and the lane count.
 * placement.rst: P1 to P3, the first placements and the two fixes they led to.
 * layout_first_pass.rst: R1, the first pass through the tree and routing to GDS.
 * current.rst: P4 and R2, the committed design placed by CI and routed to GDS.
+* signoff_first.rst: P5 to R5, the packer rebalanced, two fixes from sign-off's
+  checks, the first complete sign-off and the RTL freeze.
+
+``signoff.csv`` holds the figures of the sign-off run of R5, written by the sign-off
+command with ``--record``; later runs are held to them.
