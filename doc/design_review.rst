@@ -128,11 +128,11 @@ says so.
      - moderate
      - The coalescer budget is 12,000 cells, the estimate is rebuilt from the flops of
        each unit (about 48,200 cells at 16 lanes) and the first outline is 275 x 183
-       um. Synthesis of the current RTL then gave 16,848 cells for the coalescer and
-       47,355 in all, and the outline is set from the placed cell area (279.45 x
-       186.30 um).
-     - synthesis run S1 (cells by unit), placement run P3 (53.7% placed, 56.6% with
-       15% growth)
+       um. Synthesis of the frozen RTL gives 19,120 cells for the coalescer and 51,534
+       in all, and the outline is set from the synthesized cell area with growth
+       (281.88 x 187.92 um).
+     - synthesis run S1 (cells by unit), placement run P6 (53.6% placed, 56.6% with
+       15% growth), routed run R5 (55.0%)
    * - 10
      - A closed line writes both single-port burst RAMs in one cycle, and W beats 0
        and 1 read RAM 0 and RAM 1 in consecutive cycles, so one read in two collides

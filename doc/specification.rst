@@ -175,10 +175,11 @@ ring banks take 10 x 16.72 x 84.0 = 14,045 um2 and the two burst RAMs 2 x 33.25 
 core) the core needs (10,900 + 17,157) / 0.56 = 50,100 um2, which is 274 x 183 um as
 a 3:2 rectangle.
 
-The outline is now set from the placed cell area of the current netlist. Placement
-run P3 places 10,072 um2 of cells and 182 um2 of taps, so with the macros it fills
-(10,072 + 182 + 17,157) / 51,060 = 53.7% of a 51,060 um2 core, and 56.6% with 15%
-growth for the tree and repair. The die is 279.45 x 186.30 um. Standard cells fill
+The outline is set from the synthesized cell area, grown for scan, the tree and
+repair. For the frozen RTL, CI's placement (run P6) places 10,495 um2 of cells and
+184 um2 of taps, so with the macros it fills (10,495 + 184 + 17,157) / 51,961 = 53.6%
+of a 51,961 um2 core, and 56.6% with 15% growth for the tree and repair. The routed
+design (run R5) came to 55.0%. The die is 281.88 x 187.92 um. Standard cells fill
 about a third of the area left beside the macros.
 
 Port budgets. Each budget is the external delay at the port. What remains of the cycle
