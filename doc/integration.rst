@@ -2,7 +2,7 @@ Alvine-EXP integration notes
 ============================
 
 Alvine-EXP is the export unit of one shader engine, and the GPU carries eight copies,
-one an engine. Each copy is a hard block ``alvine_exp`` of 279.45 x 186.30 um in ASAP7,
+one an engine. Each copy is a hard block ``alvine_exp`` of 281.88 x 187.92 um in ASAP7,
 with its signals on M1 to M7 and the top's power on M8 and M9. It takes exports from
 the engine's register file, writes the parameter and position rings that primitive
 setup reads, sends colors to the render backend and writes memory exports to L2 over
@@ -102,3 +102,29 @@ Scan
 Scan uses 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` with ``scan_en``, and
 shifts at 200 MHz on both clocks. Chain 15 holds the ``hclk`` flops and chains 0 to 14
 the ``clk`` flops. During shift every reset must be held inactive.
+
+Views
+-----
+
+``make handoff`` writes the views of a routed revision into ``build/handoff``:
+
+========================== ==========================================================
+file                       content
+========================== ==========================================================
+``alvine_exp.gds``         the layout, with the kit's cell layouts merged
+``alvine_exp.lef``         abstract: outline, pins and obstructions on M1 to M7
+``alvine_exp_slow.lib``    timing view at SS, from the extracted parasitics
+``alvine_exp_fast.lib``    timing view at FF
+``alvine_exp.v``           the final netlist, with the scan chains
+``alvine_exp.spef``        extracted parasitics
+``alvine_exp.sdc``         the functional constraints as the block was signed off
+``alvine_exp_pins.txt``    pin order by edge, with layer and position
+========================== ==========================================================
+
+Each timing view is written in a session of its own with one corner loaded, so that
+the fast view does not take the slow corner's delays. The views are written without
+the driving cell that the block's own constraints put on its inputs, because the
+view would count that cell into every arc while the top drives the pins with its own
+cells. The timing view leaves out the block's internal path exceptions that end
+inside it, and the SRAM macros have typical timing only, so paths through them are
+estimates at both corners.

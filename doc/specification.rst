@@ -272,7 +272,7 @@ when the banks are free.
 Floorplan
 ---------
 
-The die is 279.45 x 186.30 um, with the long edges north and south. Signals are routed
+The die is 281.88 x 187.92 um, with the long edges north and south. Signals are routed
 on M1 to M7, and M8 and M9 carry the top's power straps only.
 
 ::
