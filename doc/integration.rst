@@ -125,6 +125,7 @@ Each timing view is written in a session of its own with one corner loaded, so t
 the fast view does not take the slow corner's delays. The views are written without
 the driving cell that the block's own constraints put on its inputs, because the
 view would count that cell into every arc while the top drives the pins with its own
-cells. The timing view leaves out the block's internal path exceptions that end
-inside it, and the SRAM macros have typical timing only, so paths through them are
-estimates at both corners.
+cells. The timing views leave out the path exceptions that the constraints give with
+``-through`` or ``-to`` (the reset and crossing bounds), so they may be tighter than the
+block. The SRAM macros have typical timing only, so paths through them are estimates
+at both corners.
