@@ -148,8 +148,8 @@ says so.
      - moderate
      - The ``clock_gate`` wrapper ORs the synchronized reset into its enable.
      - bench run resets_min, from the random start states of the sign-off's bench
-       runs. The four-state netlist simulation after reset is not yet covered, because
-       that script does not exist yet.
+       runs, and the four-state run of ``make four-state`` on the RTL and the final
+       netlist (run R5)
    * - 12
      - A read of entries 3 and 4 needs banks 3 and 4, which sustained FP32 parameter
        writes occupy in alternate cycles, so the pair is never free together.
