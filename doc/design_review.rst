@@ -70,8 +70,8 @@ says so.
        registers' load enables through a buffer tree (about 170 ps against 544 ps).
        HREADYOUT and HRESP are decoded from HSEL, HTRANS and HREADY into their flops.
      - bench run backpressure (ring and AXI readies toggled every cycle and random),
-       bench run ahb (IDLE and back-to-back transfers). The port budgets in sign-off
-       timing are not yet covered, because sign-off timing has not been run.
+       bench run ahb (IDLE and back-to-back transfers), and the port budgets in the
+       sign-off slack check at every corner (run R5)
    * - 5
      - A burst has its AW and one W beat accepted when ``rst_n`` falls. L2 still waits
        for WLAST and takes the next beat after reset into the old burst, and old B
