@@ -156,9 +156,12 @@ says so.
      - moderate
      - A read names an even entry index. Both banks of an even pair lie in one granule
        and come free together, so a read waits at most one cycle.
-     - bench run workload (reads during sustained parameter writes, wait counted).
-       The run fails a wait over 2 cycles, so the 1-cycle bound that
-       *Alvine-EXP interface* now states is not yet checked.
+     - every bench run measures each ring read's wait from edge T+3, or from the
+       taking of the response before it, and fails a wait above 0 with no write in
+       flight on its ring or above 1 while only FP32 vec4 parameter exports are open.
+       Bench run workload adds reads one at a time and back to back during full-rate
+       FP32 vec4 parameter writes. Of 2,136 such reads over the 11 runs, 617 waited
+       1 cycle and none waited more.
    * - 13
      - The AXI drain is exempt from ``rst_n``, so at power-up its state is random. It
        can offer a burst that was never written or wait for a B response that never

@@ -133,7 +133,10 @@ Latency. Without contention, the last byte of a parameter or position beat is wr
 its ring bank at most 8 edges after the beat is accepted (the write is visible on the
 read port to a request made after that edge). Contention means: ring space or done
 queue entries not available for the export's first beat, a full skid buffer, or a
-color or memory back end that is full.
+color or memory back end that is full. Note that the port can take the first beat of an
+export, and more beats until the skid buffer is full, before the export's ring space is
+allocated. Such beats are accepted but not yet written, so the export's entries hold
+the previous lap's data until the allocation.
 
 Conversion rules
 ~~~~~~~~~~~~~~~~

@@ -263,6 +263,18 @@ module alvine_exp_tb;
   logic [255:0] rsp_data_prev;
   longint read_latency_max = 0;
 
+  // Bank waits of ring reads, by the ring writes that could be in flight while a
+  // request waited: none, only FP32 vec4 parameter exports, or any other
+  localparam int WRITES_NONE = 0;
+  localparam int WRITES_FP32_VEC4 = 1;
+  localparam int WRITES_OTHER = 2;
+
+  int read_out_writes [$];
+  bit rsp_stalled = 1'b0;
+  longint last_rsp_take_edge = -1;
+  int read_waits [3][int];
+  int read_waits_unjudged = 0;
+
   // Color receiver
   Export color_q [$];
   int col_word = 0;
@@ -349,6 +361,7 @@ module alvine_exp_tb;
   Export survivor;
 
   function automatic void finish_run();
+    report_read_waits();
     if (errors == 0) begin
       $display("checks passed: %0d, clk cycles: %0d", checks, cyc);
       $display("BENCH PASS");
@@ -796,6 +809,9 @@ module alvine_exp_tb;
     probe_q.delete();
     read_current = null;
     read_out.delete();
+    read_out_writes.delete();
+    rsp_stalled = 1'b0;
+    last_rsp_take_edge = -1;
     credit_q_param.delete();
     credit_q_pos.delete();
     owed_param = 0;
@@ -1001,9 +1017,79 @@ module alvine_exp_tb;
     end
   endfunction
 
+  // Writes that one ring may see now. Every open export of the ring may still write
+  // it, and a reported export has written all its entries.
+  function automatic int ring_writes_now(bit pos);
+    int writes;
+    writes = WRITES_NONE;
+    foreach (done_q[i]) begin
+      if (!done_q[i].ring_export() || (done_q[i].typ == TYPE_POS) != pos)
+        continue;
+      if (!pos && done_q[i].fmt == FMT_FP32 && done_q[i].cmask == 15)
+        writes = (writes > WRITES_FP32_VEC4) ? writes : WRITES_FP32_VEC4;
+      else
+        writes = WRITES_OTHER;
+    end
+    return writes;
+  endfunction
+
+  // The wait is counted from edge T+3 after the request, or from the edge where the
+  // response before it was taken if that is later. Once the reader has held a
+  // response, reads are not judged until every response has been taken, because the
+  // interface gives no response time behind a held response.
+  function automatic void judge_read_wait(RingRead r, int writes);
+    longint due;
+    int wait_cycles;
+    due = r.take_edge + 3;
+    if (last_rsp_take_edge > due)
+      due = last_rsp_take_edge;
+    wait_cycles = int'(r.first_valid - due);
+    if (rsp_stalled) begin
+      read_waits_unjudged++;
+      return;
+    end
+
+    // an early response fails the latency check
+    if (wait_cycles < 0)
+      return;
+
+    if (read_waits[writes].exists(wait_cycles))
+      read_waits[writes][wait_cycles]++;
+    else
+      read_waits[writes][wait_cycles] = 1;
+    if (writes == WRITES_NONE && wait_cycles != 0)
+      fail($sformatf("%s ring read of entry %0d taken at edge %0d, due at edge %0d with no write in flight, answered at edge %0d",
+                     r.pos ? "position" : "parameter", r.index, r.take_edge, due, r.first_valid));
+    else if (writes == WRITES_FP32_VEC4 && wait_cycles > 1)
+      fail($sformatf("parameter ring read of entry %0d taken at edge %0d, due at edge %0d, waited %0d cycles for its banks during FP32 vec4 parameter writes, 1 at most",
+                     r.index, r.take_edge, due, wait_cycles));
+    else
+      pass_check();
+  endfunction
+
+  function automatic void report_read_waits();
+    string names [3];
+    string text;
+    names[WRITES_NONE] = "with no write in flight (0 allowed)";
+    names[WRITES_FP32_VEC4] = "during FP32 vec4 parameter writes (1 at most)";
+    names[WRITES_OTHER] = "during other writes (no bound)";
+    for (int writes = 0; writes < 3; writes++) begin
+      text = "";
+      foreach (read_waits[writes][wait_cycles])
+        text = {text, $sformatf(" %0d at %0d,", read_waits[writes][wait_cycles], wait_cycles)};
+      if (text == "")
+        text = " none,";
+      $display("ring read waits %s:%s", names[writes], text.substr(0, text.len() - 2));
+    end
+    $display("ring reads not judged after a held response: %0d", read_waits_unjudged);
+  endfunction
+
   function automatic void monitor_ring();
     RingRead r;
     longint latency;
+    int writes;
+    int writes_param;
+    int writes_pos;
     if (core_rst_now()) begin
       rsp_hold_prev = 1'b0;
       return;
@@ -1011,7 +1097,21 @@ module alvine_exp_tb;
     if (ring_req_valid && ring_req_ready === 1'b1 && read_current != null) begin
       read_current.take_edge = cyc + 1;
       read_out.push_back(read_current);
+      read_out_writes.push_back(WRITES_NONE);
       read_current = null;
+    end
+
+    // writes seen by every request that is still waiting
+    if (read_out.size() > 0) begin
+      writes_param = ring_writes_now(1'b0);
+      writes_pos = ring_writes_now(1'b1);
+    end
+    for (int n = 0; n < read_out.size(); n++) begin
+      if (read_out[n].first_valid >= 0)
+        continue;
+      writes = read_out[n].pos ? writes_pos : writes_param;
+      if (writes > read_out_writes[n])
+        read_out_writes[n] = writes;
     end
 
     if (ring_rsp_valid === 1'b1) begin
@@ -1029,6 +1129,7 @@ module alvine_exp_tb;
           fail($sformatf("ring read response %0d edges after its request, 3 at the earliest", latency));
         if (latency > read_latency_max)
           read_latency_max = latency;
+        judge_read_wait(r, read_out_writes[0]);
       end
       if (!r.checked) begin
         check_read_data(r);
@@ -1036,12 +1137,17 @@ module alvine_exp_tb;
       end
       if (ring_rsp_ready) begin
         void'(read_out.pop_front());
+        void'(read_out_writes.pop_front());
+        last_rsp_take_edge = cyc + 1;
+        if (read_out.size() == 0)
+          rsp_stalled = 1'b0;
         r.owner.reads_left--;
         last_progress_edge = cyc;
         release_credits();
         rsp_hold_prev = 1'b0;
       end
       else begin
+        rsp_stalled = 1'b1;
         rsp_hold_prev = 1'b1;
         rsp_data_prev = ring_rsp_data;
       end
@@ -2222,12 +2328,16 @@ module alvine_exp_tb;
 
   endtask
 
-  // Reads wait at most 1 cycle for their banks while FP32 vec4 parameter exports run at full rate.
+  // Reads of a done export while FP32 vec4 parameter exports run at full rate, one
+  // request at a time and then back to back; the ring monitor judges every wait.
   task automatic read_wait();
     Export held;
     RingRead r;
-    longint idle_latency;
+    int judged;
     int reads;
+    int depth;
+    string label;
+
     reader_mode = READ_NONE;
     reader_single = 1'b1;
     credit_hold = 1'b1;
@@ -2238,35 +2348,49 @@ module alvine_exp_tb;
     for (int k = 0; k < 16; k++)
       read_q.push_back(make_read(held, 2 * k, 1'b0));
     wait_quiet(20000, 1'b0);
-    idle_latency = read_latency_max;
-    $display("ring read latency without writes: %0d edges", idle_latency);
-    if (idle_latency != 3)
-      fail($sformatf("ring reads without writes answered after %0d edges, not 3", idle_latency));
+    $display("ring read latency without writes: %0d edges", read_latency_max);
+    if (read_latency_max != 3)
+      fail($sformatf("ring reads without writes answered after %0d edges, not 3", read_latency_max));
 
-    read_latency_max = 0;
-    reads = 0;
-    for (int i = 0; i < 20; i++)
-      send(make_export(TYPE_PARAM, FMT_FP32, 15, random_swizzle(), DATA_MIXED, GAPS_NONE, MASKS_FULL, '0));
-    while (send_q.size() > 0 || tx_export != null) begin
-      if (read_q.size() == 0) begin
-        r = make_read(held, 2 * rng.range(0, 31), 1'b0);
-        read_q.push_back(r);
-        reads++;
+    for (int phase = 0; phase < 2; phase++) begin
+      reader_single = (phase == 0);
+      depth = (phase == 0) ? 1 : 2;
+      judged = judged_fp32_reads();
+      reads = 0;
+      for (int i = 0; i < 10; i++)
+        send(make_export(TYPE_PARAM, FMT_FP32, 15, random_swizzle(), DATA_MIXED, GAPS_NONE, MASKS_FULL, '0));
+      while (send_q.size() > 0 || tx_export != null) begin
+        while (read_q.size() < depth) begin
+          r = make_read(held, 2 * rng.range(0, 31), 1'b0);
+          read_q.push_back(r);
+          reads++;
+        end
+        @(posedge clk);
       end
-      @(posedge clk);
+      wait_quiet(20000, 1'b0);
+      judged = judged_fp32_reads() - judged;
+      if (phase == 0)
+        label = "one at a time";
+      else
+        label = "back to back";
+      $display("ring reads during full-rate parameter writes, %s: %0d reads, %0d judged", label, reads, judged);
+      if (judged < reads / 2)
+        fail($sformatf("only %0d of %0d ring reads judged during full-rate parameter writes", judged, reads));
     end
-    reader_mode = READ_NONE;
-    wait_quiet(20000, 1'b0);
-    $display("ring reads during parameter writes: %0d reads, latency at most %0d edges (%0d waiting for a bank)",
-             reads, read_latency_max, read_latency_max - idle_latency);
-    if (read_latency_max > idle_latency + 1)
-      fail($sformatf("a ring read waited %0d cycles for a bank during full-rate parameter writes",
-                     read_latency_max - idle_latency));
+
     credit_hold = 1'b0;
     reader_single = 1'b0;
     reader_mode = READ_ALL;
     wait_quiet();
   endtask
+
+  function automatic int judged_fp32_reads();
+    int total;
+    total = 0;
+    foreach (read_waits[WRITES_FP32_VEC4][wait_cycles])
+      total += read_waits[WRITES_FP32_VEC4][wait_cycles];
+    return total;
+  endfunction
 
   task automatic test_formats();
     int typ;
