@@ -10,7 +10,7 @@ alvine_exp,hold_slack_ns,0.006505
 alvine_exp,max_delays_ns,6.8
 alvine_exp,param_export_rate,1
 alvine_exp,period_ns,1
-alvine_exp,power_mw,91.5229
+alvine_exp,power_mw,91.5128
 alvine_exp,setup_slack_ns,0.079234
 alvine_exp,synth_cells,51522
 alvine_exp,timed_endpoints,77013

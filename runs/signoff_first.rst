@@ -71,8 +71,8 @@ pessimism, but a chip simulation in four states would hang the same way, so
 ``cp_addr`` got a clock gate with the reset term and a synchronous reset (commit
 7c3cc12). It explains the earlier four-state hang of the main bench at seed 3.
 
-P6 and R5: the frozen RTL signs off (commit 7c3cc12, run from 1a0332e)
-----------------------------------------------------------------------
+P6 and R5: the frozen RTL signs off (commit 7c3cc12, run from 1a0332e and 63b152a)
+----------------------------------------------------------------------------------
 
 ========================= ======================= ======================= ==================
 stage                     setup worst slack (SS)  hold worst slack (FF)   other
@@ -84,7 +84,9 @@ P6 placement (CI), func   clk +2.4 ps             met                     hclk +
 sign-off, every corner    +79.2 ps                +6.5 ps                 both modes
 ========================= ======================= ======================= ==================
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 1a0332e:
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 1a0332e, and again on a
+clean checkout of 63b152a after the bench began to judge every ring read's wait (the
+same layout, the same verdicts, power 91.51 mW; runs/signoff.csv holds this run):
 
 .. code-block:: text
 
