@@ -2,7 +2,6 @@
 
 # The timing views are written without the SDC's driving cell on the inputs, since
 # the model would count that cell into every arc and the top adds its own driver.
-rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -14,10 +13,9 @@ if {[llength $corners] != 1} {
 }
 
 # Port budgets count from the mean clock arrival, so the constraints are read again
-# once the parasitics are in
+# once the parasitics are in. The clocks stay propagated through the second read.
 read_spef -corner $corner [file rootname $::env(FLOW_IN)].spef
 read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 
 # Timing view
 write_timing_model -corner $corner -library_name ${design}_$corner $out/${design}_$corner.lib
