@@ -93,3 +93,10 @@ load_ff = 10.0
 figure = "param_export_rate"
 value = "bench_param_export_cycles * bench_packer_lanes / 256.0"
 max = 1.0
+
+# Outline at 56% utilization, from the routed design of the frozen RTL: 11,246 um2 of
+# cells, 184 um2 of taps and 17,157 um2 of macros over 0.56 is a core of 51,049 um2,
+# which with a 1.08 um core margin is a 3:2 die of 52,050 um2
+[[goal]]
+figure = "die_area_um2"
+max = 52050.0
