@@ -11,8 +11,11 @@ source constraints/clocks.sdc
 source constraints/environment.sdc
 
 # Port budgets in ps, each way
+# The register-file inputs and the AXI4 outputs get the I/O ECO revision's 500 ps here, not the
+# base revision's 400, because the ECO keeps this layout's clock tree and may add or move only a
+# few cells. Sign-off of the base still uses 400 ps.
 source /opt/signoff/sdc.tcl
-array set budget {rf 400 ring 450 done 450 cred 450 col 450 axi 400 ahb 1000}
+array set budget {rf_in 500 rf_out 400 ring 450 done 450 cred 450 col 450 axi_in 400 axi_out 500 ahb 1000}
 source constraints/core_ports.sdc
 source constraints/fabric_ports.sdc
 source constraints/scan.sdc

@@ -12,7 +12,7 @@ source constraints/environment.sdc
 
 # Port budgets in ps, each way
 source /opt/signoff/sdc.tcl
-array set budget {rf 400 ring 450 done 450 cred 450 col 450 axi 400 ahb 1000}
+array set budget {rf_in 400 rf_out 400 ring 450 done 450 cred 450 col 450 axi_in 400 axi_out 400 ahb 1000}
 source constraints/core_ports.sdc
 source constraints/fabric_ports.sdc
 source constraints/scan.sdc

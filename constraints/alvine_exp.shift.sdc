@@ -14,7 +14,7 @@ source constraints/environment.sdc
 
 # Every port gets a fifth of the shift period
 source /opt/signoff/sdc.tcl
-foreach interface {rf ring done cred col axi ahb} {
+foreach interface {rf_in rf_out ring done cred col axi_in axi_out ahb} {
     set budget($interface) [expr {0.2 * $clk_period}]
 }
 source constraints/core_ports.sdc

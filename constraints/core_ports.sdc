@@ -4,9 +4,9 @@ set core [at_mean_arrival clk]
 
 # Register-file input
 set rf_inputs [get_ports {rf_valid rf_data rf_desc rf_mask rf_last}]
-set_input_delay {*}$core -max $budget(rf) $rf_inputs
+set_input_delay {*}$core -max $budget(rf_in) $rf_inputs
 set_input_delay {*}$core -min 0 $rf_inputs
-set_output_delay {*}$core -max $budget(rf) [get_ports rf_ready]
+set_output_delay {*}$core -max $budget(rf_out) [get_ports rf_ready]
 set_output_delay {*}$core -min 0 [get_ports rf_ready]
 
 # Ring read port
@@ -37,7 +37,7 @@ set_output_delay {*}$core -min 0 $col_outputs
 # AXI4 write master
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp}]
 set axi_outputs [get_ports {axi_awvalid axi_awaddr axi_awlen axi_awsize axi_awburst axi_wvalid axi_wdata axi_wstrb axi_wlast axi_bready}]
-set_input_delay {*}$core -max $budget(axi) $axi_inputs
+set_input_delay {*}$core -max $budget(axi_in) $axi_inputs
 set_input_delay {*}$core -min 0 $axi_inputs
-set_output_delay {*}$core -max $budget(axi) $axi_outputs
+set_output_delay {*}$core -max $budget(axi_out) $axi_outputs
 set_output_delay {*}$core -min 0 $axi_outputs
