@@ -304,21 +304,32 @@ estimate_parasitics -placement
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# SRAMs that are clocked too little ahead at the fast corner, where hold binds
+# SRAMs that are clocked too little ahead
+# Each such SRAM goes up its chain a net at a time until it is early enough at every corner. The
+# burst RAMs' registers sit behind clock gates, so their first candidate is the gate's input net,
+# and in run R5 one step up left them still 21 to 37 ps late.
 set least_early 20.0
-set moved 0
+proc least_lead {sram root_name} {
+  global corners
+  set lead {}
+  foreach corner $corners {
+    lassign [sram_arrivals $sram $root_name $corner] sram_arrival register_arrival
+    lappend lead [expr {$register_arrival - $sram_arrival}]
+  }
+  return [tcl::mathfunc::min {*}$lead]
+}
 foreach hang $sram_hangs {
   lassign $hang sram root_name buffer candidates
-  lassign [sram_arrivals $sram $root_name fast] sram_arrival register_arrival
-  if {$register_arrival - $sram_arrival < $least_early && [llength $candidates] > 1} {
+  set level 0
+  while {[least_lead $sram $root_name] < $least_early && $level + 1 < [llength $candidates]} {
+    incr level
     set input [$buffer findITerm A]
     $input disconnect
-    $input connect [lindex $candidates 1]
-    incr moved
+    $input connect [lindex $candidates $level]
+    estimate_parasitics -placement
   }
-}
-if {$moved > 0} {
-  estimate_parasitics -placement
+  puts [format "%s hangs %d nets above its first candidate, %.1f ps ahead at the worst corner" \
+    [$sram getName] $level [least_lead $sram $root_name]]
 }
 
 set channel [open $::env(FLOW_REPORT) w]

@@ -16,6 +16,10 @@ proc snap {value step} {
   return [expr {round(ceil($value / $step - 1e-9)) * $step}]
 }
 
+proc snap_down {value step} {
+  return [expr {round(floor($value / $step + 1e-9)) * $step}]
+}
+
 # Cell and macro area of the netlist
 set cell_area 0.0
 set macro_area 0.0
@@ -36,12 +40,17 @@ foreach inst [$block getInsts] {
 }
 
 # Growth to the routed design
-# Scan is counted flop by flop. The tree and repair add about 15% on top, as on large ASAP7 blocks.
+# Scan is counted flop by flop. The tree, repair and hold buffers then added 11% in run R5 and
+# less in runs R3 and R4, so the core is sized for 10%: a smaller growth gives a smaller core and
+# a higher utilization, never a lower one.
 set scan_buffer_area [expr {ceil($flop_count / 24.0) * [master_area [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]]}]
-set final_cell_area [expr {($cell_area + $scan_area + $scan_buffer_area) * 1.15}]
+set routed_growth 1.10
+set final_cell_area [expr {($cell_area + $scan_area + $scan_buffer_area) * $routed_growth}]
 
 # Outline
-# The die is 3:2 with the long edges north and south, and the core sits one margin inside it.
+# The die is 3:2 with the long edges north and south, and the core sits one margin inside it. The
+# core height is rounded down to a pair of rows and the die width down to a site, so the routed
+# design lands at the target utilization or just above it.
 set utilization 0.56
 set core_margin 1.08
 set tap_distance 25
@@ -61,9 +70,9 @@ set least_core_width [expr {5 * $pair_width + 2 * $macro_halo}]
 for {set pass 0} {$pass < 3} {incr pass} {
   set core_needed [expr {($final_cell_area + $tap_estimate + $macro_area) / $utilization}]
   set core_height [expr {(-$core_margin + sqrt($core_margin * $core_margin + 6.0 * $core_needed)) / 3.0}]
-  set core_height [snap $core_height [expr {2 * $row_height}]]
+  set core_height [snap_down $core_height [expr {2 * $row_height}]]
   set die_height [expr {$core_height + 2 * $core_margin}]
-  set die_width [snap [expr {1.5 * $die_height}] $site_width]
+  set die_width [snap_down [expr {1.5 * $die_height}] $site_width]
   set core_width [expr {$die_width - 2 * $core_margin}]
   if {$core_width < $least_core_width} {
     set die_height [snap [expr {($least_core_width + 2 * $core_margin) / 1.5}] [expr {2 * $row_height}]]
@@ -289,8 +298,9 @@ spread_pins {^done_} top [expr {0.22 * $die_width}] [expr {0.30 * $die_width}]
 spread_pins {^cred_} top [expr {0.30 * $die_width}] [expr {0.35 * $die_width}]
 spread_pins {^ring_} top [expr {0.35 * $die_width}] [expr {$die_width - 2.0}]
 
-# Color link on the east edge, leaving the edge below it free for the AXI pins of the next revision
-spread_pins {^col_} right [expr {0.30 * $die_height}] [expr {0.47 * $die_height}]
+# Color link on the east edge beside the bank row. The 342 AXI pins of the ECO revision take the
+# edge below it at the same pitch, so the color link starts no lower than 0.48 of the height.
+spread_pins {^col_} right [expr {0.48 * $die_height}] [expr {0.83 * $die_height}]
 
 # AXI4 on the south edge, east half
 spread_pins {^axi_} bottom [expr {0.5 * $die_width}] [expr {$die_width - 2.0}]
