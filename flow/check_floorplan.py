@@ -329,14 +329,14 @@ PIN_RULES = [
 ]
 
 
-def check_pins(design, failures):
+def check_pins(design, failures, rules=PIN_RULES):
     units = design["units"]
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     misplaced = []
     counts = defaultdict(int)
     for name, pin in sorted(design["pins"].items()):
-        rule = next((rule for rule in PIN_RULES if re.search(rule[0], name)), None)
+        rule = next((rule for rule in rules if re.search(rule[0], name)), None)
         if rule is None:
             misplaced.append(f"{name} belongs to no interface")
             continue

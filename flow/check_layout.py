@@ -23,7 +23,25 @@ ASPECT_TOLERANCE = 0.02
 HOLD_BUFFER_LIMIT = 5500
 MACRO_COUNT = 12
 
-MODE_SDC = ("constraints/alvine_exp.func.sdc", "constraints/alvine_exp.shift.sdc")
+# Hold buffer classes, as check_layout.tcl writes them
+HOLD_CLASSES = ("scan", "shared", "untraced", "input_rf", "input_ring", "input_cred", "input_col",
+                "input_axi", "input_ahb", "input_other", "outputs", "sram_inputs", "sram_outputs",
+                "same_leaf", "across_leaves")
+INPUT_CLASSES = tuple(name for name in HOLD_CLASSES if name.startswith("input_"))
+
+MODE_SDC = {
+    "base": ("constraints/alvine_exp.func.sdc", "constraints/alvine_exp.shift.sdc"),
+    "eco": ("constraints/alvine_exp_eco.func.sdc", "constraints/alvine_exp.shift.sdc"),
+}
+
+# The ECO revision moves the AXI4 pins to the east edge, below the color link. Every other rule
+# is the base's.
+ECO_PIN_CHANGES = {
+    r"^col_": ("east", "color link, with the AXI4 pins below it"),
+    r"^axi_": ("east", "AXI4 on the east edge below the color link"),
+}
+ECO_PIN_RULES = [(pattern, *ECO_PIN_CHANGES.get(pattern, (edge, label)))
+                 for pattern, edge, label in floorplan.PIN_RULES]
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
@@ -40,7 +58,7 @@ LINE_FORMS = {
         "core": rf"core ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})",
         "class": rf"class (\w+) (\d+) ({NUMBER})",
         "flavour": r"flavour (LVT|RVT|SLVT|unknown) (\d+)",
-        "hold": r"hold (scan|functional|shared|open|sram) (\d+)",
+        "hold": rf"hold ({'|'.join(HOLD_CLASSES)}) (\d+)",
     },
     "ports": {
         "count": r"count (\d+)",
@@ -50,8 +68,10 @@ LINE_FORMS = {
         "parasitics": r"parasitics (extracted|spef \S+)",
         "clock": rf"clock (\w+) registers (\d+) missing (\d+)"
                  rf"(?: min ({NUMBER}) mean ({NUMBER}) max ({NUMBER}) late_max ({NUMBER}))?",
+        "leaves": rf"leaves ({'|'.join(INPUT_CLASSES)}) registers (\d+) missing (\d+)"
+                  rf"(?: min ({NUMBER}) mean ({NUMBER}) max ({NUMBER}))?",
         "macros": r"macros (\d+)",
-        "macro": rf"macro (\S+) (\w+) (?:(none)|({NUMBER}))",
+        "macro": rf"macro (\S+) (\w+) (?:(none)|({NUMBER})) writers (\d+) missing (\d+)(?: mean ({NUMBER}))?",
     },
 }
 
@@ -123,7 +143,7 @@ def cell_figures(lines):
             figures[kind][name] = int(groups[1])
     for kind, names in (("class", ("standard", "tap", "fill", "decap", "macro", "hold")),
                         ("flavour", ("LVT", "RVT", "SLVT", "unknown")),
-                        ("hold", ("scan", "functional", "shared", "open", "sram"))):
+                        ("hold", HOLD_CLASSES)):
         absent = [name for name in names if name not in figures[kind]]
         if absent:
             raise ReportError(f"no {kind} line for {', '.join(absent)}")
@@ -131,6 +151,8 @@ def cell_figures(lines):
 
 
 # Checks
+# The utilization target has no tolerance below it, because a lower figure means a larger die for
+# every copy of the block. Above it the floorplan's tolerance applies.
 def check_utilization(lines, figures, failures):
     x0, y0, x1, y1 = (float(value) for value in single(lines, "core"))
     units = int(single(lines, "units")[0])
@@ -141,13 +163,13 @@ def check_utilization(lines, figures, failures):
         failures.check("cell classes", False, f"cells of no known class: {', '.join(unknown)}")
     cells, taps, macros, hold = (classes[name][1] for name in ("standard", "tap", "macro", "hold"))
     target = floorplan.UTILIZATION_TARGET
-    tolerance = floorplan.UTILIZATION_TOLERANCE
+    ceiling = target + floorplan.UTILIZATION_TOLERANCE
     final = 100 * (cells + taps + macros) / core
     without_hold = 100 * (cells - hold + taps + macros) / core
-    failures.check("utilization", abs(final - target) <= tolerance,
-                   f"{final:.1f}% (cells {cells:.0f}, taps {taps:.0f}, macros {macros:.0f} um2 over a core of "
-                   f"{core:.0f} um2), {without_hold:.1f}% without the {classes['hold'][0]} hold buffers "
-                   f"({hold:.0f} um2); target {target:.0f}% within {tolerance:.0f}")
+    failures.check("utilization", target <= final <= ceiling,
+                   f"{final:.2f}% (cells {cells:.0f}, taps {taps:.0f}, macros {macros:.0f} um2 over a core of "
+                   f"{core:.0f} um2), {without_hold:.2f}% without the {classes['hold'][0]} hold buffers "
+                   f"({hold:.0f} um2); at least {target:.1f}% and at most {ceiling:.1f}%")
 
 
 def check_flavours(figures, failures):
@@ -166,7 +188,41 @@ def check_flavours(figures, failures):
                    f"RVT {shares['RVT']:.1f}%")
 
 
-def check_outline(cell_lines, port_lines, failures):
+def dictionary_key(name):
+    """Order of Tcl's lsort -dictionary, by which the floorplan spreads a bus: case aside and
+    embedded numbers compared as integers, so axi_wdata[2] comes before axi_wdata[10]."""
+    parts = re.split(r"(\d+)", name)
+    return [int(part) if index % 2 else part.lower() for index, part in enumerate(parts)], name
+
+
+# ECO pin order
+# The AXI4 pins stand on the east edge below the lowest color link pin, in dictionary order of
+# their names from south to north, as the floorplan spreads every bus.
+def check_eco_pins(pins, failures):
+    axi = [(pin["placed"][1], name) for name, pin in pins.items() if name.startswith("axi_") and pin["placed"]]
+    color = [pin["placed"][1] for name, pin in pins.items() if name.startswith("col_") and pin["placed"]]
+    if not axi or not color:
+        failures.check("AXI pin order", False, f"{len(axi)} placed AXI4 pins and {len(color)} color link pins")
+        return
+    lowest_color = min(color)
+    above = sorted(name for y, name in axi if y >= lowest_color)
+    by_height = [name for y, name in sorted(axi)]
+    wanted = sorted(by_height, key=dictionary_key)
+    shared = len(axi) - len({y for y, name in axi})
+    faults = []
+    if above:
+        faults.append(f"{len(above)} at or above the lowest color link pin, such as {above[0]}")
+    if shared:
+        faults.append(f"{shared} share a height with another")
+    if by_height != wanted:
+        index = next(index for index, (have, want) in enumerate(zip(by_height, wanted)) if have != want)
+        faults.append(f"pin {index + 1} from the south is {by_height[index]}, wanted {wanted[index]}")
+    failures.check("AXI pin order", not faults,
+                   f"{len(axi)} AXI4 pins below the color link, south to north in dictionary order"
+                   if not faults else "; ".join(faults))
+
+
+def check_outline(cell_lines, port_lines, revision, failures):
     units = int(single(cell_lines, "units")[0])
     die = tuple(int(float(value)) for value in single(cell_lines, "die"))
     width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
@@ -187,12 +243,16 @@ def check_outline(cell_lines, port_lines, failures):
     if len(pins) != count:
         failures.check("pin sides", False, f"{len(pins)} ports listed of {count}")
         return
-    floorplan.check_pins({"units": units, "die": die, "pins": pins}, failures)
+    rules = ECO_PIN_RULES if revision == "eco" else floorplan.PIN_RULES
+    floorplan.check_pins({"units": units, "die": die, "pins": pins}, failures, rules)
+    if revision == "eco":
+        check_eco_pins(pins, failures)
 
 
 def clock_figures(lines):
     clocks = {}
     macros = {}
+    leaves = {}
     for kind, groups, where in lines:
         if kind == "clock":
             name, registers, missing, *figures = groups
@@ -201,17 +261,83 @@ def clock_figures(lines):
             clocks[name] = {"registers": int(registers), "missing": int(missing),
                             "figures": None if figures[0] is None else [float(value) for value in figures]}
         elif kind == "macro":
-            pin, clock, none, arrival = groups
-            macros[pin] = (clock, None if none else float(arrival))
+            pin, clock, none, arrival, writers, missing, mean = groups
+            if pin in macros:
+                raise ReportError(f"{where}: macro pin {pin} given twice")
+            macros[pin] = {"clock": clock, "arrival": None if none else float(arrival),
+                           "writers": int(writers), "missing": int(missing),
+                           "mean": None if mean is None else float(mean)}
+        elif kind == "leaves":
+            name, registers, missing, *figures = groups
+            if name in leaves:
+                raise ReportError(f"{where}: leaves of {name} given twice")
+            if (int(registers) > 0) != (figures[0] is not None):
+                raise ReportError(f"{where}: figures do not match the register count")
+            leaves[name] = {"registers": int(registers), "missing": int(missing),
+                            "figures": None if figures[0] is None else [float(value) for value in figures]}
+    absent = [name for name in INPUT_CLASSES if name not in leaves]
+    if absent:
+        raise ReportError(f"no leaves line for {', '.join(absent)}")
     expected = int(single(lines, "macros")[0])
-    return clocks, macros, expected
+    return clocks, macros, leaves, expected
 
 
-def check_clocks(sections, failures):
+# SRAM clocks
+# The specification, section "Clocking and scan", clocks every SRAM ahead of its channel
+# registers, so that the write hold of its typical-only view needs few buffers. Each SRAM clock
+# pin must arrive before the mean clock arrival of its writers, the registers behind its input
+# pins, at every corner.
+def check_macro_clocks(corner, clocks, macros, expected, failures):
+    name = f"SRAM clocks {corner}"
+    faults = []
+    offsets = []
+    if expected != MACRO_COUNT or len(macros) != expected:
+        faults.append(f"{len(macros)} of {expected} macro clock pins listed, {MACRO_COUNT} macros expected")
+    for pin, macro in sorted(macros.items()):
+        label = pin.split("/")[-2]
+        if macro["clock"] not in clocks:
+            faults.append(f"{label} is on {macro['clock']}, which has no register arrivals")
+        elif macro["arrival"] is None:
+            faults.append(f"{label} has no clock arrival")
+        elif macro["writers"] == 0 or macro["missing"] or macro["mean"] is None:
+            faults.append(f"{label} has {macro['writers']} writers with an arrival, {macro['missing']} without")
+        else:
+            offsets.append((macro["mean"] - macro["arrival"], label))
+    offsets.sort()
+    late = [f"{label} {early:.1f}" for early, label in offsets if early <= 0]
+    if late:
+        faults.append(f"not ahead of their writers (ps): {', '.join(late)}")
+    listing = ", ".join(f"{label} {early:.1f}" for early, label in offsets)
+    summary = (f"{len(offsets)} SRAM clock pins {offsets[0][0]:.1f} to {offsets[-1][0]:.1f} ps ahead of their "
+               f"writers' mean arrival, each to be above 0: {listing}" if offsets else "no SRAM clock pin timed")
+    failures.check(name, not faults, summary if not faults else "; ".join(faults) + f"; {summary}")
+
+
+# Capture registers behind the hold buffers on input ports, against their clock's mean arrival.
+# Reported only, to show the cause; a class with buffers but no register arrival fails.
+def report_capture_leaves(corner, leaves, hold, failures):
+    faults = []
+    parts = []
+    for name in INPUT_CLASSES:
+        entry = leaves[name]
+        if entry["missing"] or (hold[name] > 0) != (entry["registers"] > 0):
+            faults.append(f"{name} has {hold[name]} hold buffers, {entry['registers']} capture registers with "
+                          f"an arrival and {entry['missing']} without")
+        if entry["figures"]:
+            low, mean, high = entry["figures"]
+            parts.append(f"{name[len('input_'):]} {entry['registers']} registers {low:+.1f} / {mean:+.1f} / "
+                         f"{high:+.1f}")
+    failures.check(f"hold capture leaves {corner}", not faults,
+                   "; ".join(faults) if faults else
+                   "capture registers of input port hold buffers, min / mean / max ps from their clock's mean "
+                   "arrival (reported only): " + (", ".join(parts) if parts else "none"))
+
+
+def check_clocks(sections, hold, failures):
     for corner in CORNERS:
         lines = sections[("clocks", corner)]
         parasitics = single(lines, "parasitics")[0]
-        clocks, macros, expected = clock_figures(lines)
+        clocks, macros, leaves, expected = clock_figures(lines)
         for clock, limits in CLOCK_LIMITS.items():
             name = f"clock {clock} {corner}"
             tree = clocks.get(clock)
@@ -232,40 +358,41 @@ def check_clocks(sections, failures):
         unknown = sorted(set(clocks) - set(CLOCK_LIMITS))
         if unknown:
             failures.check(f"clocks {corner}", False, f"clocks without limits: {', '.join(unknown)}")
-        timed = [arrival for clock, arrival in macros.values() if arrival is not None]
-        name = f"macro clocks {corner}"
-        if expected != MACRO_COUNT or len(macros) != expected or len(timed) != expected:
-            failures.check(name, False, f"{len(timed)} of {expected} macro clock pins timed, "
-                           f"{MACRO_COUNT} macros expected")
-            continue
-        offsets = []
-        for pin, (clock, arrival) in sorted(macros.items()):
-            tree = clocks.get(clock)
-            if tree is None or tree["figures"] is None:
-                failures.check(name, False, f"{pin} is on {clock}, which has no register arrivals")
-                break
-            offsets.append((tree["figures"][1] - arrival, pin))
-        else:
-            offsets.sort()
-            listing = ", ".join(f"{pin.split('/')[-2]} {offset:.1f}" for offset, pin in offsets)
-            failures.check(name, True, f"{expected} macro clock pins {offsets[0][0]:.1f} to "
-                           f"{offsets[-1][0]:.1f} ps ahead of their clock's register mean (reported only): "
-                           f"{listing}")
+        check_macro_clocks(corner, {name: tree for name, tree in clocks.items() if tree["figures"]},
+                           macros, expected, failures)
+        report_capture_leaves(corner, leaves, hold, failures)
+
+
+# Hold buffers by class
+# The total is held to the budget. The classes say where the buffers sit and why, and every buffer
+# must have been traced to one of them.
+HOLD_LABELS = {
+    "scan": "scan shift (SI pins only)",
+    "shared": "shared by two classes",
+    "untraced": "untraced",
+    "outputs": "to output ports",
+    "sram_inputs": "into SRAM inputs",
+    "sram_outputs": "from SRAM outputs",
+    "same_leaf": "register to register on one leaf",
+    "across_leaves": "register to register across leaves or gated branches",
+}
 
 
 def check_hold_buffers(figures, failures):
     total = figures["class"]["hold"][0]
     hold = figures["hold"]
-    counted = hold["scan"] + hold["functional"] + hold["shared"] + hold["open"]
-    if total == 0 or counted != total or hold["open"]:
+    counted = sum(hold.values())
+    inputs = ", ".join(f"{name[len('input_'):]} {hold[name]}" for name in INPUT_CLASSES)
+    breakdown = (f"input ports {sum(hold[name] for name in INPUT_CLASSES)} ({inputs}), "
+                 + ", ".join(f"{HOLD_LABELS[name]} {hold[name]}" for name in HOLD_CLASSES
+                             if name in HOLD_LABELS))
+    if total == 0 or counted != total or hold["untraced"]:
         failures.check("hold buffers", False,
-                       f"{total} named as hold repair names them, {counted} followed to their loads, "
-                       f"{hold['open']} drive nothing")
+                       f"{total} named as hold repair names them, {counted} in classes, {hold['untraced']} "
+                       f"not traced to a register or port at both ends; {breakdown}")
         return
     failures.check("hold buffers", total <= HOLD_BUFFER_LIMIT,
-                   f"{total} of at most {HOLD_BUFFER_LIMIT}: {hold['scan']} on scan shift paths (ending on SI "
-                   f"pins only), {hold['functional']} on functional paths, {hold['shared']} on both, "
-                   f"{hold['sram']} feeding SRAM pins")
+                   f"{total} of at most {HOLD_BUFFER_LIMIT}: {breakdown}")
 
 
 # Clock-path slew
@@ -333,22 +460,25 @@ def clock_path_limits(paths, failures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="reports of check_layout.tcl, one for each corner")
-    parser.add_argument("--sdc", nargs="+", default=list(MODE_SDC),
-                        help="mode constraints, read with every file that they source")
+    parser.add_argument("--revision", choices=sorted(MODE_SDC), default="base",
+                        help="layout revision, which sets the pin sides and the default constraints")
+    parser.add_argument("--sdc", nargs="+",
+                        help="mode constraints, read with every file that they source (default: the revision's)")
     args = parser.parse_args()
 
     failures = floorplan.Failures()
+    print(f"Revision {args.revision}")
     try:
         sections = read_reports(args.reports)
         figures = cell_figures(sections["cells"])
         check_utilization(sections["cells"], figures, failures)
         check_flavours(figures, failures)
-        check_outline(sections["cells"], sections["ports"], failures)
-        check_clocks(sections, failures)
+        check_outline(sections["cells"], sections["ports"], args.revision, failures)
+        check_clocks(sections, figures["hold"], failures)
         check_hold_buffers(figures, failures)
-    except (OSError, ReportError, KeyError, IndexError) as error:
+    except (OSError, ReportError, KeyError, IndexError, ValueError) as error:
         failures.check("report", False, f"{type(error).__name__}: {error}")
-    clock_path_limits(args.sdc, failures)
+    clock_path_limits(args.sdc or list(MODE_SDC[args.revision]), failures)
 
     if failures.failed:
         print(f"FAILED: {', '.join(failures.failed)}")

@@ -8,10 +8,22 @@ PYTHON ?= python3
 PNR_DIR ?= build/pnr
 LAYOUT_CHECK_DB ?= $(PNR_DIR)/8_final.odb
 LAYOUT_CHECK_DIR ?= $(PNR_DIR)
-LAYOUT_CHECK_SDC ?= constraints/alvine_exp.func.sdc
 export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
-.PHONY: layout-checks layout-checks-cases
+# Revision
+# The ECO revision has its own functional constraints and AXI4 pins, and its database is given
+# by PNR_DIR (build/eco).
+LAYOUT_REVISION ?= base
+LAYOUT_CHECK_SHIFT_SDC ?= constraints/alvine_exp.shift.sdc
+ifeq ($(LAYOUT_REVISION),base)
+LAYOUT_CHECK_SDC ?= constraints/alvine_exp.func.sdc
+else ifeq ($(LAYOUT_REVISION),eco)
+LAYOUT_CHECK_SDC ?= constraints/alvine_exp_eco.func.sdc
+else
+$(error LAYOUT_REVISION is base or eco, not $(LAYOUT_REVISION))
+endif
+
+.PHONY: layout-checks layout-checks-cases eco-budget-report
 
 # One session a corner, so that no figure mixes the two. The slow session also writes the cell
 # and port figures.
@@ -27,8 +39,24 @@ layout-checks:
 	$(call layout_check_session,slow,cells clocks)
 	$(call layout_check_session,fast,clocks)
 	$(PYTHON) flow/check_layout.py $(LAYOUT_CHECK_DIR)/layout_checks.slow.rpt \
-	  $(LAYOUT_CHECK_DIR)/layout_checks.fast.rpt > $(LAYOUT_CHECK_DIR)/layout_checks.txt; \
+	  $(LAYOUT_CHECK_DIR)/layout_checks.fast.rpt --revision $(LAYOUT_REVISION) \
+	  --sdc $(LAYOUT_CHECK_SDC) $(LAYOUT_CHECK_SHIFT_SDC) > $(LAYOUT_CHECK_DIR)/layout_checks.txt; \
 	  status=$$?; cat $(LAYOUT_CHECK_DIR)/layout_checks.txt; exit $$status
+
+# ECO budgets on a layout
+# Setup slack of every rf_ input and axi_ output under the ECO revision's budgets, at the slow
+# corner. This is a report for the ECO's planning and judges nothing.
+ECO_BUDGET_SDC ?= constraints/alvine_exp_eco.func.sdc
+ECO_BUDGET_SPEF ?= $(PNR_DIR)/8_final.spef
+
+eco-budget-report:
+	@test -f $(LAYOUT_CHECK_DB) || { echo "$@: $(LAYOUT_CHECK_DB) is missing" >&2; exit 1; }
+	@test -f $(ECO_BUDGET_SPEF) || { echo "$@: $(ECO_BUDGET_SPEF) is missing" >&2; exit 1; }
+	FLOW_IN=$(LAYOUT_CHECK_DB) FLOW_SDC=$(ECO_BUDGET_SDC) FLOW_SPEF=$(ECO_BUDGET_SPEF) FLOW_TREE=1 \
+	  FLOW_CORNERS=slow FLOW_REPORT=$(PNR_DIR)/eco_budget.rpt \
+	  $(call pnr_stage,flow/eco_budget.tcl,$(PNR_DIR)/eco_budget.log) > /dev/null \
+	  || { tail -20 $(PNR_DIR)/eco_budget.log; exit 1; }
+	@awk 'NF == 0 && ++blank == 2 { exit } { print }' $(PNR_DIR)/eco_budget.rpt
 
 # Bad inputs
 # Each case swaps one good report of tests/cases for a bad one and must fail on the check named.
@@ -48,14 +76,24 @@ layout-checks-cases:
 	@mkdir -p $(LAYOUT_CHECK_CASES)
 	$(PYTHON) flow/check_layout.py $(call layout_case,$(layout_good)) > $(LAYOUT_CHECK_CASES)/good.txt \
 	  || { cat $(LAYOUT_CHECK_CASES)/good.txt; exit 1; }
+	$(PYTHON) flow/check_layout.py $(call layout_case,good_cells good_ports_eco good_clocks) --revision eco \
+	  > $(LAYOUT_CHECK_CASES)/good_eco.txt || { cat $(LAYOUT_CHECK_CASES)/good_eco.txt; exit 1; }
 	$(call expect_layout_failure,utilization,bad_utilization good_ports good_clocks,,utilization)
+	$(call expect_layout_failure,utilization_low,bad_utilization_low good_ports good_clocks,,utilization)
 	$(call expect_layout_failure,flavour,bad_flavour good_ports good_clocks,,SLVT share)
 	$(call expect_layout_failure,outline,bad_outline good_ports good_clocks,,outline)
 	$(call expect_layout_failure,pins,good_cells bad_ports good_clocks,,pin sides)
+	$(call expect_layout_failure,eco_south,$(layout_good),--revision eco,pin sides)
+	$(call expect_layout_failure,eco_order,good_cells bad_ports_eco_order good_clocks,--revision eco,AXI pin order)
+	$(call expect_layout_failure,eco_above,good_cells bad_ports_eco_above good_clocks,--revision eco,AXI pin order)
 	$(call expect_layout_failure,insertion,good_cells good_ports bad_insertion,,clock clk slow)
 	$(call expect_layout_failure,spread,good_cells good_ports bad_spread,,clock hclk fast)
-	$(call expect_layout_failure,macro_clock,good_cells good_ports bad_macro_clock,,macro clocks slow)
+	$(call expect_layout_failure,macro_clock,good_cells good_ports bad_macro_clock,,SRAM clocks slow)
+	$(call expect_layout_failure,macro_untimed,good_cells good_ports bad_macro_untimed,,SRAM clocks slow)
+	$(call expect_layout_failure,macro_writers,good_cells good_ports bad_macro_writers,,SRAM clocks fast)
+	$(call expect_layout_failure,leaves,good_cells good_ports bad_leaves,,hold capture leaves fast)
 	$(call expect_layout_failure,hold,bad_hold good_ports good_clocks,,hold buffers)
+	$(call expect_layout_failure,hold_untraced,bad_hold_untraced good_ports good_clocks,,hold buffers)
 	$(call expect_layout_failure,slew,$(layout_good),--sdc tests/cases/layout_clock_slew_limit.sdc,clock-path slew)
 	$(call expect_layout_failure,unread_sdc,$(layout_good),--sdc tests/cases/layout_missing_source.sdc,clock-path slew)
 	$(call expect_layout_failure,unparsed,good_cells good_ports bad_unparsed,,report)
