@@ -33,7 +33,7 @@ FLOW_PLATFORM_FILES := $(sort $(wildcard \
   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl))
 
 .PHONY: layout-setup floorplan power-grid scan-swap place place-timing place-image place-check \
-  place-reports place-ci cts global-route route final gds layout layout-reports handoff
+  place-reports place-ci cts global-route route final gds layout layout-reports
 
 # Stamps
 # A stage reruns when the content of its inputs changes, whatever their dates: each stage has a
@@ -186,18 +186,4 @@ layout-reports: $(foreach stage,6_cts 7_route 8_final,$(foreach mode,func shift,
   $(PNR_DIR)/alvine_exp_routed.png
 	@for report in $^; do case $$report in *.rpt) awk 'NF == 0 && ++blank == 2 { exit } { print }' $$report; echo;; esac; done
 
-# Views for chip integration: GDS, abstract, a timing view for each corner, netlist,
-# parasitics, the functional constraints as read, and the pin order
-HANDOFF_DIR ?= build/handoff
-
-handoff: $(PNR_DIR)/8_final.odb $(PNR_DIR)/8_final.gds
-	@mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  FLOW_TREE=1 FLOW_CORNERS=$$corner FLOW_IN=$(PNR_DIR)/8_final.odb FLOW_SDC=$(FLOW_FUNC_SDC) \
-	    HANDOFF_DIR=$(HANDOFF_DIR) $(call pnr_stage,$(FLOW_SCRIPTS)/handoff.tcl,$(HANDOFF_DIR)/handoff_$$corner.log) \
-	    > /dev/null || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
-	done
-	cp $(PNR_DIR)/8_final.gds $(HANDOFF_DIR)/alvine_exp.gds
-	cp $(PNR_DIR)/8_final.v $(HANDOFF_DIR)/alvine_exp.v
-	cp $(PNR_DIR)/8_final.spef $(HANDOFF_DIR)/alvine_exp.spef
-	@ls -l $(HANDOFF_DIR)
+include $(FLOW_SCRIPTS)/handoff.mk

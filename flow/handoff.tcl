@@ -1,32 +1,53 @@
-# Views of the final layout for chip integration, one corner a session
+# Views of a routed revision for chip integration
+
+# A session writes either the timing views of one corner or the constraints of one mode.
+set view $::env(HANDOFF_VIEW)
+if {$view ni {timing constraints}} {
+  error "HANDOFF_VIEW is $view, not timing or constraints"
+}
 
 # The timing views are written without the SDC's driving cell on the inputs, since
 # the model would count that cell into every arc and the top adds its own driver.
-proc set_driving_cell {args} {}
+if {$view eq "timing"} {
+  proc set_driving_cell {args} {}
+}
 
 source [file join [file dirname [info script]] setup.tcl]
 
 set out $::env(HANDOFF_DIR)
-set corner [lindex $corners 0]
-if {[llength $corners] != 1} {
-  error "the views are written one corner a session, not for $corners"
+
+# Parasitics
+# The kit's extraction rules hold a single model, so one SPEF serves every corner.
+foreach corner $corners {
+  read_spef -corner $corner [file rootname $::env(FLOW_IN)].spef
 }
 
 # Port budgets count from the mean clock arrival, so the constraints are read again
 # once the parasitics are in. The clocks stay propagated through the second read.
-read_spef -corner $corner [file rootname $::env(FLOW_IN)].spef
 read_constraints $::env(FLOW_SDC)
 
-# Timing view
-write_timing_model -corner $corner -library_name ${design}_$corner $out/${design}_$corner.lib
+# Constraints of the mode as the timer holds them
+# Both corners are loaded here, as in the flow behind the clock tree, so the port budgets
+# count from the register that is nearest the mean clock arrival at both corners together.
+if {$view eq "constraints"} {
+  write_sdc -no_timestamp $out/${design}_$::env(HANDOFF_MODE).sdc
+}
 
-if {$corner eq "slow"} {
-  # Abstract and constraints
+if {$view eq "timing"} {
+  # One corner a session, or the fast view would take the slow clock-to-output
+  if {[llength $corners] != 1} {
+    error "the timing views are written one corner a session, not for $corners"
+  }
+  set corner [lindex $corners 0]
+  write_timing_model -corner $corner -library_name ${design}_$corner $out/${design}_$corner.lib
+}
+
+if {$view eq "timing" && $corner eq "slow"} {
+  # Abstract
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
-  write_sdc -no_timestamp $out/$design.sdc
 
-  # Pin order: edge, then position along it, west and east from south to north,
-  # north and south from west to east
+  # Pin order
+  # Pins at the same place along an edge follow their names.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -35,34 +56,49 @@ if {$corner eq "slow"} {
     if {[[$bterm getNet] isSpecial]} {
       continue
     }
+    set layers {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+    set layers [lsort -unique $layers]
+    if {[llength $layers] != 1} {
+      error "pin [$bterm getName] has shapes on layers {$layers}, not on one"
+    }
     set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x <= [$die xMin] + $dbu} {
+    set x [expr {[$box xMin] + [$box xMax]}]
+    set y [expr {[$box yMin] + [$box yMax]}]
+    if {[$box xMin] <= [$die xMin]} {
       set edge west
       set along $y
-    } elseif {$x >= [$die xMax] - $dbu} {
+    } elseif {[$box xMax] >= [$die xMax]} {
       set edge east
       set along $y
-    } elseif {$y >= [$die yMax] - $dbu} {
+    } elseif {[$box yMax] >= [$die yMax]} {
       set edge north
       set along $x
-    } elseif {$y <= [$die yMin] + $dbu} {
+    } elseif {[$box yMin] <= [$die yMin]} {
       set edge south
       set along $x
     } else {
-      error "pin [$bterm getName] is not on the die edge"
+      error "pin [$bterm getName] does not touch the die edge"
     }
-    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
-    lappend rows [list $edge $along [$bterm getName] [$bterm getIoType] $layer \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lappend rows [list $edge $along [$bterm getName] [$bterm getIoType] $layers \
+      [expr {0.5 * $x / $dbu}] [expr {0.5 * $y / $dbu}]]
   }
+
+  set rows [lsort -ascii -index 2 $rows]
   set channel [open $out/${design}_pins.txt w]
-  puts $channel [format "%-6s %-28s %-6s %-5s %10s %10s" edge pin dir layer "x um" "y um"]
+  puts $channel "# $design pin order, from the final layout"
+  puts $channel "# Order counts from the south on the west and east edges, from the west on the north and south edges."
+  puts $channel [format "# %-4s %5s  %-28s %-6s %-5s %10s %10s" edge order pin dir layer "x um" "y um"]
   foreach edge {west north east south} {
+    set order 0
     foreach row [lsort -integer -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
       lassign $row edge along name direction layer x y
-      puts $channel [format "%-6s %-28s %-6s %-5s %10.3f %10.3f" $edge $name $direction $layer $x $y]
+      incr order
+      puts $channel [format "%-6s %5d  %-28s %-6s %-5s %10.3f %10.3f" $edge $order $name $direction $layer $x $y]
     }
   }
   close $channel

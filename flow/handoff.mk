@@ -1,0 +1,77 @@
+# Views of both routed revisions for chip integration
+
+ifeq ($(origin pnr_stage),undefined)
+$(error flow/handoff.mk needs the layout flow, so include it after flow/flow.mk)
+endif
+
+ECO_DIR ?= build/eco
+ECO_FUNC_SDC ?= constraints/alvine_exp_eco.func.sdc
+HANDOFF_DIR ?= build/handoff
+HANDOFF_REVISIONS ?= base eco
+
+# Final layout and functional constraints of each revision. Both take the same scan shift constraints.
+handoff_layout_base = $(PNR_DIR)
+handoff_func_sdc_base = $(FLOW_FUNC_SDC)
+handoff_layout_eco = $(ECO_DIR)
+handoff_func_sdc_eco = $(ECO_FUNC_SDC)
+
+.PHONY: handoff handoff-base handoff-eco handoff-check-cases
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+# $(call handoff_session,REVISION,VIEW,CORNERS,SDC,LOG,MODE)
+handoff_session = FLOW_TREE=1 FLOW_CORNERS="$(3)" FLOW_IN=$(handoff_layout_$(1))/8_final.odb FLOW_SDC=$(4) \
+  HANDOFF_VIEW=$(2) HANDOFF_MODE=$(6) HANDOFF_DIR=$(HANDOFF_DIR)/$(1).new \
+  $(call pnr_stage,$(FLOW_SCRIPTS)/handoff.tcl,$(HANDOFF_DIR)/logs/$(1)_$(5)) > /dev/null \
+  || { tail -20 $(HANDOFF_DIR)/logs/$(1)_$(5); exit 1; }
+
+# Timing views one corner a session, constraints one mode a session, then the files that the
+# layout flow wrote. The kit's extraction rules hold one model, so one SPEF serves the slow and
+# the fast corner. The views are gathered in REVISION.new and take the revision's name only
+# once the pin order matches the final DEF, so a failed run leaves no folder that looks whole.
+define handoff_revision
+handoff-$(1): $(handoff_layout_$(1))/8_final.odb $(handoff_layout_$(1))/8_final.gds
+	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/$(1).new
+	mkdir -p $(HANDOFF_DIR)/$(1).new $(HANDOFF_DIR)/logs
+	$(call handoff_session,$(1),timing,slow,$(handoff_func_sdc_$(1)),timing_slow.log)
+	$(call handoff_session,$(1),timing,fast,$(handoff_func_sdc_$(1)),timing_fast.log)
+	$(call handoff_session,$(1),constraints,slow fast,$(handoff_func_sdc_$(1)),constraints_func.log,func)
+	$(call handoff_session,$(1),constraints,slow fast,$(FLOW_SHIFT_SDC),constraints_shift.log,shift)
+	cp $(handoff_layout_$(1))/8_final.gds $(HANDOFF_DIR)/$(1).new/alvine_exp.gds
+	cp $(handoff_layout_$(1))/8_final.v $(HANDOFF_DIR)/$(1).new/alvine_exp.v
+	cp $(handoff_layout_$(1))/8_final.pg.v $(HANDOFF_DIR)/$(1).new/alvine_exp.pg.v
+	cp $(handoff_layout_$(1))/8_final.spef $(HANDOFF_DIR)/$(1).new/alvine_exp.spef
+	python3 $(FLOW_SCRIPTS)/check_pins.py --revision $(1) $(HANDOFF_DIR)/$(1).new/alvine_exp_pins.txt \
+	  $(handoff_layout_$(1))/8_final.def
+	mv $(HANDOFF_DIR)/$(1).new $(HANDOFF_DIR)/$(1)
+	@ls -l $(HANDOFF_DIR)/$(1)
+endef
+$(foreach revision,base eco,$(eval $(call handoff_revision,$(revision))))
+
+# Bad inputs
+# Small hand-written layouts and pin files of tests/cases: the good pairs pass, and each bad one
+# must fail on the check named.
+HANDOFF_CHECK_CASES ?= build/handoff_cases
+pin_case = --revision $(1) tests/cases/pins_$(2).txt tests/cases/pins_$(3).def
+
+define expect_pin_failure
+	@python3 $(FLOW_SCRIPTS)/check_pins.py $(call pin_case,$(2),$(3),$(4)) > $(HANDOFF_CHECK_CASES)/$(1).txt; \
+	  status=$$?; grep -E '^(FAIL|  )' $(HANDOFF_CHECK_CASES)/$(1).txt | sed 's/^/$(1): /'; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL $(5):' $(HANDOFF_CHECK_CASES)/$(1).txt; then \
+	    echo "$(1): no FAIL $(5)" >&2; exit 1; fi
+endef
+
+handoff-check-cases:
+	@mkdir -p $(HANDOFF_CHECK_CASES)
+	python3 $(FLOW_SCRIPTS)/check_pins.py $(call pin_case,base,base,base) > $(HANDOFF_CHECK_CASES)/good_base.txt \
+	  || { cat $(HANDOFF_CHECK_CASES)/good_base.txt; exit 1; }
+	python3 $(FLOW_SCRIPTS)/check_pins.py $(call pin_case,eco,eco,eco) > $(HANDOFF_CHECK_CASES)/good_eco.txt \
+	  || { cat $(HANDOFF_CHECK_CASES)/good_eco.txt; exit 1; }
+	$(call expect_pin_failure,swapped_pair,base,swapped_pair,base,same order as placed)
+	$(call expect_pin_failure,missing,base,missing,base,every port listed once)
+	$(call expect_pin_failure,unparsed,base,unparsed,base,pin file read)
+	$(call expect_pin_failure,wrong_edge,base,wrong_edge,wrong_edge,base edges)
+	$(call expect_pin_failure,base_as_eco,eco,base,base,eco edges)
+	$(call expect_pin_failure,eco_as_base,base,eco,eco,base edges)
+	$(call expect_pin_failure,axi_above_color,eco,axi_above_color,axi_above_color,AXI4 below the color link)
+	@echo "pin order check: every bad case failed on its check"
