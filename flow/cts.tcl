@@ -359,7 +359,12 @@ foreach inst [$block getInsts] {
     incr buffers_before
   }
 }
+# Hold repair may use the kit's delay cells, which the platform's bar on *xp* sizes leaves out.
+# Most hold ends are the register-file inputs, short by 30 to 40 ps at FF against a zero minimum
+# input delay, and one delay cell does there what took three or four buffers.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 set buffers_after 0
 foreach inst [$block getInsts] {
   if {[regexp {^(BUF|HB|DLY)} [[$inst getMaster] getName]]} {

@@ -40,11 +40,11 @@ foreach inst [$block getInsts] {
 }
 
 # Growth to the routed design
-# Scan is counted flop by flop. The tree, repair and hold buffers then added 11% in run R5 and
-# less in runs R3 and R4, so the core is sized for 10%: a smaller growth gives a smaller core and
-# a higher utilization, never a lower one.
+# Scan is counted flop by flop. The tree, repair and hold cells then added 11% in run R5 and 9%
+# in run R7, whose hold repair used delay cells, so the core is sized for 9%: a smaller growth
+# gives a smaller core and a higher utilization, never a lower one.
 set scan_buffer_area [expr {ceil($flop_count / 24.0) * [master_area [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]]}]
-set routed_growth 1.10
+set routed_growth 1.09
 set final_cell_area [expr {($cell_area + $scan_area + $scan_buffer_area) * $routed_growth}]
 
 # Outline
@@ -80,8 +80,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set die_width [snap [expr {1.5 * $die_height}] $site_width]
     set core_width [expr {$die_width - 2 * $core_margin}]
   }
+  # Rows under the macros are cut away, so taps stand only on the free part of each row
   set rows [expr {round($core_height / $row_height)}]
-  set tap_estimate [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+  set free_share [expr {1.0 - $macro_area / ($core_width * $core_height)}]
+  set tap_estimate [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area * $free_share}]
 }
 puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.0f um2 now, %.0f um2 with scan, tree and repair, macros %.0f um2, utilization target %.0f%%" \
   $die_width $die_height $core_width $core_height $cell_area $final_cell_area $macro_area [expr {100 * $utilization}]]
