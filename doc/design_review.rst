@@ -6,7 +6,11 @@ and recomputing its budgets, and the reset and ordering changes that followed we
 reviewed again in the same way. Each row below is one fault that was shown with a
 failing case, with the fix now in *Alvine-EXP specification* or *Alvine-EXP
 interface* and the test or run that covers it. Rows 1 to 12 come from the review of
-the plan, rows 13 to 18 from the review of the changes.
+the plan, rows 13 to 18 from the review of the changes, and rows 19 to 26 from the
+review of the I/O ECO plan (section I/O ECO revision of the specification), which
+worked the east-edge pin counts, the budgets at SS and FF, the clock-tree identity and
+the 3% count through it. Runs named R belong to the base revision, runs named E to
+the ECO revision.
 
 The bench runs named below are runs of the top-level testbench (workload, formats,
 latency, backpressure, ring_wrap, done_order, illegal, ahb, resets_alone, resets_min,
@@ -211,9 +215,9 @@ says so.
      - The drain is controlled from ``core_rst_seen``, a copy of ``rst_n`` synchronized
        on both its assertion and its release.
      - bench run resets_min (reset asserted at every phase of a ``clk`` cycle),
-       directed run w_first (``rst_n`` in the cycle after AWVALID rises). The crossing
-       check of sign-off has not passed yet: its first run found the crossings
-       unlisted. No simulation shows metastability itself.
+       directed run w_first (``rst_n`` in the cycle after AWVALID rises), and the
+       crossing check of sign-off, which finds the synchronizer's structure in the
+       final netlist of both revisions. No simulation shows metastability itself.
    * - 18
      - The ``clock_gate`` wrapper opens the gate during reset, so the burst FIFO rows,
        the W holding register and the crossing data load new values while the drain
@@ -223,3 +227,70 @@ says so.
      - bench run axi_drain (drained W beats compared with the bench's expected bursts),
        bench run resets_alone, directed run axi_reset (12 drained bursts with partial
        strobes, each checked against its own data and strobes)
+   * - 19
+     - The plan's port budgets had two reference points. The clocking section charged
+       the whole insertion delay to the budget, which leaves an ECO AXI output at a
+       350 ps tree with 0 ps (-23 ps with the derate), while the ECO section counted
+       from the registers' mean arrival, which leaves it about 250 ps.
+     - serious
+     - Every budget counts from the mean clock arrival at the port registers, as the
+       constraints and the sign-off command have it, and the specification says so
+       once. What a port register's clock costs is its distance from the mean, which
+       sign-off holds within 30 ps.
+     - sign-off slack and clocks checks (port skew) on both revisions (runs R8 and E1),
+       with the ECO's constraints on the ECO revision
+   * - 20
+     - "Tens of microns" of new wire per AXI net rested on a south pin order that the
+       plan did not give. With the pins from 139 to 277 um on the south edge, each net
+       grows by 75 to 180 um on its way to the east edge.
+     - moderate
+     - The specification gives every pin stretch and pitch of both revisions, and the
+       ECO budget is derived for 180 um with a repeater.
+     - ECO run E1: the ECO's timing at SS on every AXI output, and its record of
+       added buffers
+   * - 21
+     - No bound held a port register near the mean arrival, so at FF an AXI output
+       register 50 ps early would miss hold by 8.5 ps against the zero minimum delay.
+     - moderate
+     - The sign-off command's port skew limit of 30 ps applies, and the FF hold of the
+       ports is derived with it.
+     - sign-off clocks check (port skew) and hold at FF on both revisions (runs R8 and
+       E1)
+   * - 22
+     - 342 pins from 2 to 87 um are 0.2493 um apart, off the track grid, and the plan's
+       "dictionary order" would put ``axi_wdata[1]`` and ``axi_wdata[2]`` 16 um apart.
+     - minor
+     - The ECO pins stand 0.24 um (five M4 tracks) apart from 2 um up, in bit order with
+       the bit index as a number, from south to north.
+     - layout checks of the ECO revision (AXI pin order) and the pin order check of
+       ``make handoff``, on run E1
+   * - 23
+     - A port register that moves keeps its leaf, so its clock wire grows by what its
+       data wire saves and the leaf's other registers clock later.
+     - minor
+     - The ECO moves no sequential cell. It repairs by sizing and buffering only.
+     - the ECO's own count check (moved sequential cells must be 0) on run E1
+   * - 24
+     - The clock-tree identity (cell, place, leaf) does not cover clock wires. A clock
+       net rerouted around the new AXI wires could make a burst RAM's clock late and
+       eat its write hold.
+     - minor
+     - Clock nets keep their routes. The ECO's record compares the clock insertion,
+       spread and SRAM lead of both revisions.
+     - layout checks of both revisions (clock insertion, spread, SRAM clocks ahead of
+       their writers at every corner) and hold at FF in sign-off, runs R8 and E1
+   * - 25
+     - The 3% rule did not say whether resized cells count or what the base's count
+       includes.
+     - minor
+     - Added and moved instances count against 3% of the base's instances as the
+       sign-off command's frozen check counts them; resized cells are reported apart.
+     - sign-off frozen check and the goal on added and moved cells in the ECO
+       configuration, and the ECO's own count check, on run E1
+   * - 26
+     - The floorplan's figures did not agree: a 275 um wide core of 51,961 um2 would be
+       189 um tall, taller than the die, and the bank row with its gaps is 261.2 um,
+       not 259.
+     - minor
+     - The floorplan section gives the figures of the built outline.
+     - layout checks (outline, utilization, pin sides) on run R8

@@ -176,11 +176,22 @@ core) the core needs (10,900 + 17,157) / 0.56 = 50,100 um2, which is 274 x 183 u
 a 3:2 rectangle.
 
 The outline is set from the synthesized cell area, grown for scan, the tree and
-repair. For the frozen RTL, CI's placement (run P6) places 10,495 um2 of cells and
-184 um2 of taps, so with the macros it fills (10,495 + 184 + 17,157) / 51,961 = 53.6%
-of a 51,961 um2 core, and 56.6% with 15% growth for the tree and repair. The routed
-design (run R5) came to 55.0%. The die is 281.88 x 187.92 um. Standard cells fill
-about a third of the area left beside the macros.
+repair, and it has to meet the outline goal of at most 52,050 um2 that follows from
+56% utilization. The floorplan script counts the scan flops' extra area and the scan
+enable buffers exactly, and grows the result by 10% for the tree, timing repair and
+hold buffers. That figure comes from the routed runs of the frozen RTL: run R5 grew
+from 10,108 um2 of scan netlist to 11,246 um2 of routed cells (11%), and runs R3 and
+R4, on nearly the same netlists, ended at 11,033 and 10,951 um2. A smaller growth
+gives a smaller core and a higher utilization, so we take the low side. The core
+height is then rounded down to a pair of rows (0.54 um) and the die width down to a
+site (0.054 um), so rounding can only raise the utilization, by at most about 0.3 of
+a point. No tolerance is allowed below 56%.
+
+For the synthesis of the current flow constraints this gives a core of 276.48 x
+183.60 um inside a die of 278.64 x 185.76 um (51,760 um2). The routed design of run
+R6 fills it to 56.2%: 11,187 um2 of cells, 182 um2 of taps and 17,157 um2 of macros
+over 50,762 um2 of core. Standard cells fill about a third of the area left beside
+the macros.
 
 Port budgets. Each budget is the external delay at the port. What remains of the cycle
 after the setup uncertainty is what the block may spend between the port and its flop.
@@ -200,9 +211,10 @@ ports                          clock  delay (ps)    left (ps)    at the port
 ``ahb_``                       hclk   1,000         1,425        HREADYOUT and HRESP decode
 ============================== ====== ============= ============ ==================================
 
-An output spends the clock insertion delay (about 200 ps, estimate until the clock tree
-is built), the flop's clock-to-output (about 60 ps at SS) and one buffer with its wire
-(about 50 ps), about 310 ps against at least 470 ps. An input keeps the rest of the
+Budgets count from the registers' mean clock arrival (see Clocking and scan), so an
+output spends its register's lateness against that mean (at most 30 ps), the flop's
+clock-to-output (about 60 ps at SS) and one buffer with its wire (about 50 ps), about
+140 ps against at least 470 ps. An input keeps the rest of the
 cycle for a few gates and the flop's setup. The exceptions are the ready inputs of the
 block's own outputs, which drive their output registers' load enables through a buffer
 tree, and the reset gating of ``rf_ready`` and ``ring_req_ready``. ``axi_wready`` also
@@ -272,7 +284,7 @@ when the banks are free.
 Floorplan
 ---------
 
-The die is 281.88 x 187.92 um, with the long edges north and south. Signals are routed
+The die is 278.64 x 185.76 um, with the long edges north and south. Signals are routed
 on M1 to M7, and M8 and M9 carry the top's power straps only.
 
 ::
@@ -294,11 +306,11 @@ shared 18.36 um channel. The banks are turned (R180 on the west bank of a pair, 
 the east), so that their read data pins, at the foot of the pin edge, face the
 read-port strip and the write data pins come near the channel's mouth. With the banks
 upright both buses crossed in the lower channel, and the band under the row
-overflowed at global routing. A pair is 51.8 um wide and the five take 259 um of the
-275 um core. Spare width would go between the pairs only if each gap could hold rows
-(14 um between the halos), so the pairs stand 0.54 um apart, the least that keeps the
-M4 obstructions of neighbouring banks at their spacing rule, and the rest is split
-between the two ends of the row. Each channel holds its pair's write and read
+overflowed at global routing. A pair is 51.8 um wide and the five with their four
+gaps take 261.2 um of the 276.48 um core. Spare width would go between the pairs only
+if each gap could hold rows (14 um between the halos), so the pairs stand 0.54 um
+apart, the least that keeps the M4 obstructions of neighbouring banks at their spacing
+rule, and the other 15.3 um is split between the two ends of the row. Each channel holds its pair's write and read
 registers in a placement region, and the slot bus for its two banks rises into it
 from the south. The position banks take the middle pair, nearest the compaction. The
 ring read port's pins lie over the row, above the read-port strip. The macros block
@@ -319,35 +331,90 @@ is expected, is placed in a region 40 um high under the bank row, west of the bu
 RAMs, sized for its cells at a density of 35%. The placer pads those cells so that
 they stand at about that density, against 65% in the rest of the core.
 
-Pins are placed on the edges that the requirements give, at a pitch of five M4 or M5
-tracks (0.24 um):
+Pins are placed on the edges that the requirements give, spread evenly over a stretch
+of each edge, buses in bit order (names sorted with their bit indices as numbers), on
+M4 on the west and east edges and on M5 on the north and south edges. The densest
+stretch is the register-file input, at about three M4 tracks (0.048 um) a pin.
 
-======= =============================================== ====== ===============
-edge    groups                                          pins   span (um)
-======= =============================================== ====== ===============
-west    ``rf_``, ``clk``, ``rst_n``, ``por_n``          584    140 of 186
-north   ``ring_``, ``done_``, ``cred_``, ``ahb_``,      391    94 of 279
-        ``hclk``, ``hresetn``
-east    ``col_``                                        268    64 of 186
-south   ``axi_`` (east half), ``scan_`` (west half)     375    90 of 279
-======= =============================================== ====== ===============
+======= =========================================== ====== =================== ==========
+edge    groups                                      pins   stretch (um)        pitch (um)
+======= =========================================== ====== =================== ==========
+west    ``rf_``                                     581    2 to 90.9           0.153
+west    ``clk``, ``rst_n``, ``por_n``               3      91.9 to 93.9        0.67
+north   ``ahb_``, ``hclk``, ``hresetn``, scan 15    86     2 to 61.3           0.69
+north   ``done_``, ``cred_``                        35     61.3 to 97.5        1.0
+north   ``ring_``                                   272    97.5 to 276.6       0.66
+east    ``col_``                                    268    89.2 to 154.2       0.243
+south   scan 0 to 14, ``scan_en``                   31     2 to 136.5          4.2
+south   ``axi_`` (base revision)                    342    139.3 to 276.6      0.40
+east    ``axi_`` (ECO revision)                     342    2 to 84.1           0.24
+======= =========================================== ====== =================== ==========
 
-The color link takes the north part of the east edge, beside the bank row. Below it
-the east edge keeps room for the 342 AXI pins, so after the ECO the east edge carries
-610 pins over 146 um.
+The color link takes the east edge beside the bank row, from 0.48 to 0.83 of the
+die height. Below it the east edge keeps 85 um for the 342 AXI pins at the same
+pitch of about five M4 tracks, so after the ECO the east edge carries 610 pins over
+150 um.
 
-The I/O ECO moves the AXI pins to the east edge with a 500 ps output budget and raises
-the register-file input delay to 500 ps, with the clock tree frozen. About 340 AXI port
-registers and their buffers move (estimate about 700 instances), within the 3% limit of
-about 1,450 instances.
+I/O ECO revision
+----------------
 
+The top's revised floorplan moves the L2 port, and both revisions ship. The ECO
+revision differs from the base only at these ports:
+
+=============================== ================================ ================================
+item                            base                             ECO
+=============================== ================================ ================================
+``axi_`` pins (342)             south edge, east half, M5,       east edge below the color link,
+                                0.40 um pitch                    M4, 0.24 um pitch (five tracks)
+                                                                 from 2 um above the south-east
+                                                                 corner up to 84.1 um, in bit
+                                                                 order from south to north
+``rf_`` input delay             400 ps                           500 ps
+``axi_`` output delay           400 ps                           500 ps
+every other pin and budget      as in the base                   unchanged
+=============================== ================================ ================================
+
+The ECO is built on the base's routed database, not from the netlist. The clock tree
+is frozen: no clock buffer, inverter, gate or SRAM clock buffer is added, moved,
+resized or rewired, and a port register that moves keeps its leaf. At most 3% of the
+base's instances may be added or moved, and the netlist stays equivalent to the frozen
+RTL, so only sizing, buffering and moving cells are allowed. We count added and moved
+instances against the base's instances without fillers, as the sign-off command's
+frozen check counts them; a cell whose size changes in place is counted apart and not
+against the 3%.
+
+We lay out the base so that the ECO has little to do. The layout flow times the
+``rf_`` inputs and the ``axi_`` outputs at the ECO's 500 ps already, while sign-off of
+the base keeps 400 ps, so the ready decode behind the ``rf_`` pins is built for the
+tighter budget from the start. The AXI port registers sit around the burst RAMs in the
+south-east corner, 10.8 um above the south edge of the core and 19.44 um from its east
+edge. Moving their pins from the south edge to the east edge changes each net by 75 to
+180 um (the base's south pins run from 139 to 277 um), so some nets need a buffer, but
+no register moves. A register that moved would keep its clock leaf, so the clock wire
+would grow by what the data wire saved, and the leaf's other registers would clock
+later. The ECO moves the pins, reroutes the AXI nets, and repairs what the new wires
+and budgets break by sizing and buffering, with every sequential cell and every
+unchanged cell held in place. The clock nets keep their routes.
+
+Budgets at the ports, for an output: the budget counts from the registers' mean clock
+arrival, as for every port (see Clocking and scan), so a register near the mean has
+1,000 - 500 - 30 = 470 ps at SS for its clock-to-output (about 60 ps), the port
+buffer and up to 180 um of wire to the east edge with a repeater (about 120 ps
+together). At FF the zero minimum delay and the 8 ps hold uncertainty ask that the
+output changes no sooner than 8 ps after the mean arrival. The clock-to-output (about
+42 ps) and the port buffer cover that for a register up to about 40 ps earlier than
+the mean, and the sign-off command holds every port register within 30 ps of the mean
+(port skew). For the ``rf_`` inputs the ECO leaves 470 ps less the flop's setup for
+the ready decode, about 4 gates and the wire from the west edge. On the base layout
+(run R6) the flow's timing with the ECO's constraints left 49.0 ps of setup slack at
+SS on the worst path, with the AXI pins still on the south edge.
 Clocking and scan
 -----------------
 
 ``clk`` enters at the west edge centre and ``hclk`` at the north edge. The ``clk`` tree
 runs along the lower half and rises into each bank channel. The SRAM clock pins hang
 on the tree a level or two above the leaves of their channel registers, so the macros
-are clocked about 30 ps early. The write hold of the macro views is 50 ps, which with
+are clocked 20 to 60 ps early. The write hold of the macro views is 50 ps, which with
 the 8 ps uncertainty and the 10% derate asks for 63 ps at the SRAM pin. A channel flop
 gives 42 to 47 ps of clock-to-output at FF, so with the early SRAM clock every one of
 the 1,908 SRAM inputs meets hold with about 9 ps to spare and few hold buffers are
@@ -365,20 +432,41 @@ clk    at most 350 ps                    at most 80 ps at every corner
 hclk   at most 250 ps                    at most 40 ps at every corner
 ====== ================================= ===================================
 
-The insertion limit comes from the port budgets. An output register launches at the
-insertion delay, and its clock-to-output, port buffer and wire take about 120 ps at SS,
-so 350 ps leaves about 80 ps of the 550 ps that a 450 ps external budget allows inside
-the block. The spread costs setup and hold directly, and 80 ps is 8% of the ``clk``
-period. ``hclk`` reaches only the register slave's 59 flops.
+Port budgets count from the mean clock arrival at the port registers, not from the
+clock port: the constraints place the external delays on the clock as it reaches the
+registers, so the insertion delay itself costs no port any time, and the top balances
+its own tree to the block's insertion delay (see the integration notes). What a port
+register's clock does cost is its distance from that mean, which the sign-off command
+holds within 30 ps. The insertion limit bounds what the top must add to its tree to
+match the block at the slow corner, and the gap between the corners that it has to
+follow, about 120 ps at 350 ps. The spread costs setup and hold between registers
+directly, and 80 ps is 8% of the ``clk`` period. ``hclk`` reaches only the register slave's 59 flops.
 
-Hold buffers are budgeted at 5,500, about 11% of the planned cells. Most of them sit on
-short paths between neighbouring flops: scan shift paths from QN to the next SI, and
-functional paths between pipeline registers of one unit that the 8 ps hold
-uncertainty and the 5% derate of a clock tree of about 300 ps leave without margin.
-Large ASAP7 blocks with scan needed about one hold buffer for every three to four
-flops, which for 17,300 flops gives 4,300 to 5,800. None is expected at the SRAM
-inputs, given the early SRAM clock. The SDC sets no slew limit on clock paths, so
-clock-pin slew is held only to the library limits that the sign-off command checks.
+Hold buffers are budgeted at 5,500, about 11% of the planned cells. The layout
+checks of ``make signoff`` trace every hold cell that repair adds to the registers or
+ports that launch its path and the registers that capture it, and sort them by cause.
+On run R6 (3,785 hold buffers) two thirds sat behind the register-file inputs: 2,532
+for 581 ports, about four each. The cause is at the port, not in the tree. Each
+input has a minimum delay of zero from the registers' mean clock arrival, while its
+capture register is clocked through the same tree with the 5% derate, so at FF the
+capture edge can come about 25 ps after the reference's early edge, and the 8 ps
+uncertainty and the flop's 8 ps of hold come on top. The capture registers' leaves
+lie within 10 ps of the mean, so placing them on earlier leaves would not help. The
+platform bars the kit's delay cells (its ``*xp*`` sizes), so repair filled each 30 to
+40 ps with three or four weak buffers. Hold repair may now use the delay cells
+(``HB1xp67`` to ``HB4xp67``), and run R7 needed 2,865 hold cells, 1,832 of them at
+the register-file inputs, in 193 um2 instead of 328 um2. The rest are scan shift links
+from one flop's QN to the next one's SI (592), register-to-register paths across
+leaves or clock gates (about 360) and a few at the ring, AXI and AHB inputs.
+
+The SRAM clock pins are judged by the same checks: at every corner each SRAM must be
+clocked ahead of the mean arrival of the registers that write it. The flow moves a
+SRAM's clock up the tree a net at a time until it is 20 ps ahead at the worst corner.
+The burst RAMs' writers sit behind clock gates, so their first candidate was the
+gate's input net, and in run R5 that left them 21 to 37 ps late. From run R6 on they
+are 34 ps ahead at FF and 61 ps at SS, the ring banks 18 to 43 ps. The SDC sets no
+slew limit on clock paths, so clock-pin slew is held only to the library limits that
+the sign-off command checks.
 
 Clock gates are the kit's ICG behind two wrappers. ``clock_gate`` ORs the synchronized
 reset into its enable, so registers behind it see their reset even when their own
