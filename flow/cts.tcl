@@ -176,6 +176,9 @@ proc chain_load {net} {
   return {}
 }
 
+# Input pin of the buffer that drives a scan output port, found through the buffers on
+# the way. Only that last buffer is moved to a new chain end: a buffer before it can also
+# drive functional loads (slew repair splits such nets), and moving it would move them too.
 proc port_load {net port} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -184,9 +187,12 @@ proc port_load {net port} {
     set inst [$iterm getInst]
     if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
-      if {[lsearch -exact [lmap bterm [$output getBTerms] {$bterm getName}] $port] >= 0 ||
-          [port_load $output $port] ne ""} {
+      if {[lsearch -exact [lmap bterm [$output getBTerms] {$bterm getName}] $port] >= 0} {
         return $iterm
+      }
+      set deeper [port_load $output $port]
+      if {$deeper ne ""} {
+        return $deeper
       }
     }
   }
@@ -252,8 +258,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $pin connect $source
     set source [[$inst findITerm QN] getNet]
   }
+  set old_end [$out_pin getNet]
   $out_pin disconnect
   $out_pin connect $source
+  remove_dead_buffers $old_end
   foreach net [lrange $old_sources 1 end] {
     remove_dead_buffers $net
   }
