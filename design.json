@@ -64,6 +64,7 @@
       "+test=workload +seed=1",
       "+test=formats +seed=1",
       "+test=latency +seed=1",
+      "+test=latency_full +seed=1",
       "+test=backpressure +seed=1",
       "+test=ring_wrap +seed=1",
       "+test=done_order +seed=1",

@@ -236,6 +236,21 @@ module alvine_exp_tb;
   Export measured [$];
   bit measure_on = 1'b0;
 
+  // Issue at E1 as the ports show it. Beats leave for E1 in acceptance order, one pass
+  // an edge, and the first beat of a ring export waits there until the free count
+  // covers its entries. Credits reach the free count on the edge after they arrive.
+  Export issue_q [$];
+  longint e1_free_edge = 0;
+  int alloc_param_free = PARAM_ENTRIES;
+  int alloc_pos_free = POS_ENTRIES;
+  int arrived_param_credit = 0;
+  int arrived_pos_credit = 0;
+  int space_waits = 0;
+  longint space_wait_max = 0;
+  int probes_from_acceptance = 0;
+  int probes_from_issue = 0;
+  bit done_queue_wait_seen = 1'b0;
+
   // Ring reader and its credits
   localparam int READ_ALL = 0;
   localparam int READ_SAMPLE = 1;
@@ -362,6 +377,7 @@ module alvine_exp_tb;
 
   function automatic void finish_run();
     report_read_waits();
+    report_probes();
     if (errors == 0) begin
       $display("checks passed: %0d, clk cycles: %0d", checks, cyc);
       $display("BENCH PASS");
@@ -467,6 +483,7 @@ module alvine_exp_tb;
     col_returns.delete();
     col_extra = 0;
     reader_reset();
+    issue_reset();
     ready_low_due = 1'b0;
     param_ptr = 0;
     pos_ptr = 0;
@@ -555,6 +572,7 @@ module alvine_exp_tb;
     monitor_ring();
     monitor_axi();
     monitor_credits();
+    issue_update();
     drain_update();
     progress_watch();
   endfunction
@@ -659,6 +677,9 @@ module alvine_exp_tb;
     end
     e.deadline_checked = deadline_mode;
     done_q.push_back(e);
+    issue_q.push_back(e);
+    if (probe_mode && e.legal && (e.typ == TYPE_COLOR || e.typ == TYPE_MEM))
+      fail($sformatf("%s accepted during latency probes, whose timing cannot see its back end", e.name()));
     if (e.ring_export()) begin
       ring_history.push_back(e);
       if (ring_history.size() > 400)
@@ -702,9 +723,9 @@ module alvine_exp_tb;
     if (probe_mode && e.ring_export() && rng.chance(probe_pct)) begin
       first_entry = (4 * b * e.size) / 16;
       last_entry = ((4 * b + 4) * e.size - 1) / 16;
-      schedule_probe(e, last_entry, at_edge);
+      schedule_probe(e, last_entry, b);
       if ((first_entry & ~1) != (last_entry & ~1) && rng.chance(50))
-        schedule_probe(e, first_entry, at_edge);
+        schedule_probe(e, first_entry, b);
     end
     tx_beat++;
     if (tx_beat == 16) begin
@@ -716,6 +737,92 @@ module alvine_exp_tb;
     end
   endfunction
 
+  function automatic void issue_reset();
+    issue_q.delete();
+    e1_free_edge = 0;
+    alloc_param_free = PARAM_ENTRIES;
+    alloc_pos_free = POS_ENTRIES;
+    arrived_param_credit = 0;
+    arrived_pos_credit = 0;
+  endfunction
+
+  function automatic int allocated_open();
+    int count;
+    count = 0;
+    foreach (done_q[i])
+      if (done_q[i].issue_edge[0] >= 0)
+        count++;
+    return count;
+  endfunction
+
+  // Issue at the coming edge, from beats accepted before it
+  function automatic void issue_update();
+    longint edge_now;
+    Export e;
+    int b;
+    bit room;
+    if (core_rst_now())
+      return;
+    edge_now = cyc + 1;
+    if (issue_q.size() > 0 && edge_now >= e1_free_edge) begin
+      e = issue_q[0];
+      b = e.issued;
+      if (b < e.beats && e.beat_edge[b] < edge_now) begin
+        room = 1'b1;
+        if (b == 0 && allocated_open() >= 32) begin
+          room = 1'b0;
+          if ((probe_mode || deadline_mode) && !done_queue_wait_seen) begin
+            fail($sformatf("first beat of %s waits for the done queue during latency probes, which the bench cannot time",
+                           e.name()));
+            done_queue_wait_seen = 1'b1;
+          end
+        end
+        if (b == 0 && e.ring_export()) begin
+          if (e.entries > ((e.typ == TYPE_POS) ? alloc_pos_free : alloc_param_free)) begin
+            room = 1'b0;
+            e.space_wait++;
+          end
+        end
+        if (room) begin
+          e.issue_edge[b] = edge_now;
+          e.issued++;
+          e1_free_edge = edge_now + (e.two_pass(lanes) ? 2 : 1);
+          if (b == 0 && e.ring_export()) begin
+            if (e.typ == TYPE_POS)
+              alloc_pos_free -= e.entries;
+            else
+              alloc_param_free -= e.entries;
+            if (e.space_wait > 0) begin
+              space_waits++;
+              if (edge_now - e.beat_edge[0] - 1 > space_wait_max)
+                space_wait_max = edge_now - e.beat_edge[0] - 1;
+            end
+          end
+          if (e.issued == 16)
+            void'(issue_q.pop_front());
+        end
+      end
+    end
+
+    // credits of the previous edge join the free count now
+    alloc_param_free += arrived_param_credit;
+    if (alloc_param_free > PARAM_ENTRIES)
+      alloc_param_free = PARAM_ENTRIES;
+    alloc_pos_free += arrived_pos_credit;
+    if (alloc_pos_free > POS_ENTRIES)
+      alloc_pos_free = POS_ENTRIES;
+    arrived_param_credit = cred_param_valid ? int'(cred_param_count) : 0;
+    arrived_pos_credit = cred_pos_valid ? int'(cred_pos_count) : 0;
+  endfunction
+
+  function automatic void report_probes();
+    if (probes_from_acceptance + probes_from_issue == 0)
+      return;
+    $display("latency probes: %0d timed from acceptance, %0d from a later issue at E1", probes_from_acceptance,
+             probes_from_issue);
+    $display("ring exports that waited for space: %0d, longest wait %0d edges", space_waits, space_wait_max);
+  endfunction
+
   // Edge by which the export is done at the ports, or -1 while that is unknown
   function automatic longint done_event_edge(Export e);
     if (!e.legal)
@@ -723,7 +830,7 @@ module alvine_exp_tb;
     case (e.typ)
       TYPE_MEM: return (e.bursts_left == 0 && e.beats == 16) ? e.last_b_edge : -1;
       TYPE_COLOR: return (e.words_sent == 2 * e.size) ? e.last_word_edge : -1;
-      default: return (e.deadline_checked && e.beats == 16) ? e.beat_edge[15] + 8 : -1;
+      default: return (e.deadline_checked && e.beats == 16 && e.issue_edge[15] >= 0) ? beat_written_edge(e, 15) : -1;
     endcase
   endfunction
 
@@ -834,11 +941,23 @@ module alvine_exp_tb;
     return r;
   endfunction
 
-  function automatic void schedule_probe(Export e, int entry, longint at_edge);
+  function automatic void schedule_probe(Export e, int entry, int beat);
     RingRead r;
     r = make_read(e, entry, 1'b1);
-    r.earliest = at_edge + 9;
+    r.beat = beat;
     probe_q.push_back(r);
+  endfunction
+
+  // Last edge of the beat's ring writes: 7 edges after its issue at E1, which is 8
+  // after acceptance when the beat issues on the next edge
+  function automatic longint beat_written_edge(Export e, int beat);
+    if (e.issue_edge[beat] < 0)
+      return -1;
+    return e.issue_edge[beat] + 7;
+  endfunction
+
+  function automatic bit beat_visible(Export e, int beat, longint take_edge);
+    return e.issue_edge[beat] >= 0 && beat_written_edge(e, beat) < take_edge;
   endfunction
 
   function automatic void reader_export_done(Export e);
@@ -891,7 +1010,8 @@ module alvine_exp_tb;
     end
     if (read_current == null && !(reader_single && read_out.size() > 0)) begin
       if (probe_q.size() > 0)
-        if (probe_q[0].earliest <= cyc + 1)
+        if (probe_q[0].owner.issue_edge[probe_q[0].beat] >= 0 &&
+            beat_written_edge(probe_q[0].owner, probe_q[0].beat) < cyc + 1)
           read_current = probe_q.pop_front();
       if (read_current == null && read_q.size() > 0)
         if (!rng.chance(read_gap_pct))
@@ -968,7 +1088,7 @@ module alvine_exp_tb;
       for (int i = 15; i >= 0; i--) begin
         byte_index = 16 * entry + i;
         if (byte_index >= 64 * e.size || !e.active[byte_index] ||
-            (r.probe && e.beat_edge[byte_index / e.size / 4] > r.take_edge - 9))
+            (r.probe && !beat_visible(e, byte_index / e.size / 4, r.take_edge)))
           text = {text, "--"};
         else
           text = {text, $sformatf("%h", e.image[byte_index])};
@@ -997,17 +1117,23 @@ module alvine_exp_tb;
           continue;
         thread = byte_index / e.size;
         beat = thread / 4;
-        if (r.probe && (e.beat_edge[beat] < 0 || e.beat_edge[beat] > r.take_edge - 9))
+        if (r.probe && !beat_visible(e, beat, r.take_edge))
           continue;
         got = ring_rsp_data[128 * j + 8 * i +: 8];
         if (got !== e.image[byte_index]) begin
           if (mismatches == 0)
-            fail($sformatf("%s read of %s base %0d, entry %0d byte %0d (thread %0d, beat accepted at edge %0d, request at edge %0d): got %h expected %h",
+            fail($sformatf("%s read of %s base %0d, entry %0d byte %0d (thread %0d, beat accepted at edge %0d, issued at edge %0d, request at edge %0d): got %h expected %h",
                            r.probe ? "latency" : "ring", e.name(), e.base, r.index + j, i, thread, e.beat_edge[beat],
-                           r.take_edge, got, e.image[byte_index]));
+                           e.issue_edge[beat], r.take_edge, got, e.image[byte_index]));
           mismatches++;
         end
       end
+    end
+    if (r.probe) begin
+      if (e.issue_edge[r.beat] == e.beat_edge[r.beat] + 1)
+        probes_from_acceptance++;
+      else
+        probes_from_issue++;
     end
     if (mismatches == 0)
       pass_check();
@@ -2505,8 +2631,79 @@ module alvine_exp_tb;
     end
     wait_quiet();
     probe_mode = 1'b0;
+    if (space_waits != 0 || probes_from_issue != 0)
+      fail($sformatf("%0d exports waited for ring space and %0d probes were timed from a later issue in a run that never fills the rings",
+                     space_waits, probes_from_issue));
     clear_err(4'hF);
     check_registers("after the latency checks");
+  endtask
+
+  // Latency probes with the rings short of space, so that exports are accepted and
+  // wait at their first beat until credits free enough entries
+  task automatic test_latency_full();
+    Export e;
+    int waits_before;
+    int fmt;
+    int cmask;
+    default_agents();
+    deadline_mode = 1'b1;
+    probe_mode = 1'b1;
+    probe_pct = 100;
+
+    // position ring filled with credits held, then refilled against slow credits
+    credit_hold = 1'b1;
+    for (int i = 0; i < 10; i++)
+      send(make_export(TYPE_POS, FMT_FP32, 15, random_swizzle(), DATA_MIXED, GAPS_NONE, MASKS_FULL, '0));
+    cycles(400);
+    if (alloc_pos_free != 0)
+      fail($sformatf("position ring not filled: %0d entries free", alloc_pos_free));
+    waits_before = space_waits;
+    credit_hold = 1'b0;
+    credit_pct = 25;
+    credit_max = 6;
+    for (int i = 0; i < 30; i++) begin
+      if (i % 3 == 0)
+        e = make_export(TYPE_POS, FMT_FP32, 15, random_swizzle(), DATA_MIXED, GAPS_NONE, MASKS_FULL, '0);
+      else
+        e = make_export(TYPE_POS, rng.range(0, 5), rng.range(1, 15), random_swizzle(), DATA_MIXED,
+                        rng.chance(30) ? GAPS_SOME : GAPS_NONE, MASKS_FULL, '0);
+      send(e);
+    end
+    wait_quiet();
+    $display("position exports that waited for ring space: %0d", space_waits - waits_before);
+    if (space_waits - waits_before < 12)
+      fail("fewer than 12 position exports waited for ring space");
+
+    // parameter ring filled the same way, then exports of 16 entries or more against slow credits
+    default_agents();
+    deadline_mode = 1'b1;
+    probe_mode = 1'b1;
+    probe_pct = 100;
+    reader_mode = READ_SAMPLE;
+    credit_hold = 1'b1;
+    for (int i = 0; i < 32; i++)
+      send(make_export(TYPE_PARAM, FMT_FP32, 15, random_swizzle(), DATA_MIXED, GAPS_NONE, MASKS_FULL, '0));
+    for (int i = 0; i < 12; i++) begin
+      fmt = rng.range(0, 5);
+      do
+        cmask = rng.range(1, 15);
+      while (popcount4(cmask) * format_bytes(fmt) < 4);
+      send(make_export(TYPE_PARAM, fmt, cmask, random_swizzle(), DATA_MIXED, (i % 2 == 0) ? GAPS_NONE : GAPS_SOME,
+                       MASKS_FULL, '0));
+    end
+    cycles(700);
+    if (alloc_param_free != 0)
+      fail($sformatf("parameter ring not filled: %0d entries free", alloc_param_free));
+    waits_before = space_waits;
+    credit_hold = 1'b0;
+    credit_pct = 10;
+    credit_max = 2;
+    wait_quiet();
+    probe_mode = 1'b0;
+    $display("parameter exports that waited for ring space: %0d", space_waits - waits_before);
+    if (space_waits - waits_before < 11)
+      fail("fewer than 11 parameter exports waited for ring space");
+    check_registers("after the latency checks with the rings full");
   endtask
 
   task automatic test_backpressure();
@@ -3613,6 +3810,7 @@ module alvine_exp_tb;
       "workload": test_workload();
       "formats": test_formats();
       "latency": test_latency();
+      "latency_full": test_latency_full();
       "backpressure": test_backpressure();
       "ring_wrap": test_ring_wrap();
       "done_order": test_done_order();

@@ -231,7 +231,10 @@ package alvine_exp_tb_pkg;
 
     int base;
     longint beat_edge [16];
+    longint issue_edge [16];
     int beats;
+    int issued;
+    int space_wait;
     bit deadline_checked;
     bit late_reported;
     bit axi_error;
@@ -248,6 +251,8 @@ package alvine_exp_tb_pkg;
       id = -1;
       base = 0;
       beats = 0;
+      issued = 0;
+      space_wait = 0;
       last_b_edge = -1;
       last_word_edge = -1;
       for (int b = 0; b < 16; b++) begin
@@ -256,6 +261,7 @@ package alvine_exp_tb_pkg;
         last[b] = (b == 15);
         gap[b] = 0;
         beat_edge[b] = -1;
+        issue_edge[b] = -1;
       end
     endfunction
 
@@ -367,13 +373,13 @@ package alvine_exp_tb_pkg;
     bit pos;
     int index;
     bit probe;
-    longint earliest;
+    int beat;
     longint take_edge;
     longint first_valid;
     bit checked;
 
     function new();
-      earliest = 0;
+      beat = 0;
       take_edge = -1;
       first_valid = -1;
     endfunction
