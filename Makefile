@@ -46,6 +46,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 
 # Layout stages come from the flow's own make include
 -include flow/flow.mk
+-include eco/eco.mk
 ifeq ($(wildcard flow/flow.mk),)
 floorplan place:
 	@echo "$@: the layout flow (flow/flow.mk) is not in this checkout" >&2
@@ -55,6 +56,9 @@ endif
 # Protocol models
 -include model/murphi/model.mk
 
+# Formal check of the compaction's keep-old mutant
+-include formal/formal.mk
+
 # The project's own sign-off checks: layout figures, scan shift, four-state run
 -include flow/layout_checks.mk
 -include tools/sim_checks.mk
@@ -62,7 +66,7 @@ endif
 # Continuous integration: the function checks of sign-off, the flow through
 # placement with its checks, equivalence of the placed netlist with the RTL, and the
 # early sign-off of the placed design
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 SIGNOFF_CONFIG := signoff/alvine_exp.toml
 
@@ -85,32 +89,57 @@ test-model:
 	python3 tests/test_model.py
 
 # Sign-off
-# The design is rebuilt to GDS, the sign-off command runs every check on it, and
-# the project's own checks run after it whatever its verdict. The target fails if
-# any of them fails, and prints each verdict. SIGNOFF_FLAGS=--record renews the
-# figures in runs/signoff.csv, which later runs are held to.
-SIGNOFF_OUT ?= build/signoff/full
+# Both revisions are rebuilt to GDS, the base from the netlist and the I/O ECO from the
+# base's final database. The sign-off command runs every check on each, and the
+# project's own checks run after it whatever its verdict. The target fails if any of
+# them fails, and prints each verdict. SIGNOFF_FLAGS=--record renews the figures in
+# runs/signoff.csv, which later runs are held to.
 SIGNOFF_CORES ?= 8
 LAYOUT_THREADS ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_REVISIONS ?= base eco
 
-.PHONY: signoff
+signoff_config_base := $(SIGNOFF_CONFIG)
+signoff_config_eco := signoff/alvine_exp_eco.toml
+signoff_checks_base := layout-checks scan-shift four-state
+signoff_checks_eco := layout-checks scan-shift four-state eco-check
+signoff_layout_base := $(PNR_DIR)
+signoff_layout_eco := $(ECO_DIR)
 
-signoff:
+.PHONY: signoff signoff-layouts $(addprefix signoff-,$(SIGNOFF_REVISIONS))
+
+signoff: signoff-layouts
+	@status=0; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-$$revision || status=1; \
+	done; \
+	echo "make signoff:"; cat $(foreach revision,$(SIGNOFF_REVISIONS),build/signoff_$(revision).summary); \
+	exit $$status
+
+signoff-layouts:
 	$(MAKE) synth
 	$(MAKE) layout PNR_THREADS=$(LAYOUT_THREADS)
+	$(MAKE) eco PNR_THREADS=$(LAYOUT_THREADS)
+
+# One revision: the sign-off command, then the project's checks on its layout
+define signoff_revision
+signoff-$(1):
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 \
-	  && verdict=pass || { verdict=FAIL; status=1; }; \
-	cat build/signoff.log; \
-	for check in layout-checks scan-shift four-state; do \
-	  if $(MAKE) --no-print-directory $$check > build/$$check.log 2>&1; then \
-	    eval "verdict_$$(echo $$check | tr - _)=pass"; \
+	signoff run $(signoff_config_$(1)) --out build/signoff/full_$(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  > build/signoff_$(1).log 2>&1 && verdict=pass || { verdict=FAIL; status=1; }; \
+	cat build/signoff_$(1).log; \
+	summary="$(1): signoff run $$$$verdict"; \
+	for check in $(signoff_checks_$(1)); do \
+	  if $(MAKE) --no-print-directory $$$$check PNR_DIR=$(signoff_layout_$(1)) LAYOUT_REVISION=$(1) \
+	      SIM_NETLIST=$(signoff_layout_$(1))/8_final.v SIM_CHECK_DIR=build/simchecks/$(1) \
+	      > build/$$$${check}_$(1).log 2>&1; then \
+	    summary="$$$$summary, $$$$check pass"; \
 	  else \
-	    eval "verdict_$$(echo $$check | tr - _)=FAIL"; status=1; \
+	    summary="$$$$summary, $$$$check FAIL"; status=1; \
 	  fi; \
-	  grep -E '^(PASS|FAIL|PASSED|FAILED|SCAN|FOUR STATE|make)' build/$$check.log; \
+	  grep -E '^(PASS|FAIL|PASSED|FAILED|SCAN|FOUR STATE|ECO|make)' build/$$$${check}_$(1).log; \
 	done; \
-	echo "make signoff: signoff run $$verdict, layout checks $$verdict_layout_checks," \
-	  "scan shift $$verdict_scan_shift, four-state $$verdict_four_state"; \
-	exit $$status
+	echo "$$$$summary" | tee build/signoff_$(1).summary; \
+	exit $$$$status
+endef
+$(foreach revision,base eco,$(eval $(call signoff_revision,$(revision))))
