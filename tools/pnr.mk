@@ -1,7 +1,9 @@
 # Place and route tool of the layout flow (flow/flow.mk)
 
 LAYPNR ?= laypnr
-PNR_THREADS ?= 4
+# The thread count goes into the stage stamps, so every target that reads the layout uses the
+# same count as make signoff, and none rebuilds it by accident.
+PNR_THREADS ?= 8
 
 # Goes into the stage stamps
 PNR_TOOL_VERSION := $(shell $(LAYPNR) --version 2>&1 | head -1)
