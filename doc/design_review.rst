@@ -236,7 +236,7 @@ says so.
      - Every budget counts from the mean clock arrival at the port registers, as the
        constraints and the sign-off command have it, and the specification says so
        once. What a port register's clock costs is its distance from the mean, which
-       sign-off holds within 30 ps.
+       sign-off holds within 50 ps.
      - sign-off slack and clocks checks (port skew) on both revisions (runs R8 and E1),
        with the ECO's constraints on the ECO revision
    * - 20
@@ -252,7 +252,7 @@ says so.
      - No bound held a port register near the mean arrival, so at FF an AXI output
        register 50 ps early would miss hold by 8.5 ps against the zero minimum delay.
      - moderate
-     - The sign-off command's port skew limit of 30 ps applies, and the FF hold of the
+     - The sign-off command's port skew limit of 50 ps applies, and the FF hold of the
        ports is derived with it.
      - sign-off clocks check (port skew) and hold at FF on both revisions (runs R8 and
        E1)

@@ -2,7 +2,7 @@ Alvine-EXP integration notes
 ============================
 
 Alvine-EXP is the export unit of one shader engine, and the GPU carries eight copies,
-one an engine. Each copy is a hard block ``alvine_exp`` of 281.88 x 187.92 um in ASAP7,
+one an engine. Each copy is a hard block ``alvine_exp`` of 277.83 x 185.22 um in ASAP7,
 with its signals on M1 to M7 and the top's power on M8 and M9. It takes exports from
 the engine's register file, writes the parameter and position rings that primitive
 setup reads, sends colors to the render backend and writes memory exports to L2 over
@@ -62,23 +62,29 @@ for the end of a core reset can read ``STATUS`` until it gets OKAY.
 Pins and budgets
 ----------------
 
-The pins stand on the edges below. Their order along each edge is handed over with
-each revision.
+Two revisions of the block ship, and they differ only at the AXI4 port and in two
+budgets. The base revision has AXI4 on the south edge. The I/O ECO revision, made for
+the top's revised floorplan, moves the 342 AXI4 pins to the east edge below the color
+link and was built from the base's routed layout, so its clock tree, cells and every
+other pin are the base's. The pins' order along each edge is handed over with each
+revision.
 
-===================================================== ======= ==================== ==================
-group                                                 edge    budget each way      ECO revision
-===================================================== ======= ==================== ==================
-register-file input ``rf_``, ``clk``, ``rst_n``,      west    400 ps               input 500 ps
-``por_n``
-ring read port ``ring_``                              north   450 ps
-export done ``done_``, reader credits ``cred_``       north   450 ps
-AHB-Lite ``ahb_``, ``hclk``, ``hresetn``              north   1 ns
-color link ``col_``                                   east    450 ps
-AXI4 write master ``axi_``                            south   400 ps               east edge, output
-                                                                                   500 ps
-scan ``scan_en``, ``scan_in``, ``scan_out``           south   20% of the 5 ns
+===================================================== ======= ==================== ======================
+group                                                 edge    budget each way,     ECO revision
+                                                              base revision
+===================================================== ======= ==================== ======================
+register-file input ``rf_``, ``clk``, ``rst_n``,      west    400 ps               inputs 500 ps,
+``por_n``                                                                          ``rf_ready`` 400 ps
+ring read port ``ring_``                              north   450 ps               as base
+export done ``done_``, reader credits ``cred_``       north   450 ps               as base
+AHB-Lite ``ahb_``, ``hclk``, ``hresetn``              north   1 ns                 as base
+color link ``col_``                                   east    450 ps               as base
+AXI4 write master ``axi_``                            south   400 ps               east edge below the
+                                                                                   color link; outputs
+                                                                                   500 ps, inputs 400 ps
+scan ``scan_en``, ``scan_in``, ``scan_out``           south   20% of the 5 ns      as base
                                                               shift period
-===================================================== ======= ==================== ==================
+===================================================== ======= ==================== ======================
 
 Every input is taken into a flop through a few gates, and every output leaves a flop
 through one buffer, so the budgets above can be given to the top's logic and wires.
@@ -86,15 +92,24 @@ The only paths from an input to an output are the reset gates of ``rf_ready`` an
 ``ring_req_ready``, which follow ``rst_n`` and ``por_n`` combinationally. Ports are
 characterized for a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.
 
-The I/O ECO revision
---------------------
+The budgets count from the block's mean clock arrival at its port registers, not from
+its clock pin. The top has to balance its own registers at these ports to that
+arrival, which is the block's insertion delay below. Both revisions have the same
+tree, so the same figures serve both.
 
-The top's revised floorplan moves the L2 port, so an I/O ECO revision of the block
-follows the base revision, which has AXI4 on the south edge. Both ship. In the ECO
-revision the AXI4 pins stand on the east edge, below the color link, with an output
-budget of 500 ps, and the register-file input budget is 500 ps. Everything else is
-unchanged, the clock tree included. Each revision comes with its own GDS, abstract, timing model,
-netlist, parasitics and constraints.
+====== ================ ================ ==============================================
+clock  insertion at SS  insertion at FF  spread over the block's registers (SS / FF)
+====== ================ ================ ==============================================
+clk    INS_CLK_SS       INS_CLK_FF       SPREAD_CLK
+hclk   INS_HCLK_SS      INS_HCLK_FF      SPREAD_HCLK
+====== ================ ================ ==============================================
+
+Power and IR drop
+-----------------
+
+The block takes its supply from the top's straps on M8 and M9, which cross it at the
+top's pitch and carry no signal. Inside the block the rails are on M1 and M2 and the
+straps on M5 to M7. POWER_TEXT
 
 Scan
 ----
@@ -106,20 +121,28 @@ the ``clk`` flops. During shift every reset must be held inactive.
 Views
 -----
 
-``make handoff`` writes the views of a routed revision into ``build/handoff``:
+``make handoff`` writes the views of each routed revision into ``build/handoff/base``
+and ``build/handoff/eco``:
 
-========================== ==========================================================
-file                       content
-========================== ==========================================================
-``alvine_exp.gds``         the layout, with the kit's cell layouts merged
-``alvine_exp.lef``         abstract: outline, pins and obstructions on M1 to M7
-``alvine_exp_slow.lib``    timing view at SS, from the extracted parasitics
-``alvine_exp_fast.lib``    timing view at FF
-``alvine_exp.v``           the final netlist, with the scan chains
-``alvine_exp.spef``        extracted parasitics
-``alvine_exp.sdc``         the functional constraints as the block was signed off
-``alvine_exp_pins.txt``    pin order by edge, with layer and position
-========================== ==========================================================
+=========================== ==========================================================
+file                        content
+=========================== ==========================================================
+``alvine_exp.gds``          the layout, with the kit's cell layouts merged
+``alvine_exp.lef``          abstract: outline, pins and obstructions on M1 to M7
+``alvine_exp_slow.lib``     timing view at SS, from the extracted parasitics
+``alvine_exp_fast.lib``     timing view at FF
+``alvine_exp.v``            the final netlist, with the scan chains
+``alvine_exp.pg.v``         the same with supply connections
+``alvine_exp.spef``         extracted parasitics; the kit's extraction rules have one
+                            model, so this file serves the slow and the fast corner
+``alvine_exp_func.sdc``     the functional constraints of the revision, as signed off
+``alvine_exp_shift.sdc``    the scan shift constraints
+``alvine_exp_pins.txt``     pin order by edge: order along the edge, pin, direction,
+                            layer and position
+=========================== ==========================================================
+
+The pin order file is written from the final database and compared by a check with
+the pins of the final DEF before the views are kept.
 
 Each timing view is written in a session of its own with one corner loaded, so that
 the fast view does not take the slow corner's delays. The views are written without
@@ -128,4 +151,5 @@ view would count that cell into every arc while the top drives the pins with its
 cells. The timing views leave out the path exceptions that the constraints give with
 ``-through`` or ``-to`` (the reset and crossing bounds), so they may be tighter than the
 block. The SRAM macros have typical timing only, so paths through them are estimates
-at both corners.
+at both corners. The written SDC names the slow corner's library in its driving cell
+lines, so a tool that loads only the fast libraries has to map that cell itself.

@@ -178,19 +178,20 @@ a 3:2 rectangle.
 The outline is set from the synthesized cell area, grown for scan, the tree and
 repair, and it has to meet the outline goal of at most 52,050 um2 that follows from
 56% utilization. The floorplan script counts the scan flops' extra area and the scan
-enable buffers exactly, and grows the result by 10% for the tree, timing repair and
-hold buffers. That figure comes from the routed runs of the frozen RTL: run R5 grew
-from 10,108 um2 of scan netlist to 11,246 um2 of routed cells (11%), and runs R3 and
-R4, on nearly the same netlists, ended at 11,033 and 10,951 um2. A smaller growth
-gives a smaller core and a higher utilization, so we take the low side. The core
-height is then rounded down to a pair of rows (0.54 um) and the die width down to a
-site (0.054 um), so rounding can only raise the utilization, by at most about 0.3 of
-a point. No tolerance is allowed below 56%.
+enable buffers exactly, and grows the result by 9% for the tree, timing repair and
+hold cells. That figure comes from the routed runs of the frozen RTL: run R5 grew
+from 10,108 um2 of scan netlist to 11,246 um2 of routed cells (11%), and run R7, whose
+hold repair used the kit's delay cells (see Clocking and scan), by 9%. A smaller
+growth gives a smaller core and a higher utilization, so we take the low side. The
+taps are counted on the free part of each row, since rows under the macros are cut
+away. The core height is then rounded down to a pair of rows (0.54 um) and the die
+width down to a site (0.054 um), so rounding can only raise the utilization, by at
+most about 0.3 of a point. No tolerance is allowed below 56%.
 
-For the synthesis of the current flow constraints this gives a core of 276.48 x
-183.60 um inside a die of 278.64 x 185.76 um (51,760 um2). The routed design of run
-R6 fills it to 56.2%: 11,187 um2 of cells, 182 um2 of taps and 17,157 um2 of macros
-over 50,762 um2 of core. Standard cells fill about a third of the area left beside
+For the synthesis of the current flow constraints this gives a core of 275.67 x
+183.06 um inside a die of 277.83 x 185.22 um (51,460 um2). The routed design of run
+R9 fills it to 56.3%: 11,085 um2 of cells, 182 um2 of taps and 17,157 um2 of macros
+over 50,464 um2 of core. Standard cells fill about a third of the area left beside
 the macros.
 
 Port budgets. Each budget is the external delay at the port. What remains of the cycle
@@ -212,9 +213,9 @@ ports                          clock  delay (ps)    left (ps)    at the port
 ============================== ====== ============= ============ ==================================
 
 Budgets count from the registers' mean clock arrival (see Clocking and scan), so an
-output spends its register's lateness against that mean (at most 30 ps), the flop's
+output spends its register's lateness against that mean (at most 50 ps), the flop's
 clock-to-output (about 60 ps at SS) and one buffer with its wire (about 50 ps), about
-140 ps against at least 470 ps. An input keeps the rest of the
+160 ps against at least 470 ps. An input keeps the rest of the
 cycle for a few gates and the flop's setup. The exceptions are the ready inputs of the
 block's own outputs, which drive their output registers' load enables through a buffer
 tree, and the reset gating of ``rf_ready`` and ``ring_req_ready``. ``axi_wready`` also
@@ -284,7 +285,7 @@ when the banks are free.
 Floorplan
 ---------
 
-The die is 278.64 x 185.76 um, with the long edges north and south. Signals are routed
+The die is 277.83 x 185.22 um, with the long edges north and south. Signals are routed
 on M1 to M7, and M8 and M9 carry the top's power straps only.
 
 ::
@@ -307,12 +308,12 @@ the east), so that their read data pins, at the foot of the pin edge, face the
 read-port strip and the write data pins come near the channel's mouth. With the banks
 upright both buses crossed in the lower channel, and the band under the row
 overflowed at global routing. A pair is 51.8 um wide and the five with their four
-gaps take 261.2 um of the 276.48 um core. Spare width would go between the pairs only
+gaps take 261.2 um of the 275.67 um core. Spare width would go between the pairs only
 if each gap could hold rows (14 um between the halos), so the pairs stand 0.54 um
 apart, the least that keeps the M4 obstructions of neighbouring banks at their spacing
-rule, and the other 15.3 um is split between the two ends of the row. Each channel holds its pair's write and read
-registers in a placement region, and the slot bus for its two banks rises into it
-from the south. The position banks take the middle pair, nearest the compaction. The
+rule, and the other 14.5 um is split between the two ends of the row. Each channel
+holds its pair's write and read registers in a placement region, and the slot bus
+for its two banks rises into it from the south. The position banks take the middle pair, nearest the compaction. The
 ring read port's pins lie over the row, above the read-port strip. The macros block
 M1 to M4 only, so the done, credit and AHB signals cross the row on M5 to M7 to their
 pins at the west end of the north edge. The done and credit port registers sit at the
@@ -403,11 +404,13 @@ buffer and up to 180 um of wire to the east edge with a repeater (about 120 ps
 together). At FF the zero minimum delay and the 8 ps hold uncertainty ask that the
 output changes no sooner than 8 ps after the mean arrival. The clock-to-output (about
 42 ps) and the port buffer cover that for a register up to about 40 ps earlier than
-the mean, and the sign-off command holds every port register within 30 ps of the mean
-(port skew). For the ``rf_`` inputs the ECO leaves 470 ps less the flop's setup for
+the mean. The sign-off command holds every port register within 50 ps of the mean
+(port skew) and times hold at every port, and in run R9 no port register was more than
+23 ps from the mean at SS or 9 ps at FF. For the ``rf_`` inputs the ECO leaves 470 ps less the flop's setup for
 the ready decode, about 4 gates and the wire from the west edge. On the base layout
-(run R6) the flow's timing with the ECO's constraints left 49.0 ps of setup slack at
-SS on the worst path, with the AXI pins still on the south edge.
+(run R9) the ECO's constraints left 104.8 ps of setup slack on the worst register-file
+input and 181.3 ps on the worst AXI output at SS, with the AXI pins still on the
+south edge (``make eco-budget-report``).
 Clocking and scan
 -----------------
 
@@ -437,7 +440,7 @@ clock port: the constraints place the external delays on the clock as it reaches
 registers, so the insertion delay itself costs no port any time, and the top balances
 its own tree to the block's insertion delay (see the integration notes). What a port
 register's clock does cost is its distance from that mean, which the sign-off command
-holds within 30 ps. The insertion limit bounds what the top must add to its tree to
+holds within 50 ps. The insertion limit bounds what the top must add to its tree to
 match the block at the slow corner, and the gap between the corners that it has to
 follow, about 120 ps at 350 ps. The spread costs setup and hold between registers
 directly, and 80 ps is 8% of the ``clk`` period. ``hclk`` reaches only the register slave's 59 flops.
@@ -454,17 +457,21 @@ uncertainty and the flop's 8 ps of hold come on top. The capture registers' leav
 lie within 10 ps of the mean, so placing them on earlier leaves would not help. The
 platform bars the kit's delay cells (its ``*xp*`` sizes), so repair filled each 30 to
 40 ps with three or four weak buffers. Hold repair may now use the delay cells
-(``HB1xp67`` to ``HB4xp67``), and run R7 needed 2,865 hold cells, 1,832 of them at
-the register-file inputs, in 193 um2 instead of 328 um2. The rest are scan shift links
-from one flop's QN to the next one's SI (592), register-to-register paths across
-leaves or clock gates (about 360) and a few at the ring, AXI and AHB inputs.
+(``HB1xp67`` to ``HB4xp67``). Run R7 then needed 2,865 hold cells, 1,832 of them at
+the register-file inputs, in 193 um2 instead of 328 um2. The count moves by a tenth or
+more between runs whose trees differ a little: the signed-off layout of run R9 has
+3,685 hold cells in 263 um2, 1,810 of them at the register-file inputs. In R9 the rest are scan shift links from one flop's QN to the next one's SI (800),
+register-to-register paths across leaves or clock gates (1,026) and 47 at the ring,
+credit, color, AXI and AHB inputs.
 
 The SRAM clock pins are judged by the same checks: at every corner each SRAM must be
 clocked ahead of the mean arrival of the registers that write it. The flow moves a
 SRAM's clock up the tree a net at a time until it is 20 ps ahead at the worst corner.
-The burst RAMs' writers sit behind clock gates, so their first candidate was the
-gate's input net, and in run R5 that left them 21 to 37 ps late. From run R6 on they
-are 34 ps ahead at FF and 61 ps at SS, the ring banks 18 to 43 ps. The SDC sets no
+In run R5 the burst RAMs were 21 to 37 ps late, because the flow then moved a late
+SRAM up only once, and it now climbs until the lead is met. From run R6 on the
+burst RAMs' first candidate net already gave them 26 ps or more at the worst corner,
+and the ring banks climbed one net. In run R9 the SRAMs are 18 to 36 ps ahead at FF
+and 32 to 55 ps at SS, the burst RAMs 26 to 30 ps and 45 to 49 ps. The SDC sets no
 slew limit on clock paths, so clock-pin slew is held only to the library limits that
 the sign-off command checks.
 
