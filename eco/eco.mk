@@ -88,7 +88,12 @@ $(ECO_DIR)/%.shift.rpt: $(ECO_DIR)/%.shift.sha256
 
 eco: $(ECO_DIR)/8_final.gds
 
-eco-reports: $(ECO_DIR)/8_final.func.rpt $(ECO_DIR)/8_final.shift.rpt
+# Picture of the routed ECO revision
+$(ECO_DIR)/alvine_exp_eco_routed.png: $(ECO_DIR)/8_final.odb $(FLOW_SCRIPTS)/image.tcl
+	FLOW_DEF=$(ECO_DIR)/8_final.def FLOW_IMAGE=$@ FLOW_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(FLOW_SCRIPTS)/image.tcl > $(ECO_DIR)/image_routed.log 2>&1
+
+eco-reports: $(ECO_DIR)/8_final.func.rpt $(ECO_DIR)/8_final.shift.rpt $(ECO_DIR)/alvine_exp_eco_routed.png
 	@for report in $^; do awk 'NF == 0 && ++blank == 2 { exit } { print }' $$report; echo; done
 
 # Equivalence of the ECO's final netlist with the RTL
