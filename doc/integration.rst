@@ -97,11 +97,15 @@ its clock pin. The top has to balance its own registers at these ports to that
 arrival, which is the block's insertion delay below. Both revisions have the same
 tree, so the same figures serve both.
 
+The figures are the mean clock arrival over the block's registers in the signed-off
+layout of run R9, from the project's layout checks; the ECO revision (run E1) differs
+by under 1 ps.
+
 ====== ================ ================ ==============================================
 clock  insertion at SS  insertion at FF  spread over the block's registers (SS / FF)
 ====== ================ ================ ==============================================
-clk    INS_CLK_SS       INS_CLK_FF       SPREAD_CLK
-hclk   INS_HCLK_SS      INS_HCLK_FF      SPREAD_HCLK
+clk    304.9 ps         187.5 ps         54.0 ps / 50.0 ps
+hclk   110.9 ps         62.5 ps          1.6 ps / 1.4 ps
 ====== ================ ================ ==============================================
 
 Power and IR drop
@@ -109,7 +113,17 @@ Power and IR drop
 
 The block takes its supply from the top's straps on M8 and M9, which cross it at the
 top's pitch and carry no signal. Inside the block the rails are on M1 and M2 and the
-straps on M5 to M7. POWER_TEXT
+straps on M5 to M7. The block has eleven VDD and eleven VSS pin shapes on M9, where
+the top's straps cross it.
+
+On the sign-off workload (full-rate exports at 1 GHz, typical corner) the block takes
+90.8 mW, of which the twelve SRAMs are counted at 3 mW each, as the specification's
+analysis rule gives, because their views carry no power (estimate). Fed ideally at
+its M9 pins, the block's own static drop is 0.74% on VDD and 0.73% on VSS, so it
+spends about 37% of the 2% limit per rail. The top's grid and bumps have to stay
+within the other 1.26%, since the drops add. The figures are those of run R9; the
+ECO revision moves no cell that draws current from the grid in a way the analysis
+would see apart from its few added and resized cells.
 
 Scan
 ----

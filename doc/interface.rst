@@ -261,8 +261,8 @@ therefore takes about 56 cycles when credits come back at once, 0.57 words a cyc
 which is below the link's one word (32 bytes) a cycle. The input is held back for the
 difference.
 
-AXI4 write master (south edge, ``clk``)
----------------------------------------
+AXI4 write master (south edge, east edge in the ECO revision, ``clk``)
+-----------------------------------------------------------------------
 
 =================== ===== ====================================================
 port                dir   description

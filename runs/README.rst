@@ -20,6 +20,12 @@ R3    0adf6c1   GDS           +39.3 signoff  0            +3.9 FF   2         de
 R4    5ef625a   GDS           +89.0 signoff  0            +5.0 FF   5         deck pass 10,951                pass bus address reset
 P6    7c3cc12   placement     +2.4 (met)     0            met       --        --        10,495                placed bar met
 R5    7c3cc12   GDS           +79.2 signoff  0            +6.5 FF   5         deck pass 11,246                SIGNOFF PASS, RTL freeze
+R6    657a0c2   GDS           +65.9 signoff  0            +4.8 FF   2         0         11,187                56% outline, pins for the ECO
+R7    --        GDS           --             --           --        --        0         11,032                delay cells for hold; 55.9%
+R8    7b9a4f0   GDS           +118.2 signoff 0            +5.7 FF   --        0         11,076                equiv fail: chain end
+R9    042ce3d   GDS           +102.9 signoff 0            +7.6 FF   1         deck pass 11,085                base signed off at 56.3%
+E0    --        ECO on R5     +13.3 signoff  0            +6.5 FF   --        0         --                    ECO stage developed
+E1    da0018a   ECO on R9     ECO_SETUP      0            ECO_HOLD  --        ECO_DRC   11,085                ECO revision signed off
 ===== ========= ============= ============== ============ ========= ========= ========= ===================== ==============================
 
 R1 ran the flow of commit b02e540 on an older netlist (marked \*), whose coalescer
@@ -36,6 +42,12 @@ clock tree is met at the slow corner with ideal clocks.
 * current.rst: P4 and R2, the committed design placed by CI and routed to GDS.
 * signoff_first.rst: P5 to R5, the packer rebalanced, two fixes from sign-off's
   checks, the first complete sign-off and the RTL freeze.
+* closure_outline.rst: R6 to R9, the base revision moved to the 56% outline and
+  laid out for the ECO.
+* eco.rst: E0 and E1, the I/O ECO revision built on the base's final database.
 
-``signoff.csv`` holds the figures of the sign-off run of R5, written by the sign-off
-command with ``--record``; later runs are held to them.
+``signoff.csv`` holds the figures of the final sign-off run of both revisions (rows
+``alvine_exp`` and ``alvine_exp_eco``), written by the sign-off command with
+``--record``; later runs are held to them. R7 ran the flow only and E0 ran on a
+scratch copy of R5's layout, so neither has a commit of its own. The DRC column gives
+the router's violations, or the sign-off deck's verdict where it ran.
