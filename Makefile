@@ -93,7 +93,8 @@ test-model:
 # base's final database. The sign-off command runs every check on each, and the
 # project's own checks run after it whatever its verdict. The target fails if any of
 # them fails, and prints each verdict. SIGNOFF_FLAGS=--record renews the figures in
-# runs/signoff.csv, which later runs are held to.
+# runs/signoff.csv, which later runs are held to, and SIGNOFF_FLAGS=--release applies
+# the release bars; the sign-off command takes the two in separate runs.
 SIGNOFF_CORES ?= 8
 LAYOUT_THREADS ?= 8
 SIGNOFF_FLAGS ?=

@@ -121,9 +121,8 @@ On the sign-off workload (full-rate exports at 1 GHz, typical corner) the block 
 analysis rule gives, because their views carry no power (estimate). Fed ideally at
 its M9 pins, the block's own static drop is 0.74% on VDD and 0.73% on VSS, so it
 spends about 37% of the 2% limit per rail. The top's grid and bumps have to stay
-within the other 1.26%, since the drops add. The figures are those of run R9; the
-ECO revision moves no cell that draws current from the grid in a way the analysis
-would see apart from its few added and resized cells.
+within the other 1.26%, since the drops add. The figures are those of run R9. The
+ECO revision (run E1) gives the same power and drop to within 0.1%.
 
 Scan
 ----

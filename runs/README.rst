@@ -25,7 +25,7 @@ R7    --        GDS           --             --           --        --        0 
 R8    7b9a4f0   GDS           +118.2 signoff 0            +5.7 FF   --        0         11,076                equiv fail: chain end
 R9    042ce3d   GDS           +102.9 signoff 0            +7.6 FF   1         deck pass 11,085                base signed off at 56.3%
 E0    --        ECO on R5     +13.3 signoff  0            +6.5 FF   --        0         --                    ECO stage developed
-E1    da0018a   ECO on R9     ECO_SETUP      0            ECO_HOLD  --        ECO_DRC   11,085                ECO revision signed off
+E1    da0018a   ECO on R9     +74.9 signoff  0            +7.6 FF   --        deck pass 11,085                ECO revision signed off
 ===== ========= ============= ============== ============ ========= ========= ========= ===================== ==============================
 
 R1 ran the flow of commit b02e540 on an older netlist (marked \*), whose coalescer
