@@ -10,7 +10,9 @@ the plan, rows 13 to 18 from the review of the changes, and rows 19 to 26 from t
 review of the I/O ECO plan (section I/O ECO revision of the specification), which
 worked the east-edge pin counts, the budgets at SS and FF, the clock-tree identity and
 the 3% count through it. Runs named R belong to the base revision, runs named E to
-the ECO revision.
+the ECO revision. Both revisions share the RTL and the testbenches, and the sign-off
+of each runs every bench run, so rows 1 to 18 are covered in both; a row on the layout
+names a run of each.
 
 The bench runs named below are runs of the top-level testbench (workload, formats,
 latency, backpressure, ring_wrap, done_order, illegal, ahb, resets_alone, resets_min,
@@ -237,7 +239,7 @@ says so.
        constraints and the sign-off command have it, and the specification says so
        once. What a port register's clock costs is its distance from the mean, which
        sign-off holds within 50 ps.
-     - sign-off slack and clocks checks (port skew) on both revisions (runs R8 and E1),
+     - sign-off slack and clocks checks (port skew) on both revisions (runs R9 and E1),
        with the ECO's constraints on the ECO revision
    * - 20
      - "Tens of microns" of new wire per AXI net rested on a south pin order that the
@@ -254,7 +256,7 @@ says so.
      - moderate
      - The sign-off command's port skew limit of 50 ps applies, and the FF hold of the
        ports is derived with it.
-     - sign-off clocks check (port skew) and hold at FF on both revisions (runs R8 and
+     - sign-off clocks check (port skew) and hold at FF on both revisions (runs R9 and
        E1)
    * - 22
      - 342 pins from 2 to 87 um are 0.2493 um apart, off the track grid, and the plan's
@@ -278,7 +280,7 @@ says so.
      - Clock nets keep their routes. The ECO's record compares the clock insertion,
        spread and SRAM lead of both revisions.
      - layout checks of both revisions (clock insertion, spread, SRAM clocks ahead of
-       their writers at every corner) and hold at FF in sign-off, runs R8 and E1
+       their writers at every corner) and hold at FF in sign-off, runs R9 and E1
    * - 25
      - The 3% rule did not say whether resized cells count or what the base's count
        includes.
@@ -293,4 +295,4 @@ says so.
        not 259.
      - minor
      - The floorplan section gives the figures of the built outline.
-     - layout checks (outline, utilization, pin sides) on run R8
+     - layout checks (outline, utilization, pin sides) on run R9
