@@ -15,7 +15,7 @@ of each runs every bench run, so rows 1 to 18 are covered in both; a row on the 
 names a run of each.
 
 The bench runs named below are runs of the top-level testbench (workload, formats,
-latency, backpressure, ring_wrap, done_order, illegal, ahb, resets_alone, resets_min,
+latency, latency_full, backpressure, ring_wrap, done_order, illegal, ahb, resets_alone, resets_min,
 axi_drain). Runs named "directed run" belong to the second, directed testbench
 (credit_hold, w_first, done_timing, unaligned, axi_reset, por_ahb, fp16_merge,
 mem_stall), which replays the protocol models' counterexamples and these rows' cases.
