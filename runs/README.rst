@@ -46,8 +46,11 @@ clock tree is met at the slow corner with ideal clocks.
   laid out for the ECO.
 * eco.rst: E0 and E1, the I/O ECO revision built on the base's final database.
 
-``signoff.csv`` holds the figures of the final sign-off run of both revisions (rows
-``alvine_exp`` and ``alvine_exp_eco``), written by the sign-off command with
-``--record``; later runs are held to them. R7 ran the flow only and E0 ran on a
+``signoff.csv`` holds the figures of both revisions (rows ``alvine_exp`` and
+``alvine_exp_eco``), written by the sign-off command with ``--record`` in runs of the
+checks that give them (size, bench, placement, routing, slack, power, constrained,
+exceptions, goals, and frozen for the ECO) on the layouts of R9 and E1, rebuilt from a
+clean checkout of commit 095fa73; later runs, the release run among them, are held to
+them. R7 ran the flow only and E0 ran on a
 scratch copy of R5's layout, so neither has a commit of its own. The DRC column gives
 the router's violations, or the sign-off deck's verdict where it ran.

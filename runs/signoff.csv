@@ -1,17 +1,34 @@
 name,figure,value
 alvine_exp,bench_packer_lanes,16
 alvine_exp,bench_param_export_cycles,16
-alvine_exp,cell_area_um2,11246.3
-alvine_exp,core_area_um2,51960.8
-alvine_exp,die_area_um2,52970.9
+alvine_exp,cell_area_um2,11084.5
+alvine_exp,core_area_um2,50464.2
+alvine_exp,die_area_um2,51459.7
 alvine_exp,excepted_endpoints,310
 alvine_exp,exceptions,12
-alvine_exp,hold_slack_ns,0.006505
+alvine_exp,hold_slack_ns,0.007608
 alvine_exp,max_delays_ns,6.8
 alvine_exp,param_export_rate,1
 alvine_exp,period_ns,1
-alvine_exp,power_mw,91.5128
-alvine_exp,setup_slack_ns,0.079234
-alvine_exp,synth_cells,51522
+alvine_exp,power_mw,90.7989
+alvine_exp,setup_slack_ns,0.102848
+alvine_exp,synth_cells,51383
 alvine_exp,timed_endpoints,77013
-alvine_exp,wire_length_um,764947
+alvine_exp,wire_length_um,806125
+alvine_exp_eco,bench_packer_lanes,16
+alvine_exp_eco,bench_param_export_cycles,16
+alvine_exp_eco,cell_area_um2,11085
+alvine_exp_eco,core_area_um2,50464.2
+alvine_exp_eco,die_area_um2,51459.7
+alvine_exp_eco,eco_changed_pct,0.0239816
+alvine_exp_eco,excepted_endpoints,310
+alvine_exp_eco,exceptions,12
+alvine_exp_eco,hold_slack_ns,0.007608
+alvine_exp_eco,max_delays_ns,6.8
+alvine_exp_eco,param_export_rate,1
+alvine_exp_eco,period_ns,1
+alvine_exp_eco,power_mw,90.8221
+alvine_exp_eco,setup_slack_ns,0.074912
+alvine_exp_eco,synth_cells,51383
+alvine_exp_eco,timed_endpoints,77013
+alvine_exp_eco,wire_length_um,838398
