@@ -45,6 +45,7 @@ clock tree is met at the slow corner with ideal clocks.
 * closure_outline.rst: R6 to R9, the base revision moved to the 56% outline and
   laid out for the ECO.
 * eco.rst: E0 and E1, the I/O ECO revision built on the base's final database.
+* release_1_0.rst: the release run of both revisions.
 
 ``signoff.csv`` holds the figures of both revisions (rows ``alvine_exp`` and
 ``alvine_exp_eco``), written by the sign-off command with ``--record`` in runs of the
