@@ -1,4 +1,5 @@
-// Four-state run from an unknown start: every control output must be 0 or 1 after reset
+// Four-state run from an unknown start: every control output must be 0 or 1 after the
+// power-up reset and after each reset alone
 `timescale 1ns/1ps
 
 module four_state_tb;
@@ -96,22 +97,32 @@ module four_state_tb;
     "axi_wstrb (while axi_wvalid)"
   };
 
-  int      samples [OUTPUTS];
-  int      unknown [OUTPUTS];
-  realtime first_unknown [OUTPUTS];
+  // Phases: the power-up, then each reset alone in mid-traffic. A sample counts
+  // towards the phase of the latest reset, from its assertion on.
+  typedef enum int {
+    POWER_UP, POR_ALONE, FABRIC_ALONE, CORE_ALONE,
+    PHASES
+  } phase_index;
+
+  string phase_names [PHASES] = '{"power-up", "por_n alone", "hresetn alone", "rst_n alone"};
+
+  phase_index phase = POWER_UP;
+  int         samples [PHASES][OUTPUTS];
+  int         unknown [PHASES][OUTPUTS];
+  realtime    first_unknown [PHASES][OUTPUTS];
 
   task automatic judge(output_index index, logic known);
-    samples[index]++;
+    samples[phase][index]++;
     if (!known) begin
-      if (unknown[index] == 0) begin
-        first_unknown[index] = $realtime;
+      if (unknown[phase][index] == 0) begin
+        first_unknown[phase][index] = $realtime;
       end
-      unknown[index]++;
+      unknown[phase][index]++;
     end
   endtask
 
   // Resets
-  // +skip_reset=NAME leaves one reset high all along, as a bad input for this check.
+  // +skip_reset=NAME leaves one reset high at power-up, as a bad input for this check.
   string   skip_reset = "";
   realtime core_release = 0.0;
   realtime fabric_release = 0.0;
@@ -132,6 +143,58 @@ module four_state_tb;
   logic    sampled_hresp;
   logic [31:0] sampled_hrdata;
   longint  cycle = 0;
+
+  // AXI valids in power-on reset
+  // With +por_valids, axi_awvalid and axi_wvalid must be 0 from every assertion of
+  // por_n until its release. The first look is 1 ps after the assertion, before any
+  // clk edge, and release 1.0 fails it by design.
+  bit      por_valids = 1'b0;
+  bit      por_window = 1'b0;
+  int      por_windows = 0;
+  int      por_valid_checks = 0;
+  int      por_valid_faults = 0;
+  int      por_windows_failed = 0;
+  bit      por_window_failed = 1'b0;
+  string   por_valid_first = "";
+  realtime por_asserted = 0.0;
+  longint  por_asserted_cycle = 0;
+
+  function automatic void check_por_valids();
+    por_valid_checks++;
+    if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0) begin
+      if (por_valid_faults == 0) begin
+        por_valid_first = $sformatf("axi_awvalid %b, axi_wvalid %b at %0.3f ns, %0d clk edges after por_n fell at %0.3f ns",
+                                    axi_awvalid, axi_wvalid, $realtime, cycle - por_asserted_cycle, por_asserted);
+      end
+      if (!por_window_failed) begin
+        por_windows_failed++;
+      end
+      por_window_failed = 1'b1;
+      por_valid_faults++;
+    end
+  endfunction
+
+  always @(axi_awvalid or axi_wvalid) begin
+    if (por_window) begin
+      check_por_valids();
+    end
+  end
+
+  task automatic open_por_window();
+    por_asserted       = $realtime;
+    por_asserted_cycle = cycle;
+    if (por_valids) begin
+      por_windows++;
+      fork
+        begin
+          #0.001;
+          por_window        = 1'b1;
+          por_window_failed = 1'b0;
+          check_por_valids();
+        end
+      join_none
+    end
+  endtask
 
   initial begin : core_clock
     forever begin
@@ -167,6 +230,9 @@ module four_state_tb;
     sampled_wvalid         = axi_wvalid;
     sampled_wlast          = axi_wlast;
     sampled_bready         = axi_bready;
+    if (por_window) begin
+      check_por_valids();
+    end
     if (core_judged) begin
       judge(RF_READY, !$isunknown(rf_ready));
       judge(RING_REQ_READY, !$isunknown(ring_req_ready));
@@ -214,13 +280,19 @@ module four_state_tb;
     end
   endtask
 
-  // L2: always ready, one OKAY response for each burst whose AW and last W beat were taken
+  // L2: always ready, one OKAY response for each burst whose AW and last W beat were
+  // taken, and in reset with por_n
   int aw_taken = 0;
   int wlast_taken = 0;
   int b_sent = 0;
 
-  always @(negedge clk) begin
-    if (core_judged) begin
+  always @(negedge clk or negedge por_n) begin
+    if (por_n !== 1'b1) begin
+      aw_taken = 0;
+      wlast_taken = 0;
+      b_sent = 0;
+      axi_bvalid <= 1'b0;
+    end else if (core_judged) begin
       if (sampled_awvalid === 1'b1) begin
         aw_taken++;
       end
@@ -234,12 +306,15 @@ module four_state_tb;
     end
   end
 
-  // Color receiver: each word's credit comes back four cycles later
+  // Color receiver: each word's credit comes back four cycles later. The receiver is
+  // reset with the core, so credits still owed are dropped.
   longint credit_due [$];
 
-  always @(negedge clk) begin
+  always @(negedge clk or negedge rst_n or negedge por_n) begin
     col_credit <= 1'b0;
-    if (core_judged && sampled_col_valid === 1'b1) begin
+    if (rst_n !== 1'b1 || por_n !== 1'b1) begin
+      credit_due.delete();
+    end else if (core_judged && sampled_col_valid === 1'b1) begin
       credit_due.push_back(cycle + 4);
     end
     if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
@@ -248,9 +323,11 @@ module four_state_tb;
     end
   end
 
-  // Done port and read responses
+  // Done port and read responses, counted from the latest core reset
   int dones = 0;
   int responses = 0;
+  int exports_sent = 0;
+  int reads_sent = 0;
 
   always @(negedge clk) begin
     if (core_judged && sampled_done_valid === 1'b1) begin
@@ -282,6 +359,7 @@ module four_state_tb;
     end
     rf_valid = 1'b0;
     rf_last  = 1'b0;
+    exports_sent++;
   endtask
 
   task automatic read_ring(logic [10:0] index);
@@ -292,6 +370,7 @@ module four_state_tb;
       @(negedge clk);
     end while (sampled_ring_req_ready !== 1'b1);
     ring_req_valid = 1'b0;
+    reads_sent++;
   endtask
 
   // AHB-Lite master: one single transfer, address phase then data phase
@@ -360,23 +439,179 @@ module four_state_tb;
     end
   endtask
 
+  // Idle, registers, then one export of each kind but position and two ring reads
+  task automatic traffic();
+    core_cycles(40);
+    register_checks();
+    send_export(2'd0, 6'd1, 32'd0);
+    send_export(2'd3, 6'd2, 32'h0000_1000);
+    send_export(2'd2, 6'd3, 32'd0);
+    wait_for("exports reported", exports_sent, dones);
+    read_ring(11'd0);
+    read_ring(11'd2);
+    wait_for("ring read responses", reads_sent, responses);
+    wait_for("B responses", aw_taken, b_sent);
+    core_cycles(40);
+    $display("after %s: %0d exports reported, %0d bursts written, %0d ring reads answered, by cycle %0d",
+             phase_names[phase], dones, b_sent, responses, cycle);
+  endtask
+
+  // One reset alone, asserted between edges at its minimum length: 8 clk cycles for
+  // rst_n and por_n, 2 hclk cycles for hresetn. The done and read counts restart at the
+  // release of a core reset.
+  task automatic assert_alone(phase_index which);
+    phase = which;
+    case (which)
+      POR_ALONE: begin
+        por_n = 1'b0;
+        open_por_window();
+      end
+      CORE_ALONE: begin
+        rst_n = 1'b0;
+      end
+      default: begin
+        hresetn = 1'b0;
+      end
+    endcase
+  endtask
+
+  task automatic release_alone(phase_index which, realtime asserted);
+    if (which == FABRIC_ALONE) begin
+      #(2.0 * HCLK_PERIOD - ($realtime - asserted));
+      hresetn = 1'b1;
+    end else begin
+      #(8.0 * CLK_PERIOD - ($realtime - asserted));
+      rst_n        = 1'b1;
+      por_n        = 1'b1;
+      por_window   = 1'b0;
+      dones        = 0;
+      responses    = 0;
+      exports_sent = 0;
+      reads_sent   = 0;
+    end
+    $display("%s: asserted at %0.3f ns, released at %0.3f ns", phase_names[which], asserted, $realtime);
+  endtask
+
+  // A core reset alone in the middle of a memory export, once 4 of its bursts are
+  // taken. The bench's own exports stop where the reset asserts.
+  task automatic core_reset_in_burst(phase_index which, logic [5:0] wave);
+    realtime asserted;
+    int      bursts;
+    bursts = aw_taken + 4;
+    fork
+      begin
+        send_export(2'd3, wave, 32'h0000_2000);
+        send_export(2'd0, wave + 6'd1, 32'd0);
+      end
+    join_none
+    wait_for("bursts ahead of the reset", bursts, aw_taken);
+    @(negedge clk);
+    #0.3;
+    disable fork;
+    rf_valid = 1'b0;
+    rf_last  = 1'b0;
+    asserted = $realtime;
+    assert_alone(which);
+    release_alone(which, asserted);
+  endtask
+
+  // hresetn alone in the data phase of a STATUS read, which waits for the core, while a
+  // parameter and a color export go on
+  task automatic fabric_reset_in_transfer();
+    realtime     asserted;
+    logic [31:0] data;
+    logic        response;
+    fork
+      begin
+        send_export(2'd0, 6'd6, 32'd0);
+        send_export(2'd2, 6'd7, 32'd0);
+      end
+      begin
+        ahb_transfer(1'b0, 8'h08, 32'd0, data, response);
+        $display("hresetn alone: the STATUS read under way ended at %0.3f ns with response %b", $realtime, response);
+      end
+      begin
+        wait (ahb_data_phase);
+        @(negedge hclk);
+        #0.3;
+        asserted = $realtime;
+        assert_alone(FABRIC_ALONE);
+        release_alone(FABRIC_ALONE, asserted);
+      end
+    join
+  endtask
+
   task automatic report();
-    bit failed;
-    $display("%0d exports reported, %0d bursts written, %0d ring reads answered, by cycle %0d", dones, b_sent,
-             responses, cycle);
+    bit    failed;
+    int    total;
+    int    missed;
+    string first_phase;
+    string faults;
     failed = errors != 0;
+
+    // Each output over the whole run
     for (int index = 0; index < OUTPUTS; index++) begin
-      if (samples[index] == 0) begin
+      total = 0;
+      missed = 0;
+      first_phase = "";
+      for (int p = 0; p < PHASES; p++) begin
+        total += samples[p][index];
+        missed += unknown[p][index];
+        if (unknown[p][index] != 0 && first_phase == "") begin
+          first_phase = $sformatf("at %0.3f ns after %s", first_unknown[p][index], phase_names[p]);
+        end
+      end
+      if (total == 0) begin
         $display("FOUR-STATE %s FAIL: never sampled", padded(output_names[index]));
         failed = 1'b1;
-      end else if (unknown[index] == 0) begin
-        $display("FOUR-STATE %s PASS: known in %0d samples", padded(output_names[index]), samples[index]);
+      end else if (missed == 0) begin
+        $display("FOUR-STATE %s PASS: known in %0d samples", padded(output_names[index]), total);
       end else begin
-        $display("FOUR-STATE %s FAIL: unknown in %0d of %0d samples, first at %0.3f ns", padded(output_names[index]),
-                 unknown[index], samples[index], first_unknown[index]);
+        $display("FOUR-STATE %s FAIL: unknown in %0d of %0d samples, first %s", padded(output_names[index]),
+                 missed, total, first_phase);
         failed = 1'b1;
       end
     end
+
+    // Each phase: every output sampled and never unknown
+    for (int p = 0; p < PHASES; p++) begin
+      total = 0;
+      faults = "";
+      for (int index = 0; index < OUTPUTS; index++) begin
+        total += samples[p][index];
+        if (samples[p][index] == 0) begin
+          faults = {faults, faults == "" ? "" : ", ", output_names[index], " never sampled"};
+        end else if (unknown[p][index] != 0) begin
+          faults = {faults, faults == "" ? "" : ", ", $sformatf("%s unknown in %0d of %0d samples from %0.3f ns",
+                    output_names[index], unknown[p][index], samples[p][index], first_unknown[p][index])};
+        end
+      end
+      if (total == 0) begin
+        $display("FOUR-STATE %s FAIL: not reached", padded({"after ", phase_names[p]}));
+        failed = 1'b1;
+      end else if (faults == "") begin
+        $display("FOUR-STATE %s PASS: every output known in %0d samples", padded({"after ", phase_names[p]}), total);
+      end else begin
+        $display("FOUR-STATE %s FAIL: %s", padded({"after ", phase_names[p]}), faults);
+        failed = 1'b1;
+      end
+    end
+
+    if (!por_valids) begin
+      $display("FOUR-STATE %s not checked (no +por_valids)", padded("AXI valids in por_n"));
+    end else if (por_windows == 0) begin
+      $display("FOUR-STATE %s FAIL: por_n never asserted", padded("AXI valids in por_n"));
+      failed = 1'b1;
+    end else if (por_valid_faults == 0) begin
+      $display("FOUR-STATE %s PASS: 0 in %0d checks from each of %0d assertions to the release",
+               padded("AXI valids in por_n"), por_valid_checks, por_windows);
+    end else begin
+      $display("FOUR-STATE %s FAIL: not 0 in %0d of %0d checks, after %0d of %0d assertions, first %s",
+               padded("AXI valids in por_n"), por_valid_faults, por_valid_checks, por_windows_failed, por_windows,
+               por_valid_first);
+      failed = 1'b1;
+    end
+
     if (failed) begin
       $display("FOUR STATE FAIL");
       $fatal(1, "four-state run failed");
@@ -386,14 +621,17 @@ module four_state_tb;
   endtask
 
   initial begin
-    for (int index = 0; index < OUTPUTS; index++) begin
-      samples[index] = 0;
-      unknown[index] = 0;
+    for (int p = 0; p < PHASES; p++) begin
+      for (int index = 0; index < OUTPUTS; index++) begin
+        samples[p][index] = 0;
+        unknown[p][index] = 0;
+      end
     end
     void'($value$plusargs("skip_reset=%s", skip_reset));
     if (skip_reset != "" && skip_reset != "rst_n" && skip_reset != "por_n" && skip_reset != "hresetn") begin
       $fatal(1, "unknown reset %s", skip_reset);
     end
+    por_valids = $test$plusargs("por_valids");
 
     // The design's own assertions would judge the unknown start state, so they wait for
     // the release of the resets
@@ -406,37 +644,35 @@ module four_state_tb;
     if (skip_reset != "rst_n") begin
       rst_n = 1'b0;
     end
-    if (skip_reset != "por_n") begin
-      por_n = 1'b0;
-    end
     if (skip_reset != "hresetn") begin
       hresetn = 1'b0;
+    end
+    if (skip_reset != "por_n") begin
+      por_n = 1'b0;
+      open_por_window();
     end
     #(2.0 * HCLK_PERIOD);
     hresetn = 1'b1;
     fabric_release = $realtime;
     fabric_judged  = 1'b1;
     #(8.0 * CLK_PERIOD - 2.0 * HCLK_PERIOD);
-    rst_n = 1'b1;
-    por_n = 1'b1;
+    rst_n      = 1'b1;
+    por_n      = 1'b1;
+    por_window = 1'b0;
     core_release = $realtime;
     core_judged  = 1'b1;
     $asserton(0, dut);
     $display("resets released: hresetn at %0.3f ns, rst_n and por_n at %0.3f ns%s", fabric_release, core_release,
-             skip_reset != "" ? {", ", skip_reset, " never asserted"} : "");
+             skip_reset != "" ? {", ", skip_reset, " not asserted"} : "");
+    traffic();
 
-    // Idle, registers, then one export of each kind but position and two ring reads
-    core_cycles(40);
-    register_checks();
-    send_export(2'd0, 6'd1, 32'd0);
-    send_export(2'd3, 6'd2, 32'h0000_1000);
-    send_export(2'd2, 6'd3, 32'd0);
-    wait_for("exports reported", 3, dones);
-    read_ring(11'd0);
-    read_ring(11'd2);
-    wait_for("ring read responses", 2, responses);
-    wait_for("B responses", aw_taken, b_sent);
-    core_cycles(40);
+    // Each reset alone in mid-traffic, then the same traffic again
+    core_reset_in_burst(POR_ALONE, 6'd4);
+    traffic();
+    fabric_reset_in_transfer();
+    traffic();
+    core_reset_in_burst(CORE_ALONE, 6'd8);
+    traffic();
 
     report();
   end
