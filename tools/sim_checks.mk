@@ -1,4 +1,5 @@
-# Simulation checks of the top Makefile: scan shift of the final netlist and a short four-state run
+# Simulation checks of the top Makefile: scan shift of the final netlist, a short four-state
+# run and the main testbench in four states
 
 POPPY ?= poppy
 PYTHON ?= python3
@@ -23,11 +24,12 @@ $(SIM_CHECK_DIR)/cells/asap7_%.v: $(KIT_CELL_MODELS)
 # Poppy runs in four states from X, with cell timing off. A run that does not end in
 # time fails like any other.
 SIM_TIMEOUT_S ?= 900
-POPPY_SIM = timeout $(SIM_TIMEOUT_S) $(POPPY) sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps
+POPPY_SIM = timeout $(SIM_TIMEOUT_S) $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  -nospecify --timescale 1ns/1ps
 
 SIM_NETLIST ?= build/pnr/8_final.v
 
-.PHONY: scan-shift four-state
+.PHONY: scan-shift four-state four-state-rtl four-state-bench
 
 # Scan shift
 # The chains are traced from the netlist and the bench expects what the trace found,
@@ -63,14 +65,17 @@ scan-shift: $(FLAVOUR_CELL_MODELS)
 	echo "SCAN SHIFT PASS: $(SIM_NETLIST)"
 
 # Four-state run
-# The bench runs on the RTL and on the netlist with the kit's cell models. Design
-# assertions that fire after reset fail the run as well. FOUR_STATE_PLUSARGS passes
-# the bench's options, such as +skip_reset=por_n.
+# The bench runs on the RTL and on the netlist with the kit's cell models, or with
+# four-state-rtl on the RTL alone. Design assertions that fire after reset fail the run
+# as well. FOUR_STATE_RTL names another RTL list, such as a patched copy, and
+# FOUR_STATE_PLUSARGS passes the bench's options: +por_valids for a release whose AXI
+# valids are low from the assertion of por_n, or +skip_reset=por_n as a bad input.
 FOUR_STATE_WORK ?= $(SIM_CHECK_DIR)/four_state
+FOUR_STATE_RTL ?= $(RTL_FILES)
 FOUR_STATE_PLUSARGS ?=
 
 define four_state_verdict
-	grep -E '^(FOUR-STATE|FOUR STATE|resets released|[0-9]+ exports)' $(1); \
+	grep -E '^(FOUR-STATE|FOUR STATE|resets released|[a-z_]+ alone:|after )' $(1); \
 	grep 'ProcAssertFail' $(1) | grep -oE '^ERROR: [^ ]+' | sort | uniq -c \
 	  | awk '{print "FOUR-STATE design assertion " $$3 " failed " $$1 " times"}'; \
 	if [ $$status -ne 0 ] || grep -q 'ProcAssertFail' $(1) || [ "$$(grep -c '^FOUR STATE PASS$$' $(1))" -ne 1 ]; then \
@@ -80,17 +85,71 @@ define four_state_verdict
 	fi
 endef
 
+define four_state_rtl_run
+	status=0; \
+	$(POPPY_SIM) $(FOUR_STATE_RTL) $(MACRO_MODELS) $(SIM_CHECK_DIR)/cells/asap7_L.v tb/four_state_tb.sv \
+	  --top four_state_tb $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_WORK)/rtl.log 2>&1 || status=$$?; \
+	$(call four_state_verdict,$(FOUR_STATE_WORK)/rtl.log,the RTL $(if $(filter-out $(RTL_FILES),$(FOUR_STATE_RTL)),$(dir $(firstword $(FOUR_STATE_RTL))),rtl/))
+endef
+
+four-state-rtl: $(FLAVOUR_CELL_MODELS)
+	rm -rf $(FOUR_STATE_WORK)
+	mkdir -p $(FOUR_STATE_WORK)
+	@failed=0; \
+	$(four_state_rtl_run); \
+	exit $$failed
+
 four-state: $(FLAVOUR_CELL_MODELS)
 	rm -rf $(FOUR_STATE_WORK)
 	mkdir -p $(FOUR_STATE_WORK)
 	@test -f $(SIM_NETLIST) || { echo "FOUR STATE FAIL: no netlist $(SIM_NETLIST)"; exit 1; }
 	@failed=0; \
-	status=0; \
-	$(POPPY_SIM) $(RTL_FILES) $(MACRO_MODELS) $(SIM_CHECK_DIR)/cells/asap7_L.v tb/four_state_tb.sv \
-	  --top four_state_tb $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_WORK)/rtl.log 2>&1 || status=$$?; \
-	$(call four_state_verdict,$(FOUR_STATE_WORK)/rtl.log,the RTL); \
+	$(four_state_rtl_run); \
 	status=0; \
 	$(POPPY_SIM) $(CELL_MODELS) $(MACRO_MODELS) $(SIM_NETLIST) tb/four_state_tb.sv \
 	  --top four_state_tb $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_WORK)/netlist.log 2>&1 || status=$$?; \
 	$(call four_state_verdict,$(FOUR_STATE_WORK)/netlist.log,$(SIM_NETLIST)); \
 	exit $$failed
+
+# Main testbench in four states
+# Every run that design.json lists for the bench, in turn, on FOUR_STATE_BENCH_RTL with
+# the macro models and bench files of tb/tb.f. A run passes only if it exits 0, trips
+# no design assertion and ends with BENCH PASS and no BENCH FAIL line.
+FOUR_STATE_BENCH_WORK ?= $(SIM_CHECK_DIR)/four_state_bench
+FOUR_STATE_BENCH_RTL ?= $(RTL_FILES)
+FOUR_STATE_BENCH_FILES ?= $(filter-out $(RTL_FILES),$(shell cat tb/tb.f))
+FOUR_STATE_BENCH_TOP ?= alvine_exp_tb
+
+four-state-bench: $(SIM_CHECK_DIR)/cells/asap7_L.v
+	rm -rf $(FOUR_STATE_BENCH_WORK)
+	mkdir -p $(FOUR_STATE_BENCH_WORK)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(FOUR_STATE_BENCH_WORK)/runs.txt && test -s $(FOUR_STATE_BENCH_WORK)/runs.txt \
+	  || { echo "FOUR STATE BENCH FAIL: no bench runs read from design.json"; exit 1; }
+	@echo "RTL: $(words $(FOUR_STATE_BENCH_RTL)) files in $(sort $(dir $(FOUR_STATE_BENCH_RTL)))"
+	@echo "bench: $(FOUR_STATE_BENCH_FILES)"
+	@failed=0; \
+	runs=0; \
+	while read -r plusargs; do \
+	  runs=$$((runs + 1)); \
+	  name=$$(echo "$$plusargs" | sed -n 's/.*+test=\([^ ]*\).*/\1/p'); \
+	  log=$(FOUR_STATE_BENCH_WORK)/$${name:-run$$runs}.log; \
+	  start=$$(date +%s.%N); \
+	  status=0; \
+	  $(POPPY_SIM) $(FOUR_STATE_BENCH_RTL) $(FOUR_STATE_BENCH_FILES) $(SIM_CHECK_DIR)/cells/asap7_L.v \
+	    --top $(FOUR_STATE_BENCH_TOP) $$plusargs > $$log 2>&1 < /dev/null || status=$$?; \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E '^BENCH FAIL|ProcAssertFail' $$log; then \
+	    printf 'FOUR-STATE BENCH %-28s PASS %6.1f s\n' "$$plusargs" "$$seconds"; \
+	  else \
+	    first=$$(grep -m1 -E '^BENCH FAIL|ProcAssertFail|[Ee]rror' $$log); \
+	    printf 'FOUR-STATE BENCH %-28s FAIL %6.1f s, exit %s: %s\n' "$$plusargs" "$$seconds" "$$status" \
+	      "$${first:-no BENCH PASS line}"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(FOUR_STATE_BENCH_WORK)/runs.txt; \
+	if [ $$failed -ne 0 ]; then \
+	  echo "FOUR STATE BENCH FAIL: $$failed of $$runs runs failed (see $(FOUR_STATE_BENCH_WORK))"; exit 1; \
+	fi; \
+	echo "FOUR STATE BENCH PASS: $$runs runs"
