@@ -1,11 +1,12 @@
-// Compaction against its keep-old mutant, under the pass sequences that E1 can issue
-`include "mutant_byte.svh"
+// Compaction against one of its mutants, under the pass sequences that E1 can issue
+`include "mutant.svh"
 
-module compact_miter #(
-  parameter int MUTANT_BYTE = `MUTANT_BYTE
-) (
+module compact_miter (
   input  logic         clk,
   input  logic         rst,
+`ifdef MUTANT_BYTE_FREE
+  input  logic [5:0]   mutant_byte,
+`endif
 
   input  logic         e1_valid,
   input  logic [2:0]   e1_format,
@@ -91,6 +92,9 @@ module compact_miter #(
     .clk           (clk),
     .rst           (rst),
     .scan_en       (1'b0),
+`ifdef MUTANT_BYTE_FREE
+    .mutant_byte   (mutant_byte),
+`endif
     .e1_valid      (e1_valid),
     .e1_format     (e1_format),
     .e1_type       (e1_type),
@@ -159,6 +163,23 @@ module compact_miter #(
     end
   end
 
+`ifdef MUTANT_BYTE_FREE
+  // Stuck byte, free but held from the first cycle, in slots 1 to 3. Slot 0 is left
+  // out because the mutant shows there (byte 14).
+  logic [5:0] held_byte;
+
+  always_ff @(posedge clk) begin
+    held_byte <= mutant_byte;
+  end
+
+  always_comb begin
+    assume (mutant_byte >= 6'd16);
+    if (started) begin
+      assume (mutant_byte == held_byte);
+    end
+  end
+`endif
+
   // Legal pass sequences
   always_comb begin
     // The power-on reset clears the core domain before any traffic (Alvine-EXP
@@ -178,9 +199,11 @@ module compact_miter #(
 
     // At 16 lanes a beat takes two passes when it goes to the position ring, the color
     // link or L2 with S over 8 (Alvine-EXP interface, section Register-file input).
+`ifndef DROP_TWO_PASS
     if (e1_valid) begin
       assume (e1_half == ((e1_type != 2'd0) && (e1_size > 5'd8)));
     end
+`endif
 
     // Thread 0 of an export starts its packed image (Alvine-EXP interface, section
     // Register-file input).
@@ -225,13 +248,12 @@ module compact_miter #(
     end
   end
 
-  // Reachability of the mutated compare
+  // Reachability of the mutated logic
   // A shadow of the valid pipeline gives the pass that the output register loads next.
-  // The cover asks for a later pass of an export whose offset makes the mutated compare
-  // differ from the original one.
   logic [2:0]      shadow_valid;
   logic [2:0]      shadow_first;
   logic [2:0][9:0] shadow_offset;
+  logic [2:0][4:0] shadow_size;
 
   always_ff @(posedge clk) begin
     shadow_valid[0]  <= e1_valid & ~rst;
@@ -243,14 +265,40 @@ module compact_miter #(
     shadow_offset[0] <= e1_offset;
     shadow_offset[1] <= shadow_offset[0];
     shadow_offset[2] <= shadow_offset[1];
+    shadow_size[0]   <= e1_size;
+    shadow_size[1]   <= shadow_size[0];
+    shadow_size[2]   <= shadow_size[1];
   end
 
+`ifdef MUTANT_WIDE_SELECT
+  // A pass of the 12-byte layout at start 8 reaches E4, so the placement network that
+  // holds the mutated select carries data. Only the half passes of a two-pass beat get
+  // there, and they clear the wide select, so the select itself stays low.
+  always_comb begin
+    if (started) begin
+      cover (shadow_valid[2] && shadow_size[2] == 5'd12 && shadow_offset[2][3:0] == 4'd8);
+    end
+  end
+`elsif MUTANT_BYTE_FREE
+  // A later pass that starts at the first byte of slot 1, 2 or 3 makes the mutated
+  // compare differ for every byte of that slot
+  always_comb begin
+    if (started) begin
+      for (int slot = 1; slot < 4; slot++) begin
+        cover (shadow_valid[2] && !shadow_first[2] && shadow_offset[2][5:0] == 6'(16 * slot));
+      end
+    end
+  end
+`else
+  // A later pass of an export whose offset makes the mutated compare differ from the
+  // original one
   always_comb begin
     if (started) begin
       cover (shadow_valid[2] && !shadow_first[2]
-             && shadow_offset[2][5:4] == 2'(MUTANT_BYTE / 16)
-             && shadow_offset[2][3:0] <= 4'(MUTANT_BYTE % 16));
+             && shadow_offset[2][5:4] == 2'(`MUTANT_BYTE / 16)
+             && shadow_offset[2][3:0] <= 4'(`MUTANT_BYTE % 16));
     end
   end
+`endif
 
 endmodule
