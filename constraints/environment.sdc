@@ -1,6 +1,14 @@
 # Drivers, loads and derates
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Input driver
+# A session may name another cell in input_driver before reading the constraints, or leave the
+# inputs undriven with an empty name, as the hand-off's timing views do.
+if {![info exists input_driver]} {
+  set input_driver BUFx4_ASAP7_75t_L
+}
+if {$input_driver ne ""} {
+  set_driving_cell -lib_cell $input_driver -pin Y [all_inputs]
+}
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 

@@ -9,7 +9,7 @@ if {$view ni {timing constraints}} {
 # The timing views are written without the SDC's driving cell on the inputs, since
 # the model would count that cell into every arc and the top adds its own driver.
 if {$view eq "timing"} {
-  proc set_driving_cell {args} {}
+  set input_driver ""
 }
 
 source [file join [file dirname [info script]] setup.tcl]
