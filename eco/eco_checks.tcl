@@ -221,6 +221,20 @@ proc copy_spef_without {source target skip} {
   close $out
 }
 
+# Parasitics of the ECO database
+# Every net is estimated from its global route, and then the base's extracted parasitics replace
+# the estimates of all nets but the given ones. The timer keeps a net's estimate where the file
+# lacks it, so the given nets are left out of a copy of the file.
+proc read_merged_parasitics {nets} {
+  estimate_parasitics -global_routing
+  set spef [file rootname $::env(FLOW_OUT)].base.spef
+  copy_spef_without $::env(ECO_BASE_SPEF) $spef [lmap net $nets {$net getName}]
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+
 # Worst slack over the loaded corners, in ps, max for setup and min for hold
 proc worst_slack {side} {
   with_output_to_variable text {report_worst_slack -$side -digits 1}

@@ -99,16 +99,8 @@ foreach net $moved_nets {
 global_route -end_incremental
 
 # Parasitics
-# Every net is estimated from its global route, and then the base's extracted parasitics replace
-# the estimates of the nets that the pins left alone. The timer keeps a net's estimate where the
-# file lacks it, so the moved nets are left out of a copy of the file.
-estimate_parasitics -global_routing
-set spef [file rootname $::env(FLOW_OUT)].base.spef
-copy_spef_without $::env(ECO_BASE_SPEF) $spef [lmap net $moved_nets {$net getName}]
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
-file delete $spef
+# The moved nets keep their estimates, and the other nets take the base's extraction.
+read_merged_parasitics $moved_nets
 
 # Timing with the ECO constraints
 read_constraints $::env(FLOW_SDC)
@@ -183,13 +175,7 @@ check_macros
 check_supplies
 
 # Timing after repair, on the new global routes
-estimate_parasitics -global_routing
-set spef [file rootname $::env(FLOW_OUT)].base.spef
-copy_spef_without $::env(ECO_BASE_SPEF) $spef [lmap net $rerouted {$net getName}]
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
-file delete $spef
+read_merged_parasitics $rerouted
 set after [timing_summary]
 puts "After repair: $after"
 

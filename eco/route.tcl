@@ -44,20 +44,8 @@ for {set attempt 1} {1} {incr attempt} {
   global_route -end_incremental
 }
 
-# Violations left, from the router's report
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  set violations [regexp -all {violation type:} [read $channel]]
-  close $channel
-}
-puts "Routing violations: $violations"
-set antennas [check_antennas]
-
-global_connect
-check_placement -verbose
-check_macros
-check_supplies
+# Violations and legality
+lassign [check_routed_design $drc_report] violations antennas
 
 set channel [open $report w]
 puts $channel "Nets routed: [llength $unrouted]"

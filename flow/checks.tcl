@@ -92,3 +92,23 @@ proc check_supplies {} {
   }
   puts "Supplies: $pins supply pins on VDD and VSS, grid connected"
 }
+
+# Routed design
+# Counts the violations in the router's report and the antenna violations, prints the first, and
+# stops the run on an illegal placement, macro or supply. Returns the two counts.
+proc check_routed_design {drc_report} {
+  set violations 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set violations [regexp -all {violation type:} [read $channel]]
+    close $channel
+  }
+  puts "Routing violations: $violations"
+  set antennas [check_antennas]
+
+  global_connect
+  check_placement -verbose
+  check_macros
+  check_supplies
+  return [list $violations $antennas]
+}

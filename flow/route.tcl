@@ -9,20 +9,8 @@ set drc_report [file rootname $report].drc.rpt
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
 
-# Violations left, from the router's report
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  set violations [regexp -all {violation type:} [read $channel]]
-  close $channel
-}
-puts "Routing violations: $violations"
-
-set antennas [check_antennas]
-global_connect
-check_placement -verbose
-check_macros
-check_supplies
+# Violations and legality
+lassign [check_routed_design $drc_report] violations antennas
 
 set channel [open $report w]
 puts $channel "Routing violations: $violations"
