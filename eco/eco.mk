@@ -1,6 +1,6 @@
 # I/O ECO revision of alvine_exp, built from the base's final database
 
-ifeq ($(origin pnr_stage),undefined)
+ifeq ($(origin layout_folder),undefined)
 $(error eco/eco.mk takes the layout stages from flow/flow.mk, so include that first)
 endif
 
@@ -27,13 +27,14 @@ ECO_BASE := $(ECO_BASE_DIR)/8_final
 
 ifneq ($(eco_final),)
 
-# Stamps, as in the flow: a stage reruns when the content of its inputs changes
-$(ECO_DIR)/settings.sha256: FORCE
-	$(call stamp_content,$(ECO_FUNC_SDC) $(FLOW_SETUP) $(FLOW_PLATFORM_FILES) $(ECO_SCRIPTS)/eco_checks.tcl,$(PNR_TOOL_VERSION) threads $(PNR_THREADS))
+# Settings stamp, GDS, timing reports in both modes and the routed picture, as in the flow. Every
+# stage reads the ECO's functional constraints.
+$(eval $(call layout_folder,$(ECO_DIR),$(ECO_FUNC_SDC),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_SCRIPTS)/eco_checks.tcl,alvine_exp_eco))
 
 # The base's parasitics are written with its final database
 $(ECO_BASE).spef: $(ECO_BASE).odb ;
 
+# Stamps, as in the flow: a stage reruns when the content of its inputs changes
 $(ECO_DIR)/1_pins.sha256: $(ECO_BASE).odb $(ECO_BASE).spef $(ECO_SCRIPTS)/pins.tcl $(ECO_DIR)/settings.sha256 FORCE
 	$(call stage_stamp)
 
@@ -42,17 +43,6 @@ $(ECO_DIR)/2_route.sha256: $(ECO_DIR)/1_pins.odb $(ECO_SCRIPTS)/route.tcl $(ECO_
 
 $(ECO_DIR)/8_final.sha256: $(ECO_DIR)/2_route.odb $(FLOW_SCRIPTS)/final.tcl $(ECO_DIR)/settings.sha256 FORCE
 	$(call stage_stamp)
-
-$(ECO_DIR)/8_final.gds.sha256: $(ECO_DIR)/8_final.odb $(FLOW_SCRIPTS)/gds.py FORCE
-	$(call stage_stamp)
-
-$(ECO_DIR)/%.func.sha256: $(ECO_DIR)/%.odb $(FLOW_SCRIPTS)/timing.tcl $(ECO_DIR)/settings.sha256 FORCE
-	$(call stage_stamp,$(ECO_FUNC_SDC))
-
-$(ECO_DIR)/%.shift.sha256: $(ECO_DIR)/%.odb $(FLOW_SCRIPTS)/timing.tcl $(ECO_DIR)/settings.sha256 FORCE
-	$(call stage_stamp,$(ECO_SHIFT_SDC))
-
-.PRECIOUS: $(ECO_DIR)/%.func.sha256 $(ECO_DIR)/%.shift.sha256
 
 # Stages
 # Every stage works behind the frozen tree at both corners, with the ECO's functional constraints.
@@ -73,28 +63,12 @@ $(ECO_DIR)/8_final.odb: $(ECO_DIR)/8_final.sha256
 	$(eco_session) FLOW_IN=$(ECO_DIR)/2_route.odb FLOW_OUT=$@ \
 	  $(call pnr_stage,$(FLOW_SCRIPTS)/final.tcl,$(ECO_DIR)/8_final.log)
 
-$(ECO_DIR)/8_final.gds: $(ECO_DIR)/8_final.gds.sha256
-	python3 $(FLOW_SCRIPTS)/gds.py --platform $(PLATFORM_DIR) --def $(ECO_DIR)/8_final.def --out $@ \
-	  > $(ECO_DIR)/8_final.gds.log 2>&1 || { tail -20 $(ECO_DIR)/8_final.gds.log; exit 1; }
-
-# Timing in both modes: functional with the ECO's budgets, scan shift as the base
-$(ECO_DIR)/%.func.rpt: $(ECO_DIR)/%.func.sha256
-	$(behind_tree) FLOW_IN=$(ECO_DIR)/$*.odb FLOW_SDC=$(ECO_FUNC_SDC) FLOW_REPORT=$@ \
-	  $(call pnr_stage,$(FLOW_SCRIPTS)/timing.tcl,$(ECO_DIR)/$*.func.log)
-
-$(ECO_DIR)/%.shift.rpt: $(ECO_DIR)/%.shift.sha256
-	$(behind_tree) FLOW_IN=$(ECO_DIR)/$*.odb FLOW_SDC=$(ECO_SHIFT_SDC) FLOW_REPORT=$@ \
-	  $(call pnr_stage,$(FLOW_SCRIPTS)/timing.tcl,$(ECO_DIR)/$*.shift.log)
-
 eco: $(ECO_DIR)/8_final.gds
 
-# Picture of the routed ECO revision
-$(ECO_DIR)/alvine_exp_eco_routed.png: $(ECO_DIR)/8_final.odb $(FLOW_SCRIPTS)/image.tcl
-	FLOW_DEF=$(ECO_DIR)/8_final.def FLOW_IMAGE=$@ FLOW_WIRES=1 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit $(FLOW_SCRIPTS)/image.tcl > $(ECO_DIR)/image_routed.log 2>&1
-
+# Timing in both modes, functional with the ECO's budgets and scan shift as the base, and the
+# routed picture
 eco-reports: $(ECO_DIR)/8_final.func.rpt $(ECO_DIR)/8_final.shift.rpt $(ECO_DIR)/alvine_exp_eco_routed.png
-	@for report in $^; do awk 'NF == 0 && ++blank == 2 { exit } { print }' $$report; echo; done
+	@for report in $(filter %.rpt,$^); do awk 'NF == 0 && ++blank == 2 { exit } { print }' $$report; echo; done
 
 # Equivalence of the ECO's final netlist with the RTL
 eco-equiv: $(ECO_DIR)/8_final.odb

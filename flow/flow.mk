@@ -41,9 +41,57 @@ FLOW_PLATFORM_FILES := $(sort $(wildcard \
 # covers what every stage reads.
 stage_stamp = $(call stamp_content,$(filter-out FORCE,$^),$(1))
 
-$(PNR_DIR)/settings.sha256: FORCE
-	$(call stamp_content,$(FLOW_SDC) $(FLOW_SETUP) $(FLOW_PLATFORM_FILES),$(PNR_TOOL_VERSION) threads $(PNR_THREADS))
+# Corners of a stage
+# The placed design is timed at the slow corner alone. From the clock tree on, both corners are
+# loaded, and behind the tree the clocks are propagated.
+behind_tree := FLOW_CORNERS="slow fast" FLOW_TREE=1
+stage_corners = $(if $(filter 5_place,$(1)),,$(behind_tree))
 
+# Rules of a layout folder
+# $(call layout_folder,FOLDER,STAGE_SDC,FUNC_SDC,SHIFT_SDC,SCRIPTS,NAME) gives the folder its
+# settings stamp, the GDS of 8_final, the timing of any stage database in the functional and the
+# scan shift mode, and the picture NAME_routed.png. STAGE_SDC is what the stages read, and SCRIPTS
+# are files besides the flow's setup that every stage reads. The folder's own stages, each a
+# stamp and a rule, stand beside the call.
+define layout_folder
+$(1)/settings.sha256: FORCE
+	$$(call stamp_content,$(2) $$(FLOW_SETUP) $$(FLOW_PLATFORM_FILES) $(5),$$(PNR_TOOL_VERSION) threads $$(PNR_THREADS))
+
+$(1)/8_final.gds.sha256: $(1)/8_final.odb $(FLOW_SCRIPTS)/gds.py FORCE
+	$$(call stage_stamp)
+
+$(1)/%.func.sha256: $(1)/%.odb $(FLOW_SCRIPTS)/timing.tcl $(1)/settings.sha256 FORCE
+	$$(call stage_stamp,$(3))
+
+$(1)/%.shift.sha256: $(1)/%.odb $(FLOW_SCRIPTS)/timing.tcl $(1)/settings.sha256 FORCE
+	$$(call stage_stamp,$(4))
+
+$(1)/%.image.sha256: $(1)/%.odb $(FLOW_SCRIPTS)/image.tcl FORCE
+	$$(call stage_stamp)
+
+.PRECIOUS: $(1)/%.func.sha256 $(1)/%.shift.sha256 $(1)/%.image.sha256
+
+# GDS: the cells' layouts merged into the final DEF
+$(1)/8_final.gds: $(1)/8_final.gds.sha256
+	python3 $$(FLOW_SCRIPTS)/gds.py --platform $$(PLATFORM_DIR) --def $(1)/8_final.def --out $$@ \
+	  > $(1)/8_final.gds.log 2>&1 || { tail -20 $(1)/8_final.gds.log; exit 1; }
+
+# Timing of a stage with the modes' sign-off constraints
+$(1)/%.func.rpt: $(1)/%.func.sha256
+	$$(call stage_corners,$$*) FLOW_IN=$(1)/$$*.odb FLOW_SDC=$(3) FLOW_REPORT=$$@ \
+	  $$(call pnr_stage,$$(FLOW_SCRIPTS)/timing.tcl,$(1)/$$*.func.log)
+
+$(1)/%.shift.rpt: $(1)/%.shift.sha256
+	$$(call stage_corners,$$*) FLOW_IN=$(1)/$$*.odb FLOW_SDC=$(4) FLOW_REPORT=$$@ \
+	  $$(call pnr_stage,$$(FLOW_SCRIPTS)/timing.tcl,$(1)/$$*.shift.log)
+
+# Picture of the routed design
+$(1)/$(6)_routed.png: $(1)/8_final.image.sha256
+	FLOW_DEF=$(1)/8_final.def FLOW_IMAGE=$$@ FLOW_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $$(FLOW_SCRIPTS)/image.tcl > $(1)/image_routed.log 2>&1
+endef
+
+# Stamps of the flow's stages
 $(PNR_DIR)/1_setup.sha256: $(FLOW_NETLIST) $(PNR_DIR)/settings.sha256 FORCE
 	$(call stage_stamp)
 
@@ -71,17 +119,6 @@ $(PNR_DIR)/7_route.sha256: $(PNR_DIR)/7_groute.odb $(FLOW_SCRIPTS)/route.tcl $(P
 $(PNR_DIR)/8_final.sha256: $(PNR_DIR)/7_route.odb $(FLOW_SCRIPTS)/final.tcl $(PNR_DIR)/settings.sha256 FORCE
 	$(call stage_stamp)
 
-$(PNR_DIR)/8_final.gds.sha256: $(PNR_DIR)/8_final.odb $(FLOW_SCRIPTS)/gds.py FORCE
-	$(call stage_stamp)
-
-$(PNR_DIR)/%.func.sha256: $(PNR_DIR)/%.odb $(FLOW_SCRIPTS)/timing.tcl $(PNR_DIR)/settings.sha256 FORCE
-	$(call stage_stamp,$(FLOW_FUNC_SDC))
-
-$(PNR_DIR)/%.shift.sha256: $(PNR_DIR)/%.odb $(FLOW_SCRIPTS)/timing.tcl $(PNR_DIR)/settings.sha256 FORCE
-	$(call stage_stamp,$(FLOW_SHIFT_SDC))
-
-.PRECIOUS: $(PNR_DIR)/%.func.sha256 $(PNR_DIR)/%.shift.sha256 $(PNR_DIR)/%.image.sha256
-
 $(PNR_DIR)/5_place.check.sha256: $(PNR_DIR)/5_place.odb $(FLOW_SCRIPTS)/check_floorplan.py \
   $(wildcard $(FLOW_SCRIPTS)/*.tcl) FORCE
 	$(call stage_stamp)
@@ -107,9 +144,6 @@ $(PNR_DIR)/5_place.odb: $(PNR_DIR)/5_place.sha256
 	  $(call pnr_stage,$(FLOW_SCRIPTS)/place.tcl,$(PNR_DIR)/5_place.log)
 
 # Clock trees and repair at both corners, then routing
-# From here on both corners are loaded, and behind the tree the clocks are propagated.
-behind_tree := FLOW_CORNERS="slow fast" FLOW_TREE=1
-
 $(PNR_DIR)/6_cts.odb: $(PNR_DIR)/6_cts.sha256
 	FLOW_CORNERS="slow fast" FLOW_IN=$(PNR_DIR)/5_place.odb FLOW_OUT=$@ FLOW_REPORT=$(PNR_DIR)/6_cts.rpt \
 	  $(call pnr_stage,$(FLOW_SCRIPTS)/cts.tcl,$(PNR_DIR)/6_cts.log)
@@ -126,33 +160,13 @@ $(PNR_DIR)/8_final.odb: $(PNR_DIR)/8_final.sha256
 	$(behind_tree) FLOW_IN=$(PNR_DIR)/7_route.odb FLOW_OUT=$@ \
 	  $(call pnr_stage,$(FLOW_SCRIPTS)/final.tcl,$(PNR_DIR)/8_final.log)
 
-# GDS: the cells' layouts merged into the final DEF
-$(PNR_DIR)/8_final.gds: $(PNR_DIR)/8_final.gds.sha256
-	python3 $(FLOW_SCRIPTS)/gds.py --platform $(PLATFORM_DIR) --def $(PNR_DIR)/8_final.def --out $@ \
-	  > $(PNR_DIR)/8_final.gds.log 2>&1 || { tail -20 $(PNR_DIR)/8_final.gds.log; exit 1; }
+# GDS, timing reports and the routed picture, as for every layout folder
+$(eval $(call layout_folder,$(PNR_DIR),$(FLOW_SDC),$(FLOW_FUNC_SDC),$(FLOW_SHIFT_SDC),,alvine_exp))
 
-# Timing of a stage, functional and scan shift, with the modes' sign-off constraints
-stage_corners = $(if $(filter 5_place,$(1)),,$(behind_tree))
-
-$(PNR_DIR)/%.func.rpt: $(PNR_DIR)/%.func.sha256
-	$(call stage_corners,$*) FLOW_IN=$(PNR_DIR)/$*.odb FLOW_SDC=$(FLOW_FUNC_SDC) FLOW_REPORT=$@ \
-	  $(call pnr_stage,$(FLOW_SCRIPTS)/timing.tcl,$(PNR_DIR)/$*.func.log)
-
-$(PNR_DIR)/%.shift.rpt: $(PNR_DIR)/%.shift.sha256
-	$(call stage_corners,$*) FLOW_IN=$(PNR_DIR)/$*.odb FLOW_SDC=$(FLOW_SHIFT_SDC) FLOW_REPORT=$@ \
-	  $(call pnr_stage,$(FLOW_SCRIPTS)/timing.tcl,$(PNR_DIR)/$*.shift.log)
-
-# Pictures of the placed and the routed design
-$(PNR_DIR)/%.image.sha256: $(PNR_DIR)/%.odb $(FLOW_SCRIPTS)/image.tcl FORCE
-	$(call stage_stamp)
-
+# Picture of the placed design
 $(PNR_DIR)/alvine_exp_placed.png: $(PNR_DIR)/5_place.image.sha256
 	FLOW_DEF=$(PNR_DIR)/5_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(FLOW_SCRIPTS)/image.tcl > $(PNR_DIR)/image.log 2>&1
-
-$(PNR_DIR)/alvine_exp_routed.png: $(PNR_DIR)/8_final.image.sha256
-	FLOW_DEF=$(PNR_DIR)/8_final.def FLOW_IMAGE=$@ FLOW_WIRES=1 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit $(FLOW_SCRIPTS)/image.tcl > $(PNR_DIR)/image_routed.log 2>&1
 
 # Floorplan and scan targets on the placed design
 $(PNR_DIR)/5_place.check.rpt: $(PNR_DIR)/5_place.check.sha256
