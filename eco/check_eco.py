@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the ECO's final DEF with the base's: cell changes, clock tree and pins."""
+"""Compare an ECO's final DEF with its start's: cell changes, clock tree and pins."""
 
 import argparse
 import re
@@ -140,7 +140,7 @@ def clock_structure(design):
     return cells, leaves
 
 
-def check(base, eco, limit_pct):
+def check(base, eco, limit_pct, pins="axi-east", most=None):
     results = []
 
     def verdict(name, faults, summary):
@@ -171,6 +171,14 @@ def check(base, eco, limit_pct):
                f"{changed}, at most {limit:.1f} ({limit_pct:g}%)")
     verdict("cell changes", [] if changed <= limit else [summary], summary)
 
+    # Targets of a functional ECO: at most so many of each kind
+    if most:
+        found = {"added": added, "removed": removed, "resized": resized, "moved": moved}
+        faults = [f"{len(found[kind])} {kind}, at most {count}: {' '.join(found[kind][:10])}"
+                  for kind, count in most.items() if count is not None and len(found[kind]) > count]
+        verdict("cell counts", faults, ", ".join(f"{kind} {len(found[kind])} of at most {count}"
+                                                  for kind, count in most.items() if count is not None))
+
     # Clock tree
     base_cells, base_leaves = clock_structure(base)
     eco_cells, eco_leaves = clock_structure(eco)
@@ -194,6 +202,13 @@ def check(base, eco, limit_pct):
             faults.append(f"clock net {net} changed")
     verdict("clock tree", faults,
             f"{len(base_cells)} clock cells unchanged, {len(base_leaves)} clocked instances on their own clock nets")
+
+    # Every pin as the start has it
+    if pins == "unchanged":
+        faults = [f"{name} changed" for name in sorted(set(base["pins"]) | set(eco["pins"]))
+                  if base["pins"].get(name) != eco["pins"].get(name)]
+        verdict("pins", faults, f"{len(base['pins'])} pins unchanged")
+        return results, {"added": added, "removed": removed, "resized": resized, "moved": moved}
 
     # AXI4 pins: east edge, below the color link, in bit order, on the color pins' layer
     east = eco["die"][2]
@@ -239,6 +254,10 @@ def main():
     parser.add_argument("--base", required=True, help="final DEF of the base revision")
     parser.add_argument("--eco", required=True, help="final DEF of the ECO revision")
     parser.add_argument("--limit-pct", type=float, default=3.0, help="added and moved instances, percent of the base's")
+    parser.add_argument("--pins", choices=["axi-east", "unchanged"], default="axi-east",
+                        help="the I/O ECO's AXI4 pins on the east edge, or every pin as the base has it")
+    for kind in ("added", "removed", "resized", "moved"):
+        parser.add_argument(f"--most-{kind}", type=int, help=f"instances {kind} at most")
     parser.add_argument("--list", help="file for the names of the changed instances")
     args = parser.parse_args()
     try:
@@ -247,7 +266,9 @@ def main():
     except DefError as error:
         print(f"FAIL read: {error}")
         return 1
-    results, changes = check(base, eco, args.limit_pct)
+    most = {kind: getattr(args, f"most_{kind}") for kind in ("added", "removed", "resized", "moved")}
+    results, changes = check(base, eco, args.limit_pct, args.pins,
+                             most if any(count is not None for count in most.values()) else None)
     for status, name, text in results:
         print(f"{status} {name}: {text}")
     if args.list:

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Writes the small DEF cases of the ECO check (eco/check_eco.py) beside this file.
 
-A base layout, a good ECO of it, and bad ECOs that each break one rule. Run it again after a
-change here and commit the DEF files with it.
+A base layout, a good I/O ECO and a good functional fix of it, and bad ones that each break one
+rule. Run it again after a change here and commit the DEF files with it.
 """
 
 import copy
@@ -113,6 +113,44 @@ def bad_cases():
     return cases
 
 
+def good_fix():
+    fix = copy.deepcopy(BASE)
+    # Two gates in front of a port's driver, fill placed anew
+    fix["components"]["axi_awvalid_reset_gate"] = ["AND2x2_ASAP7_75t_L", 11000, 1080, "N", "PLACED"]
+    fix["components"]["axi_valid_reset_buffer"] = ["BUFx4_ASAP7_75t_L", 9000, 2160, "N", "PLACED"]
+    fix["nets"]["axi_wdata[0]"] = ([("g_1", "Y"), ("axi_awvalid_reset_gate", "A")], "SIGNAL")
+    fix["nets"]["axi_valid_reset"] = ([("axi_valid_reset_buffer", "Y"), ("axi_awvalid_reset_gate", "B")], "SIGNAL")
+    fix["nets"]["axi_awvalid_gated"] = ([("axi_awvalid_reset_gate", "Y"), ("PIN", "axi_wdata[0]")], "SIGNAL")
+    del fix["components"]["FILLER_0_1"]
+    fix["components"]["FILLER_0_7"] = ["FILLERxp5_ASAP7_75t_L", 9500, 1080, "N", "PLACED"]
+    return fix
+
+
+def bad_fixes():
+    cases = {}
+
+    fix = good_fix()
+    fix["components"]["g_3"][1] += 216
+    cases["moved_cell"] = fix
+
+    fix = good_fix()
+    fix["components"]["g_2"][0] = "INVx2_ASAP7_75t_L"
+    cases["resized_cell"] = fix
+
+    fix = good_fix()
+    fix["components"]["eco_buffer_1"] = ["BUFx2_ASAP7_75t_L", 18500, 1080, "N", "PLACED"]
+    cases["extra_cell"] = fix
+
+    fix = good_fix()
+    fix["pins"]["axi_awvalid"][1:] = ["M4", 19958, 600]
+    cases["moved_pin"] = fix
+
+    fix = good_fix()
+    fix["components"]["clkbuf_1_0_clk"][0] = "BUFx8_ASAP7_75t_L"
+    cases["resized_clock_buffer"] = fix
+    return cases
+
+
 def pin_text(name, direction, layer, x, y):
     shape = "( -42 -12 ) ( 42 12 )" if layer in ("M4", "M6") else "( -12 -42 ) ( 12 42 )"
     return (f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL\n"
@@ -155,6 +193,9 @@ def main():
     files = {"eco_base.def": def_text(BASE), "eco_good.def": def_text(good_eco())}
     for name, design in bad_cases().items():
         files[f"eco_{name}.def"] = def_text(design)
+    files["fix_good.def"] = def_text(good_fix())
+    for name, design in bad_fixes().items():
+        files[f"fix_{name}.def"] = def_text(design)
     # A component statement that never ends cannot be read, so the check fails
     broken = def_text(good_eco()).replace("N ;\n    - g_1 ", "N\n    - g_1 ", 1)
     files["eco_unreadable.def"] = broken
