@@ -5,6 +5,10 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 FLOW_SDC := constraints/alvine_exp.flow.sdc
 
+# Release that make signoff and make handoff build: 1.1, or 1.0 as it was released
+RELEASE ?= 1.1
+V11_DIR ?= build/v11
+
 SYNTH_DIR := build/synth
 EQUIV_DIR := build/equiv
 EQUIV_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
@@ -47,6 +51,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 # Layout stages come from the flow's own make include
 -include flow/flow.mk
 -include eco/eco.mk
+-include eco/axi_valids/axi_valids.mk
 ifeq ($(wildcard flow/flow.mk),)
 floorplan place:
 	@echo "$@: the layout flow (flow/flow.mk) is not in this checkout" >&2
@@ -63,20 +68,24 @@ endif
 -include flow/layout_checks.mk
 -include tools/sim_checks.mk
 
-# Continuous integration: the function checks of sign-off, the flow through
-# placement with its checks, equivalence of the placed netlist with the RTL, and the
-# early sign-off of the placed design
+# Continuous integration: the function checks of sign-off on the frozen RTL and on release
+# 1.1's patched copy, the flow through placement with its checks, equivalence of the placed
+# netlist with the RTL, and the early sign-off of the placed design. The three run side by side.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_CORES ?= 8
+CI_CORES ?= 5
 SIGNOFF_CONFIG := signoff/alvine_exp.toml
 
-.PHONY: ci ci-function ci-layout test-model
+.PHONY: ci ci-function ci-function-v11 ci-layout test-model
 
 ci:
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) -j3 ci-function-v11 ci-function ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(CI_CORES)
+
+# The same checks on the patched copy that ships in release 1.1
+ci-function-v11: v11-sources
+	signoff run signoff/alvine_exp_v11.toml --only $(CI_CHECKS) --out build/signoff/ci_function_v11 -j $(CI_CORES)
 
 ci-layout: test-model
 	$(MAKE) synth
@@ -89,23 +98,48 @@ test-model:
 	python3 tests/test_model.py
 
 # Sign-off
-# Both revisions are rebuilt to GDS, the base from the netlist and the I/O ECO from the
-# base's final database. The sign-off command runs every check on each, and the
-# project's own checks run after it whatever its verdict. The target fails if any of
-# them fails, and prints each verdict. SIGNOFF_FLAGS=--record renews the figures in
-# runs/signoff.csv, which later runs are held to, and SIGNOFF_FLAGS=--release applies
-# the release bars; the sign-off command takes the two in separate runs.
+# Both revisions of a release are rebuilt to GDS: release 1.0's base from the netlist and its
+# I/O ECO from the base's final database, and release 1.1's from the final databases of 1.0 by
+# the stage of eco/axi_valids. The sign-off command runs every check on each, and the project's
+# own checks run after it whatever its verdict. The target fails if any of them fails, and prints
+# each verdict. RELEASE=1.0 signs off release 1.0 as it was released. SIGNOFF_FLAGS=--record
+# renews the figures in runs/signoff.csv, which later runs are held to, and
+# SIGNOFF_FLAGS=--release applies the release bars; the sign-off command takes the two in separate
+# runs.
 SIGNOFF_CORES ?= 8
 LAYOUT_THREADS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_REVISIONS ?= base eco
+release_revisions_1.0 := base eco
+release_revisions_1.1 := base_v11 eco_v11
+SIGNOFF_REVISIONS ?= $(release_revisions_$(RELEASE))
+ifeq ($(SIGNOFF_REVISIONS),)
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
 
+# Configuration, layout, pin sides and project checks of each revision
 signoff_config_base := $(SIGNOFF_CONFIG)
 signoff_config_eco := signoff/alvine_exp_eco.toml
-signoff_checks_base := layout-checks scan-shift four-state
-signoff_checks_eco := layout-checks scan-shift four-state eco-check
+signoff_config_base_v11 := signoff/alvine_exp_v11.toml
+signoff_config_eco_v11 := signoff/alvine_exp_eco_v11.toml
 signoff_layout_base := $(PNR_DIR)
 signoff_layout_eco := $(ECO_DIR)
+signoff_layout_base_v11 := $(V11_DIR)/base
+signoff_layout_eco_v11 := $(V11_DIR)/eco
+signoff_pins_base := base
+signoff_pins_eco := eco
+signoff_pins_base_v11 := base
+signoff_pins_eco_v11 := eco
+signoff_checks_base := layout-checks scan-shift four-state
+signoff_checks_eco := layout-checks scan-shift four-state eco-check
+signoff_checks_base_v11 := layout-checks scan-shift four-state four-state-bench v11-check
+signoff_checks_eco_v11 := layout-checks scan-shift four-state v11-check
+
+# Release 1.1 runs the four-state checks on the patched RTL and testbench, with the valids
+# required low from the assertion of por_n, and counts each revision's change from its start.
+v11_check_arguments = FOUR_STATE_RTL="$(V11_RTL_FILES)" FOUR_STATE_PLUSARGS=+por_valids \
+  FOUR_STATE_BENCH_RTL="$(V11_RTL_FILES)" FOUR_STATE_BENCH_FILES="$(V11_BENCH_FILES)"
+signoff_arguments_base_v11 = $(v11_check_arguments) V11_REVISIONS=base
+signoff_arguments_eco_v11 = $(v11_check_arguments) V11_REVISIONS=eco
 
 .PHONY: signoff signoff-layouts $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
@@ -114,13 +148,16 @@ signoff: signoff-layouts
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory signoff-$$revision || status=1; \
 	done; \
-	echo "make signoff:"; cat $(foreach revision,$(SIGNOFF_REVISIONS),build/signoff_$(revision).summary); \
+	echo "make signoff, release $(RELEASE):"; cat $(foreach revision,$(SIGNOFF_REVISIONS),build/signoff_$(revision).summary); \
 	exit $$status
 
 signoff-layouts:
 	$(MAKE) synth
 	$(MAKE) layout PNR_THREADS=$(LAYOUT_THREADS)
 	$(MAKE) eco PNR_THREADS=$(LAYOUT_THREADS)
+ifeq ($(RELEASE),1.1)
+	$(MAKE) v11 v11-synth PNR_THREADS=$(LAYOUT_THREADS)
+endif
 
 # One revision: the sign-off command, then the project's checks on its layout
 define signoff_revision
@@ -131,16 +168,16 @@ signoff-$(1):
 	cat build/signoff_$(1).log; \
 	summary="$(1): signoff run $$$$verdict"; \
 	for check in $(signoff_checks_$(1)); do \
-	  if $(MAKE) --no-print-directory $$$$check PNR_DIR=$(signoff_layout_$(1)) LAYOUT_REVISION=$(1) \
-	      SIM_NETLIST=$(signoff_layout_$(1))/8_final.v SIM_CHECK_DIR=build/simchecks/$(1) \
+	  if $(MAKE) --no-print-directory $$$$check PNR_DIR=$(signoff_layout_$(1)) LAYOUT_REVISION=$(signoff_pins_$(1)) \
+	      SIM_NETLIST=$(signoff_layout_$(1))/8_final.v SIM_CHECK_DIR=build/simchecks/$(1) $(signoff_arguments_$(1)) \
 	      > build/$$$${check}_$(1).log 2>&1; then \
 	    summary="$$$$summary, $$$$check pass"; \
 	  else \
 	    summary="$$$$summary, $$$$check FAIL"; status=1; \
 	  fi; \
-	  grep -E '^(PASS|FAIL|PASSED|FAILED|SCAN|FOUR STATE|ECO|make)' build/$$$${check}_$(1).log; \
+	  grep -E '^(PASS|FAIL|PASSED|FAILED|SCAN|FOUR STATE|FOUR-STATE BENCH|ECO|Release 1.1|make)' build/$$$${check}_$(1).log; \
 	done; \
 	echo "$$$$summary" | tee build/signoff_$(1).summary; \
 	exit $$$$status
 endef
-$(foreach revision,base eco,$(eval $(call signoff_revision,$(revision))))
+$(foreach revision,base eco base_v11 eco_v11,$(eval $(call signoff_revision,$(revision))))

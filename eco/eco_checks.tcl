@@ -222,11 +222,12 @@ proc copy_spef_without {source target skip} {
 }
 
 # Parasitics of the ECO database
-# Every net is estimated from its global route, and then the base's extracted parasitics replace
-# the estimates of all nets but the given ones. The timer keeps a net's estimate where the file
-# lacks it, so the given nets are left out of a copy of the file.
-proc read_merged_parasitics {nets} {
-  estimate_parasitics -global_routing
+# Every net is estimated from its global route (or as the second argument says), and then the
+# base's extracted parasitics replace the estimates of all nets but the given ones. The timer
+# keeps a net's estimate where the file lacks it, so the given nets are left out of a copy of the
+# file.
+proc read_merged_parasitics {nets {estimate -global_routing}} {
+  estimate_parasitics $estimate
   set spef [file rootname $::env(FLOW_OUT)].base.spef
   copy_spef_without $::env(ECO_BASE_SPEF) $spef [lmap net $nets {$net getName}]
   foreach corner $::corners {

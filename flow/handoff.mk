@@ -7,15 +7,26 @@ endif
 ECO_DIR ?= build/eco
 ECO_FUNC_SDC ?= constraints/alvine_exp_eco.func.sdc
 HANDOFF_DIR ?= build/handoff
-HANDOFF_REVISIONS ?= base eco
+handoff_revisions_1.0 := base eco
+handoff_revisions_1.1 := base_v11 eco_v11
+HANDOFF_REVISIONS ?= $(handoff_revisions_$(or $(RELEASE),1.1))
 
-# Final layout and functional constraints of each revision. Both take the same scan shift constraints.
+# Final layout, functional constraints and pin sides of each revision. All take the same scan
+# shift constraints.
 handoff_layout_base = $(PNR_DIR)
 handoff_func_sdc_base = $(FLOW_FUNC_SDC)
+handoff_pins_base = base
 handoff_layout_eco = $(ECO_DIR)
 handoff_func_sdc_eco = $(ECO_FUNC_SDC)
+handoff_pins_eco = eco
+handoff_layout_base_v11 = $(V11_DIR)/base
+handoff_func_sdc_base_v11 = $(FLOW_FUNC_SDC)
+handoff_pins_base_v11 = base
+handoff_layout_eco_v11 = $(V11_DIR)/eco
+handoff_func_sdc_eco_v11 = $(ECO_FUNC_SDC)
+handoff_pins_eco_v11 = eco
 
-.PHONY: handoff handoff-base handoff-eco handoff-check-cases
+.PHONY: handoff $(addprefix handoff-,base eco base_v11 eco_v11) handoff-check-cases
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -41,12 +52,12 @@ handoff-$(1): $(handoff_layout_$(1))/8_final.odb $(handoff_layout_$(1))/8_final.
 	cp $(handoff_layout_$(1))/8_final.v $(HANDOFF_DIR)/$(1).new/alvine_exp.v
 	cp $(handoff_layout_$(1))/8_final.pg.v $(HANDOFF_DIR)/$(1).new/alvine_exp.pg.v
 	cp $(handoff_layout_$(1))/8_final.spef $(HANDOFF_DIR)/$(1).new/alvine_exp.spef
-	python3 $(FLOW_SCRIPTS)/check_pins.py --revision $(1) $(HANDOFF_DIR)/$(1).new/alvine_exp_pins.txt \
+	python3 $(FLOW_SCRIPTS)/check_pins.py --revision $(handoff_pins_$(1)) $(HANDOFF_DIR)/$(1).new/alvine_exp_pins.txt \
 	  $(handoff_layout_$(1))/8_final.def
 	mv $(HANDOFF_DIR)/$(1).new $(HANDOFF_DIR)/$(1)
 	@ls -l $(HANDOFF_DIR)/$(1)
 endef
-$(foreach revision,base eco,$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,base eco base_v11 eco_v11,$(eval $(call handoff_revision,$(revision))))
 
 # Bad inputs
 # Small hand-written layouts and pin files of tests/cases: the good pairs pass, and each bad one
