@@ -114,16 +114,19 @@ v11-check:
 	exit $$status
 
 # Bad inputs of the 1.1 counts
+# The small base has 49 cells, so its two new cells are 4% of them, and the cases allow 5%.
+v11_case_options := --limit-pct 5 --pins unchanged --most-added 2 --most-removed 0 --most-resized 0 --most-moved 0
+
 v11-check-cases:
 	@mkdir -p $(ECO_CASE_DIR)
 	$(PYTHON) $(ECO_SCRIPTS)/check_eco.py --base $(ECO_CASES)/eco_base.def --eco $(ECO_CASES)/fix_good.def \
-	  --pins unchanged --most-added 2 --most-removed 0 --most-resized 0 --most-moved 0 > $(ECO_CASE_DIR)/fix_good.txt \
+	  $(v11_case_options) > $(ECO_CASE_DIR)/fix_good.txt \
 	  || { cat $(ECO_CASE_DIR)/fix_good.txt; exit 1; }
 	@for case in moved_cell:cell\ counts resized_cell:cell\ counts extra_cell:cell\ counts moved_pin:pins \
 	    resized_clock_buffer:clock\ tree; do \
 	  name=$${case%%:*}; check=$${case#*:}; \
 	  $(PYTHON) $(ECO_SCRIPTS)/check_eco.py --base $(ECO_CASES)/eco_base.def --eco $(ECO_CASES)/fix_$$name.def \
-	    --pins unchanged --most-added 2 --most-removed 0 --most-resized 0 --most-moved 0 > $(ECO_CASE_DIR)/fix_$$name.txt; \
+	    $(v11_case_options) > $(ECO_CASE_DIR)/fix_$$name.txt; \
 	  status=$$?; grep '^FAIL ' $(ECO_CASE_DIR)/fix_$$name.txt | sed "s/^/fix_$$name: /"; \
 	  if [ $$status -ne 1 ] || ! grep -q "^FAIL $$check:" $(ECO_CASE_DIR)/fix_$$name.txt; then \
 	    echo "fix_$$name: no FAIL $$check" >&2; exit 1; fi; \
