@@ -2,7 +2,7 @@
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["rtl/macro_models/fakeram_256x128.v"]
+model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"

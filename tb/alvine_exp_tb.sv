@@ -251,6 +251,16 @@ module alvine_exp_tb;
   int probes_from_issue = 0;
   bit done_queue_wait_seen = 1'b0;
 
+  // Ring writes as the bank models report them. A beat's last entry is judged when
+  // E1 can be followed from the ports: no older color or memory export is open, and
+  // no first beat waits for the done queue.
+  RingWriteCheck write_checks [$];
+  int bank_codes [string];
+  int write_checks_from_acceptance = 0;
+  int write_checks_from_issue = 0;
+  int write_beats_untimed = 0;
+  int write_delays [2][int];
+
   // Ring reader and its credits
   localparam int READ_ALL = 0;
   localparam int READ_SAMPLE = 1;
@@ -378,6 +388,7 @@ module alvine_exp_tb;
   function automatic void finish_run();
     report_read_waits();
     report_probes();
+    report_write_checks();
     if (errors == 0) begin
       $display("checks passed: %0d, clk cycles: %0d", checks, cyc);
       $display("BENCH PASS");
@@ -484,6 +495,7 @@ module alvine_exp_tb;
     col_extra = 0;
     reader_reset();
     issue_reset();
+    write_checks.delete();
     ready_low_due = 1'b0;
     param_ptr = 0;
     pos_ptr = 0;
@@ -570,6 +582,7 @@ module alvine_exp_tb;
     monitor_color();
     monitor_done();
     monitor_ring();
+    monitor_ring_writes();
     monitor_axi();
     monitor_credits();
     issue_update();
@@ -676,6 +689,7 @@ module alvine_exp_tb;
       e.base = 0;
     end
     e.deadline_checked = deadline_mode;
+    e.write_timed = e.ring_export() && !back_end_open();
     done_q.push_back(e);
     issue_q.push_back(e);
     if (probe_mode && e.legal && (e.typ == TYPE_COLOR || e.typ == TYPE_MEM))
@@ -771,6 +785,8 @@ module alvine_exp_tb;
         room = 1'b1;
         if (b == 0 && allocated_open() >= 32) begin
           room = 1'b0;
+          foreach (issue_q[i])
+            issue_q[i].write_timed = 1'b0;
           if ((probe_mode || deadline_mode) && !done_queue_wait_seen) begin
             fail($sformatf("first beat of %s waits for the done queue during latency probes, which the bench cannot time",
                            e.name()));
@@ -786,6 +802,12 @@ module alvine_exp_tb;
         if (room) begin
           e.issue_edge[b] = edge_now;
           e.issued++;
+          if (e.ring_export()) begin
+            if (e.write_timed)
+              schedule_write_check(e, b);
+            else
+              write_beats_untimed++;
+          end
           e1_free_edge = edge_now + (e.two_pass(lanes) ? 2 : 1);
           if (b == 0 && e.ring_export()) begin
             if (e.typ == TYPE_POS)
@@ -821,6 +843,169 @@ module alvine_exp_tb;
     $display("latency probes: %0d timed from acceptance, %0d from a later issue at E1", probes_from_acceptance,
              probes_from_issue);
     $display("ring exports that waited for space: %0d, longest wait %0d edges", space_waits, space_wait_max);
+  endfunction
+
+  // Color and memory passes wait at E1 for room in their back end, which the ports
+  // do not show.
+  function automatic bit back_end_open();
+    foreach (done_q[i])
+      if (done_q[i].legal && (done_q[i].typ == TYPE_COLOR || done_q[i].typ == TYPE_MEM))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The entry that holds the beat's last byte must be written by the beat's deadline:
+  // 8 edges after acceptance, or 7 after a later issue at E1.
+  function automatic void schedule_write_check(Export e, int beat);
+    RingWriteCheck c;
+    c = new();
+    c.owner = e;
+    c.beat = beat;
+    c.pos = (e.typ == TYPE_POS);
+    c.entry = ((4 * beat + 4) * e.size - 1) / 16;
+    c.ring_entry = (e.base + c.entry) % (c.pos ? POS_ENTRIES : PARAM_ENTRIES);
+    c.deadline = beat_written_edge(e, beat);
+    write_checks.push_back(c);
+  endfunction
+
+  function automatic int digit_after(string path, string word);
+    byte digit;
+    for (int i = 0; i + word.len() < path.len(); i++) begin
+      if (path.substr(i, i + word.len() - 1) == word) begin
+        digit = path.getc(i + word.len());
+        if (digit >= "0" && digit <= "9")
+          return int'(digit - "0");
+      end
+    end
+    return -1;
+  endfunction
+
+  // Bank named in a bank model's path: parameter banks 0 to 7, position banks 8 and 9,
+  // or -1
+  function automatic int bank_code(string path);
+    int code;
+    if (bank_codes.exists(path))
+      return bank_codes[path];
+    code = digit_after(path, "param_bank");
+    if (code > 7)
+      code = -1;
+    if (code < 0) begin
+      code = digit_after(path, "pos_bank");
+      code = (code == 0 || code == 1) ? code + 8 : -1;
+    end
+    bank_codes[path] = code;
+    return code;
+  endfunction
+
+  // The write carries every byte that the beat puts into the entry, inactive threads aside.
+  function automatic bit write_carries_beat(RingWriteCheck c, logic [127:0] data);
+    Export e;
+    int first_byte;
+    int last_byte;
+    e = c.owner;
+    first_byte = 4 * c.beat * e.size;
+    if (first_byte < 16 * c.entry)
+      first_byte = 16 * c.entry;
+    last_byte = 4 * (c.beat + 1) * e.size - 1;
+    for (int i = first_byte; i <= last_byte; i++)
+      if (e.active[i] && data[8 * (i - 16 * c.entry) +: 8] !== e.image[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void monitor_ring_writes();
+    ring_bank_log_pkg::bank_write_t w;
+    RingWriteCheck c;
+    int code;
+    bit pos;
+    int entry;
+    int n;
+    int delay;
+    int two;
+    bit taken;
+    string ring_name;
+    string last_write;
+    while (ring_bank_log_pkg::writes.size() > 0) begin
+      w = ring_bank_log_pkg::writes.pop_front();
+      code = bank_code(w.path);
+      if (code < 0) begin
+        fail($sformatf("ring write from a bank model that names no ring bank: %s", w.path));
+        continue;
+      end
+      if (w.at < last_clk_edge - 0.0005 || w.at > last_clk_edge + 0.0005)
+        fail($sformatf("write to %s row %0d at %0.3f ns, not at the clk edge at %0.3f ns", w.path, w.row, w.at,
+                       last_clk_edge));
+      pos = (code >= 8);
+      entry = pos ? 2 * w.row + code - 8 : 8 * w.row + code;
+
+      // A write serves the oldest beat that it can, so that a beat whose bytes happen to
+      // match an older beat's write still needs a write of its own.
+      taken = 1'b0;
+      foreach (write_checks[i]) begin
+        c = write_checks[i];
+        if (c.written >= 0 || c.pos != pos || c.ring_entry != entry)
+          continue;
+        if (!taken && cyc > c.owner.issue_edge[c.beat] && write_carries_beat(c, w.data)) begin
+          c.written = cyc;
+          taken = 1'b1;
+        end
+        else begin
+          c.other_write = cyc;
+        end
+      end
+    end
+
+    n = 0;
+    while (n < write_checks.size()) begin
+      c = write_checks[n];
+      if (c.written >= 0) begin
+        if (c.owner.issue_edge[c.beat] == c.owner.beat_edge[c.beat] + 1) begin
+          write_checks_from_acceptance++;
+          delay = int'(c.written - c.owner.beat_edge[c.beat]);
+          two = c.owner.two_pass(lanes);
+          if (write_delays[two].exists(delay))
+            write_delays[two][delay]++;
+          else
+            write_delays[two][delay] = 1;
+        end
+        else begin
+          write_checks_from_issue++;
+        end
+        pass_check();
+        write_checks.delete(n);
+      end
+      else if (cyc >= c.deadline) begin
+        ring_name = c.pos ? "position" : "parameter";
+        last_write = (c.other_write >= 0) ?
+                     $sformatf("the last write to it that did not serve the beat was at edge %0d", c.other_write) :
+                     "no write to it since the issue";
+        fail($sformatf("beat %0d of %s accepted at edge %0d, issued at edge %0d: its last byte is in %s entry %0d (bank %0d row %0d), not written by edge %0d; %s",
+                       c.beat, c.owner.name(), c.owner.beat_edge[c.beat], c.owner.issue_edge[c.beat], ring_name,
+                       c.ring_entry, c.ring_entry % (c.pos ? 2 : 8), c.ring_entry / (c.pos ? 2 : 8), c.deadline,
+                       last_write));
+        write_checks.delete(n);
+      end
+      else begin
+        n++;
+      end
+    end
+  endfunction
+
+  function automatic void report_write_checks();
+    string text;
+    if (write_checks_from_acceptance + write_checks_from_issue + write_beats_untimed == 0)
+      return;
+    $display("ring writes of each beat's last entry: %0d judged from acceptance, %0d from a later issue at E1, %0d beats not timed",
+             write_checks_from_acceptance, write_checks_from_issue, write_beats_untimed);
+    for (int two = 0; two < 2; two++) begin
+      text = "";
+      foreach (write_delays[two][delay])
+        text = {text, $sformatf(" %0d at %0d,", write_delays[two][delay], delay)};
+      if (text == "")
+        text = " none,";
+      $display("edges from acceptance to that write, %s beats:%s", two ? "two-pass" : "one-pass",
+               text.substr(0, text.len() - 2));
+    end
   endfunction
 
   // Edge by which the export is done at the ports, or -1 while that is unknown
@@ -3794,6 +3979,7 @@ module alvine_exp_tb;
       default: watchdog_ns = 120000.0 * clk_period;
     endcase
     $display("test %s seed %0d clk %0.3f ns hclk %0.3f ns", test_name, seed, clk_period, hclk_period);
+    ring_bank_log_pkg::enabled = 1'b1;
     clocks_on = 1'b1;
 
     // resets at their minimum length from the start state

@@ -20,7 +20,7 @@ package alvine_exp_tb_pkg;
   localparam logic [31:0] FP_ONE = 32'h3F80_0000;
 
   // Random numbers
-  // The bench draws from its own generator so that a seed gives the same stimulus in every simulator.
+  // The bench draws from its own generator, so that a seed does not depend on the simulator's own.
   class Rng;
     longint unsigned state;
 
@@ -235,6 +235,7 @@ package alvine_exp_tb_pkg;
     int beats;
     int issued;
     int space_wait;
+    bit write_timed;
     bit deadline_checked;
     bit late_reported;
     bit axi_error;
@@ -253,6 +254,7 @@ package alvine_exp_tb_pkg;
       beats = 0;
       issued = 0;
       space_wait = 0;
+      write_timed = 0;
       last_b_edge = -1;
       last_word_edge = -1;
       for (int b = 0; b < 16; b++) begin
@@ -382,6 +384,23 @@ package alvine_exp_tb_pkg;
       beat = 0;
       take_edge = -1;
       first_valid = -1;
+    endfunction
+  endclass
+
+  // Bank write that must carry the last byte of a ring beat by its deadline
+  class RingWriteCheck;
+    Export owner;
+    int beat;
+    bit pos;
+    int entry;
+    int ring_entry;
+    longint deadline;
+    longint written;
+    longint other_write;
+
+    function new();
+      written = -1;
+      other_write = -1;
     endfunction
   endclass
 

@@ -17,6 +17,6 @@ rtl/exp_swizzle.sv
 rtl/exp_sync.sv
 rtl/ring_bank.sv
 rtl/macro_models/fakeram7_64x256.v
-rtl/macro_models/fakeram_256x128.v
+tb/fakeram_256x128.sv
 tb/alvine_exp_tb_pkg.sv
 tb/alvine_exp_tb.sv
