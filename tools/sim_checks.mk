@@ -14,7 +14,7 @@ KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_$(group)_RVT_TT_*.v))
 FLAVOUR_CELL_MODELS := $(SIM_CHECK_DIR)/cells/asap7_L.v $(SIM_CHECK_DIR)/cells/asap7_SL.v
 CELL_MODELS := $(KIT_CELL_MODELS) $(FLAVOUR_CELL_MODELS)
-MACRO_MODELS := rtl/macro_models/fakeram_256x128.v rtl/macro_models/fakeram7_64x256.v
+MACRO_MODELS := tb/fakeram_256x128.sv rtl/macro_models/fakeram7_64x256.v
 
 $(SIM_CHECK_DIR)/cells/asap7_%.v: $(KIT_CELL_MODELS)
 	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models in $(KIT_CELL_DIR)" >&2; exit 1; }
