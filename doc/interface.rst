@@ -47,8 +47,14 @@ What each reset does:
   is accepted on the first edge where ``rf_ready`` is high. ``ring_req_ready`` rises no
   earlier than 2 edges after release and no earlier than the end of the AXI drain.
 * ``por_n`` low: as ``rst_n``, and the AXI write side is also cleared at once:
-  ``axi_awvalid`` and ``axi_wvalid`` fall from the first edge in reset and no B response
-  is awaited. L2 must be in reset at the same time.
+  ``axi_awvalid`` and ``axi_wvalid`` are low from the assertion of ``por_n``, whether
+  ``clk`` runs or not, and no B response is awaited (release 1.1; in release 1.0 they
+  fall at the first edge in reset). L2's reset must be asserted no later than
+  ``por_n`` and released no earlier, so that L2 never sees a valid fall without a
+  handshake. ``por_n`` is the chip's power-on reset: primitive setup and the color-link
+  receiver are reset with it, and it must also be asserted, for its minimum length,
+  after scan shift and before functional traffic, because the AXI write side is
+  cleared only by ``por_n``.
 * ``hresetn`` low: the AHB-Lite slave is reset. ``ahb_hreadyout`` and ``ahb_hresp`` are
   flops, high and OKAY from the first ``hclk`` edge after ``hresetn`` falls for as long
   as ``hresetn`` is low. A register write in flight to the core domain is either

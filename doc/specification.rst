@@ -411,6 +411,85 @@ the ready decode, about 4 gates and the wire from the west edge. On the base lay
 (run R9) the ECO's constraints left 104.8 ps of setup slack on the worst register-file
 input and 181.3 ps on the worst AXI output at SS, with the AXI pins still on the
 south edge (``make eco-budget-report``).
+Release 1.1: AXI4 valids in power-on reset
+------------------------------------------
+
+In release 1.0 ``axi_awvalid`` and ``axi_wvalid`` are flops that clear synchronously from
+``drain_rst``, the output of the drain reset synchronizer. ``por_n`` asserts that output
+at once, but the flops only clear at the first ``clk`` edge in reset. Until then they
+hold what they held, which is unknown at power-up, and a clock that starts late in the
+reset stretches that window. The AMBA AXI protocol specification (Clock and reset,
+section Reset) asks a master to drive AWVALID and WVALID low during reset, and the chip
+asserts ``por_n`` together with L2's reset. The four-state run of the main testbench
+shows it: every run stops at cycle 1 with both valids unknown, and with ``clk``
+stopped through ``por_n`` the valids keep their start values for as long as the clock
+stays off.
+
+Release 1.1 gates both ports with the synchronizer's output, as the two ready outputs
+are gated with the core reset synchronizer's::
+
+    axi_awvalid = axi_awvalid_q & drain_rst_n
+    axi_wvalid  = axi_wvalid_q  & drain_rst_n
+
+``axi_awvalid_q`` and ``axi_wvalid_q`` are the release 1.0 flops, which the AXI write
+side keeps using for its own handshakes. Both ports are low from the assertion of
+``por_n``, whether ``clk`` runs or not. ``drain_rst_n`` rises at the second ``clk`` edge
+after ``por_n`` rises, and the flops have been cleared at the first edge, so the ports
+rise only for a new burst. Nothing else changes at the ports:
+
+======================================== =============================================
+case                                     ``axi_awvalid`` and ``axi_wvalid``
+======================================== =============================================
+``por_n`` low (alone or with ``rst_n``)  low from the assertion, with or without
+                                         ``clk``; no B response is awaited
+``rst_n`` alone                          not gated: the AXI drain runs and finishes
+                                         its owed bursts as in release 1.0
+``hresetn`` alone                        unchanged
+scan shift                               ``por_n`` is held inactive, so the ports
+                                         follow the flops of the chains; with
+                                         ``por_n`` held low they stay low
+======================================== =============================================
+
+Timing. The new paths start at the synchronizer's output flop, a ``clk`` register, and
+end at the two ports, so they are held to the ports' output budget, 400 ps in the base
+revision and 500 ps in the ECO revision, at SS, and to the zero minimum output delay
+at FF. The assertion runs through the flop's asynchronous clear, which the timer does
+not trace, as for ``rf_ready``, so it carries no bound in the constraints. The testbench
+checks it with ``por_n`` asserted between edges and with ``clk`` stopped.
+
+The frozen RTL and the 1.0 flow stay as they are, so that make still builds release
+1.0 exactly. The RTL change is ``eco/axi_valids/rtl.patch`` and the testbench's is
+``eco/axi_valids/tb.patch``, which make applies to a copy of ``rtl/`` and ``tb/`` in the
+build folder. The copy is synthesized again only as the reference for equivalence.
+
+Layout. A scripted stage on each revision's routed 1.0 database adds one AND2 cell in
+front of each port's buffer, so the buffer keeps driving the pin. The copies of
+``drain_rst_n`` that reach the AXI write side hang at the end of a chain of small
+buffers that serves its synchronous clears and arrive over 500 ps after the clock at
+SS, so the gates get a branch of their own: a buffer on the first copy beside the
+synchronizer, and whatever repeater the new net needs for its slew. Repair may only
+size the new cells and buffer the new nets, because every other cell and net is held.
+The new cells go into the free sites beside their drivers and loads. No existing cell
+moves, no clock cell is added, moved or resized, and the fill under the new cells gives
+way. The changed nets are routed incrementally, and the rows are filled and streamed
+again. In both revisions this adds 4 cells (two gates, the branch buffer and one
+repeater) and resizes or moves none.
+
+The stage runs on the final database of each revision, rather than on the base before
+the I/O ECO, because the ECO revision is a released layout: running its stages again on
+a changed base would repeat its repair and routing and give another layout, while this
+way each 1.1 revision is its 1.0 layout with only the fix, and each has its own start
+for the frozen check. Counted from the base 1.0 database the ECO revision then has 6
+added and 13 moved instances, against the 1,876 that 3% allows.
+
+The synchronizer's output flop now launches paths to two ports, so it joins the port
+registers whose clock must lie within 50 ps of their mean arrival. It keeps its 1.0
+leaf, because the tree is frozen.
+
+Two faults of the new logic cannot be seen by scan: the gates' ``drain_rst_n`` inputs
+stuck at 1, because shift and capture hold ``por_n`` inactive and the synchronizer is
+off the chains. The testbench covers them in simulation.
+
 Clocking and scan
 -----------------
 
@@ -510,8 +589,9 @@ reset       resets                                keeps                         
             ``ERR``, counters, core half of the                                            low from the first edge; AXI
             crossings                                                                      finishes its owed bursts
 ``por_n``   as ``rst_n``, and the AXI write side  the RAM contents, the fabric domain      also ``axi_awvalid``,
-                                                                                           ``axi_wvalid`` low from the first
-                                                                                           edge
+                                                                                           ``axi_wvalid`` low at once
+                                                                                           (release 1.1; from the first
+                                                                                           edge in release 1.0)
 ``hresetn`` the AHB slave and the fabric half of  the core domain, which keeps running;    ``ahb_hreadyout`` high, OKAY
             the crossings                         ``CTRL`` keeps its value                 from the first ``hclk`` edge
 =========== ===================================== ======================================== ==================================
@@ -524,6 +604,31 @@ that a completion pulse could name was abandoned by the reset. No port takes a
 transfer while the logic behind it is in reset: the two ready outputs are gated by the
 asynchronously asserted reset at the port buffer, the valid outputs are cleared, and
 the AXI side is not in reset while it drains.
+
+Resets at power-up. Both ``por_n`` and ``hresetn`` must be asserted at power-up,
+``por_n`` together with the reset of L2, and ``rst_n`` alone is not a power-up reset.
+The AXI write side is cleared only by ``por_n``, so its row pointers, ``axi_awvalid``,
+``axi_wvalid``, ``axi_wlast``, ``axi_bready`` and ``drain_busy`` keep their power-up
+values through a reset by ``rst_n`` alone, and the drain starts from them. Because
+``drain_busy`` holds ``core_rst``, the core domain can then stay in reset for ever,
+waiting for B responses that L2 does not owe, or the drain can offer a burst with a
+random address, data and strobes. In a four-state simulation of the netlist these AXI
+outputs, ``core_rst``, ``rf_ready`` and ``ring_req_ready`` stay unknown after ``rst_n``
+rises. ``done_valid``, ``ring_rsp_valid`` and ``col_valid`` are cleared while ``rst_n``
+is low, but they can become unknown again once traffic is offered.
+The fabric domain is reset only by ``hresetn``, so ``ahb_hreadyout`` and ``ahb_hresp``
+are unknown until it has been asserted. Even after it, an access to a core register
+makes them unknown while ``core_rst`` is unknown, because ``core_rst_fab`` decides the
+ERROR response.
+
+Once ``por_n`` and ``hresetn`` have been asserted, the AXI write side and the fabric
+domain are known, and the rest of what ``rst_n`` keeps is data: the ring and burst RAM
+contents, burst FIFO rows and export FIFO entries, the W holding register, the
+crossing data holding registers and the pipeline data registers. None of these
+reaches a control output before it has been written. For example, a read of a ring
+entry that was never written returns unknown ``ring_rsp_data``, which is not a control
+output. The four-state testbench checks that every control output is known after the
+power-up reset and after each reset alone in mid-traffic.
 
 Register crossings. Each access to a core-domain register is a four-phase handshake.
 The fabric side loads the address and write data into holding registers, then raises
