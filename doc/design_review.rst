@@ -9,7 +9,11 @@ interface* and the test or run that covers it. Rows 1 to 12 come from the review
 the plan, rows 13 to 18 from the review of the changes, and rows 19 to 26 from the
 review of the I/O ECO plan (section I/O ECO revision of the specification), which
 worked the east-edge pin counts, the budgets at SS and FF, the clock-tree identity and
-the 3% count through it. Runs named R belong to the base revision, runs named E to
+the 3% count through it. Rows 27 to 34 come from the review of the release 1.1 plan
+(section Release 1.1 of the specification), which worked each reset alone and
+together, scan shift with the resets held and the new paths' timing at SS and FF in
+both revisions through it, and rows 35 to 39 from the review of release 1.0 itself.
+Runs named V are release 1.1's: V1 the base revision and V2 the ECO revision. Runs named R belong to the base revision, runs named E to
 the ECO revision. Both revisions share the RTL and the testbenches, and the sign-off
 of each runs every bench run, so rows 1 to 18 are covered in both; a row on the layout
 names a run of each.
@@ -296,3 +300,118 @@ says so.
      - minor
      - The floorplan section gives the figures of the built outline.
      - layout checks (outline, utilization, pin sides) on run R9
+   * - 27
+     - Release 1.1 brings the valids' fall up to the assertion of ``por_n``, which is not
+       timed. If L2's reset reaches L2 after ``por_n`` falls (``por_n`` 0.3 ns before an
+       edge, L2's reset 0.1 ns after it), L2 sees AWVALID fall while AWREADY is low.
+     - moderate
+     - *Alvine-EXP interface* asks that L2's reset is asserted no later than ``por_n``
+       and released no earlier, and the integration notes repeat it for the top.
+     - no test at the block: a rule for the top, stated in the interface and the
+       integration notes
+   * - 28
+     - The drain reset synchronizer's output flop becomes a port register under a frozen
+       tree. If its leaf were over 50 ps from the port registers' mean, the port skew
+       check would fail with no legal repair.
+     - moderate
+     - Measured before the layout was kept: the flop keeps its 1.0 leaf and lies within
+       the 23 ps that the worst port register shows at SS.
+     - sign-off clocks check (port skew, 2,161 port registers with the flop) on both 1.1
+       layouts (runs V1 and V2)
+   * - 29
+     - Scan shift leaves the AXI write side's state random, and only ``por_n`` clears
+       it. A reset by ``rst_n`` alone after shift would drain a random burst into L2.
+     - moderate
+     - *Alvine-EXP interface* asks for ``por_n`` at its minimum length after scan shift
+       and before functional traffic.
+     - four-state run, phase ``por_n`` alone (the AXI side comes out known from any
+       state); the rule itself is for the top's test sequence
+   * - 30
+     - ``por_n`` alone was allowed, but ignoring credits in reset is safe only if the
+       readers are reset too; with ``por_n`` alone primitive setup could return 24
+       credits late and free entries of a new export.
+     - moderate
+     - *Alvine-EXP interface* states that primitive setup and the color-link receiver
+       are reset with ``por_n``, the chip's power-on reset.
+     - bench run resets_alone (``por_n`` alone in mid-traffic with the readers reset
+       with it)
+   * - 31
+     - A bench that holds ``por_n`` low from time zero gives the simulator no falling
+       edge, so the synchronizer's clear never acts and the clock-stopped case shows
+       nothing (or X).
+     - minor
+     - The four-state run asserts every reset after time zero. The main bench's cycle-1
+       failure in four states was traced to this (see the release 1.1 record).
+     - four-state run with ``+por_valids`` (fails on the frozen RTL, passes on 1.1)
+   * - 32
+     - The reset table of the specification and the ``por_n`` rule of the interface still
+       gave the 1.0 behaviour ("from the first edge").
+     - minor
+     - Both give the 1.1 behaviour, with 1.0's beside it.
+     - documents
+   * - 33
+     - Scan cannot see the gates' ``drain_rst_n`` inputs stuck at 1: shift and capture
+       hold ``por_n`` inactive and the synchronizer is off the chains.
+     - minor
+     - Listed as untestable by scan in the specification.
+     - the main bench's release 1.1 checks in simulation (valids low from the assertion
+       of ``por_n``, clock stopped and running)
+   * - 34
+     - The plan named no sign-off configuration, ``[frozen]`` table or equivalence
+       reference for the 1.1 layouts; checked against the frozen RTL each fails
+       equivalence by design.
+     - minor
+     - signoff/alvine_exp_v11.toml and alvine_exp_eco_v11.toml, each with the patched
+       RTL, its resynthesized netlist as the equivalence reference and a ``[frozen]``
+       table from its 1.0 layout.
+     - sign-off equiv, rtl and frozen checks on both 1.1 layouts (runs V1 and V2)
+   * - 35
+     - The 8-cycle rule from an accepted beat to its committed ring write was checked only
+       at the read port, where a probe still passes a write up to about three edges late.
+     - moderate
+     - The bench's ring bank model reports every write with its edge, the same in RTL and
+       netlist runs, and each beat's last entry is held to 8 edges after acceptance when it
+       met free space, or to 7 after a later issue when it waited. In the design every
+       one-pass beat's last entry is written at edge 7 and every two-pass beat's at edge 8.
+     - bench runs latency and latency_full (3,616 beats judged at the banks); a copy of the
+       RTL with one more register stage on every bank write port fails 9 of the 12 runs
+   * - 36
+     - Two mutants survived on reasoning only: the compaction's select of threads 2 and 3
+       for 12 bytes a thread at start offset 8, and the packer's ``e2_valid`` stuck at 1.
+     - moderate
+     - A formal check of each under legal inputs: the select mutant gives the same pass bus
+       as the RTL under the pass rules, and the packer mutant the same compaction outputs
+       for every input (its lanes differ, but the compaction reads them only under its own
+       valid). Each has a cover and a bad input that must fail.
+     - ``make formal-wide`` and ``make formal-packer`` (proofs and covers pass),
+       ``make formal-wide-bad`` and ``make formal-packer-bad`` (fail as required)
+   * - 37
+     - The keep-old mutant was proved for bytes 62, 16 and 40 only.
+     - minor
+     - One proof with the byte a free constant from 16 to 63 (slots 1 to 3), and each of
+       the 48 bytes on its own as a cross-check.
+     - ``make formal-all`` (pass, 643 s) and ``make formal-each-byte`` (48 passes);
+       ``make formal-all-bad`` fails as required
+   * - 38
+     - The four-state run asserted the three resets together only.
+     - minor
+     - After the power-up it asserts ``por_n``, ``hresetn`` and ``rst_n`` each alone at its
+       minimum length in mid-traffic, and judges every control output after each. The
+       specification's Resets section says what ``rst_n`` alone leaves unknown when it is
+       the first reset after power-up.
+     - ``make four-state`` on the RTL and on each revision's netlist; a copy of the RTL
+       whose ``load_ptr`` clears only on ``rst_n`` passes the power-up phase and fails the
+       ``por_n`` phase
+   * - 39
+     - Scripts repeated themselves: the hand-off replaced ``set_driving_cell`` with an empty
+       proc; ECO routing repeated the flow's violation count and checks; the ECO stage built
+       the merged parasitics twice; the ECO's make include repeated the flow's stamp and
+       report rules; the ECO configuration repeated the base's macros, benches, allowances
+       and crossings, which the 1.1 configurations would have copied twice more.
+     - minor
+     - An ``input_driver`` variable in the environment constraints, one proc each for the
+       routed checks and the merged parasitics, a ``layout_folder`` make template for every
+       layout folder, and ``signoff/alvine_exp.common.toml`` included by all four
+       configurations.
+     - the 1.0 layouts rebuilt after the change are bit-identical to the release's (DEF,
+       netlists, SPEF, timing reports, hand-off views; the GDS apart from its dates)
