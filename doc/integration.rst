@@ -48,7 +48,13 @@ that was open at the reset is reported as done. The block never holds W data bac
 until AW is accepted, so L2 may take the two channels in either order.
 
 ``por_n`` must be asserted whenever L2 is reset, and at power-up. It clears the AXI
-side at once, so nothing is drained and no B response is awaited.
+side at once, so nothing is drained and no B response is awaited. From release 1.1
+``axi_awvalid`` and ``axi_wvalid`` are low from the assertion of ``por_n``, whether
+``clk`` runs or not, as the AXI protocol asks of a master in reset. L2's reset must
+therefore be asserted no later than ``por_n`` and released no earlier, so that L2
+never sees a valid fall outside reset. ``por_n`` must also be asserted, for its
+minimum length, after scan shift and before functional traffic, since only it clears
+the AXI side's state that the chains leave behind.
 
 ``hresetn`` can be asserted alone. The core domain keeps working, and only the
 register slave restarts. A transfer may be started in the first ``hclk`` cycle after
@@ -89,7 +95,10 @@ scan ``scan_en``, ``scan_in``, ``scan_out``           south   20% of the 5 ns   
 Every input is taken into a flop through a few gates, and every output leaves a flop
 through one buffer, so the budgets above can be given to the top's logic and wires.
 The only paths from an input to an output are the reset gates of ``rf_ready`` and
-``ring_req_ready``, which follow ``rst_n`` and ``por_n`` combinationally. Ports are
+``ring_req_ready``, which follow ``rst_n`` and ``por_n`` combinationally, and from
+release 1.1 those of ``axi_awvalid`` and ``axi_wvalid``, which follow ``por_n``. All four
+run through a reset synchronizer's asynchronous clear, which the timing views do not
+model, so the views give these ports only their clock-to-output arcs. Ports are
 characterized for a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.
 
 The budgets count from the block's mean clock arrival at its port registers, not from
@@ -131,11 +140,35 @@ Scan uses 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` with ``scan_en``
 shifts at 200 MHz on both clocks. Chain 15 holds the ``hclk`` flops and chains 0 to 14
 the ``clk`` flops. During shift every reset must be held inactive.
 
+Release 1.1 at the boundary
+---------------------------
+
+Release 1.1 changes one behaviour at the ports, the valids in power-on reset above.
+Each 1.1 revision is its 1.0 layout with four cells added in free sites (two gates in
+front of the valid port buffers, a buffer and a repeater on a branch of the drain
+reset), so everything else that the top sees stays as in 1.0:
+
+=============================== ==============================================================
+item                            release 1.1 against 1.0
+=============================== ==============================================================
+outline, pins, pin order, LEF   unchanged in both revisions (the LEF and pin file are
+                                byte-identical)
+budgets                         unchanged
+clock tree, insertion delays    unchanged: no clock cell was added, moved or resized, and the
+                                drain synchronizer keeps its leaf
+timing views                    the same arcs; the clock-to-output arcs of ``axi_awvalid``
+                                and ``axi_wvalid`` now include the gate, and their worst
+                                setup slack at SS falls to the new path from the drain
+                                synchronizer (see runs V1 and V2)
+power, IR drop                  within the figures of 1.0 (four small cells)
+=============================== ==============================================================
+
 Views
 -----
 
-``make handoff`` writes the views of each routed revision into ``build/handoff/base``
-and ``build/handoff/eco``:
+``make handoff`` writes the views of each routed revision of release 1.1 into
+``build/handoff/base_v11`` and ``build/handoff/eco_v11``, and ``make handoff RELEASE=1.0``
+those of release 1.0 into ``build/handoff/base`` and ``build/handoff/eco``:
 
 =========================== ==========================================================
 file                        content
