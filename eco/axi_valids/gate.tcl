@@ -24,9 +24,7 @@ foreach object [concat $clock_cells $clock_sinks $clock_nets] {
   }
 }
 
-# Copies of drain_rst_n
-# The synchronizer's output flop drives drain_rst_n or its inverse, and buffers and inverters carry
-# it on to the AXI write side. Every net that carries drain_rst_n itself can feed a gate.
+# Output flop of the drain reset synchronizer
 set sync_flops {}
 foreach inst [$block getInsts] {
   if {[string match {u_drain_reset_sync/sync_rst_n*} [$inst getName]]} {
@@ -37,48 +35,33 @@ if {[llength $sync_flops] != 1} {
   error "no single output flop of the drain reset synchronizer"
 }
 set sync_flop [lindex $sync_flops 0]
-set pending {}
+
+# First copy of drain_rst_n
+# The flop gives drain_rst_n from Q, or its inverse from QN, which the next inverter turns back.
+set reset_source {}
 foreach iterm [$sync_flop getITerms] {
-  if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-    lappend pending [list [$iterm getNet] [expr {[[$iterm getMTerm] getName] eq "Q"}]]
-  }
-}
-set reset_copies {}
-set seen [dict create]
-while {[llength $pending] > 0} {
-  lassign [lindex $pending 0] net level
-  set pending [lrange $pending 1 end]
-  if {[dict exists $seen [$net getName]]} {
+  if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
     continue
   }
-  dict set seen [$net getName] $level
-  if {$level} {
-    lappend reset_copies $net
+  if {[[$iterm getMTerm] getName] eq "Q"} {
+    set reset_source [$iterm getNet]
+    continue
   }
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} $master]} {
-      continue
-    }
-    set next_level [expr {[string match INV* $master] ? !$level : $level}]
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pending [list [$output getNet] $next_level]
-      }
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal] && [string match INV* [[[$load getInst] getMaster] getName]]} {
+      set reset_source [[[$load getInst] findITerm Y] getNet]
     }
   }
 }
-if {[llength $reset_copies] == 0} {
-  error "no net carries drain_rst_n"
+if {$reset_source eq {}} {
+  error "no copy of drain_rst_n next to [$sync_flop getName]"
 }
-puts "drain_rst_n: [llength $reset_copies] nets of [dict size $seen] from [$sync_flop getName]"
 
 # Branch of drain_rst_n for the gates
 # The copies that reach the AXI write side come at the end of a chain of small buffers that
 # serves the write side's synchronous clears, over 500 ps after the clock, so the gates get a
 # branch of their own from the first copy next to the synchronizer.
 global_route -start_incremental
-set reset_source [lindex $reset_copies 0]
 set branch_buffer [odb::dbInst_create $block $branch_master axi_valid_reset_buffer]
 set branch_net [odb::dbNet_create $block axi_valid_reset]
 [$branch_buffer findITerm A] connect $reset_source
