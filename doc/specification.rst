@@ -420,10 +420,13 @@ at once, but the flops only clear at the first ``clk`` edge in reset. Until then
 hold what they held, which is unknown at power-up, and a clock that starts late in the
 reset stretches that window. The AMBA AXI protocol specification (Clock and reset,
 section Reset) asks a master to drive AWVALID and WVALID low during reset, and the chip
-asserts ``por_n`` together with L2's reset. The four-state run of the main testbench
-shows it: every run stops at cycle 1 with both valids unknown, and with ``clk``
-stopped through ``por_n`` the valids keep their start values for as long as the clock
-stays off.
+asserts ``por_n`` together with L2's reset. A simulation that asserts ``por_n`` with
+``clk`` stopped shows it: the valids keep their start values, unknown in four states
+and random from a random start, for as long as the clock stays off. The main
+testbench's four-state runs stopped at cycle 1 for a related reason of the bench's
+own: it held ``por_n`` low from time zero, which a simulator does not take as an
+assertion, so the clear waited for the first edge. The 1.1 testbench asserts the
+resets after time zero.
 
 Release 1.1 gates both ports with the synchronizer's output, as the two ready outputs
 are gated with the core reset synchronizer's::
