@@ -32,3 +32,35 @@ alvine_exp_eco,setup_slack_ns,0.074912
 alvine_exp_eco,synth_cells,51383
 alvine_exp_eco,timed_endpoints,77013
 alvine_exp_eco,wire_length_um,838398
+alvine_exp_eco_v11,bench_packer_lanes,16
+alvine_exp_eco_v11,bench_param_export_cycles,16
+alvine_exp_eco_v11,cell_area_um2,11085.4
+alvine_exp_eco_v11,core_area_um2,50464.2
+alvine_exp_eco_v11,die_area_um2,51459.7
+alvine_exp_eco_v11,excepted_endpoints,310
+alvine_exp_eco_v11,exceptions,12
+alvine_exp_eco_v11,hold_slack_ns,0.007608
+alvine_exp_eco_v11,max_delays_ns,6.8
+alvine_exp_eco_v11,param_export_rate,1
+alvine_exp_eco_v11,period_ns,1
+alvine_exp_eco_v11,power_mw,90.8223
+alvine_exp_eco_v11,setup_slack_ns,0.073893
+alvine_exp_eco_v11,synth_cells,51528
+alvine_exp_eco_v11,timed_endpoints,77013
+alvine_exp_eco_v11,wire_length_um,838645
+alvine_exp_v11,bench_packer_lanes,16
+alvine_exp_v11,bench_param_export_cycles,16
+alvine_exp_v11,cell_area_um2,11084.9
+alvine_exp_v11,core_area_um2,50464.2
+alvine_exp_v11,die_area_um2,51459.7
+alvine_exp_v11,excepted_endpoints,310
+alvine_exp_v11,exceptions,12
+alvine_exp_v11,hold_slack_ns,0.007608
+alvine_exp_v11,max_delays_ns,6.8
+alvine_exp_v11,param_export_rate,1
+alvine_exp_v11,period_ns,1
+alvine_exp_v11,power_mw,90.799
+alvine_exp_v11,setup_slack_ns,0.102854
+alvine_exp_v11,synth_cells,51528
+alvine_exp_v11,timed_endpoints,77013
+alvine_exp_v11,wire_length_um,806376
