@@ -26,6 +26,9 @@ R8    7b9a4f0   GDS           +118.2 signoff 0            +5.7 FF   --        0 
 R9    042ce3d   GDS           +102.9 signoff 0            +7.6 FF   1         deck pass 11,085                base signed off at 56.3%
 E0    --        ECO on R5     +13.3 signoff  0            +6.5 FF   --        0         --                    ECO stage developed
 E1    da0018a   ECO on R9     +74.9 signoff  0            +7.6 FF   --        deck pass 11,085                ECO revision signed off
+V0    --        fix on R9     -16.3 stage    -16.3        +7.6 FF   --        --        --                    gates need their own branch
+V1    97ecaa1   fix on R9     +102.9 signoff 0            +7.6 FF   --        deck pass 11,085                release 1.1, base revision
+V2    97ecaa1   fix on E1     +73.9 signoff  0            +7.6 FF   --        deck pass 11,085                release 1.1, ECO revision
 ===== ========= ============= ============== ============ ========= ========= ========= ===================== ==============================
 
 R1 ran the flow of commit b02e540 on an older netlist (marked \*), whose coalescer
@@ -46,12 +49,17 @@ clock tree is met at the slow corner with ideal clocks.
   laid out for the ECO.
 * eco.rst: E0 and E1, the I/O ECO revision built on the base's final database.
 * release_1_0.rst: the release run of both revisions.
+* release_1_1.rst: V0 to V2, release 1.1's functional ECO on both revisions and its
+  release run.
 
-``signoff.csv`` holds the figures of both revisions (rows ``alvine_exp`` and
-``alvine_exp_eco``), written by the sign-off command with ``--record`` in runs of the
-checks that give them (size, bench, placement, routing, slack, power, constrained,
-exceptions, goals, and frozen for the ECO) on the layouts of R9 and E1, rebuilt from a
-clean checkout of commit 095fa73; later runs, the release run among them, are held to
-them. R7 ran the flow only and E0 ran on a
+``signoff.csv`` holds the figures of both revisions of release 1.0 (rows
+``alvine_exp`` and ``alvine_exp_eco``), written by the sign-off command with
+``--record`` in runs of the checks that give them (size, bench, placement, routing,
+slack, power, constrained, exceptions, goals, and frozen for the ECO) on the layouts of
+R9 and E1, rebuilt from a clean checkout of commit 095fa73, and those of release 1.1
+(rows ``alvine_exp_v11`` and ``alvine_exp_eco_v11``), recorded in the same way on V1 and
+V2 (with frozen for both) and committed in 97ecaa1. Later runs, the release runs among
+them, are held to them. V0 ran on a scratch copy of R9's layout and has no commit of
+its own. R7 ran the flow only and E0 ran on a
 scratch copy of R5's layout, so neither has a commit of its own. The DRC column gives
 the router's violations, or the sign-off deck's verdict where it ran.

@@ -35,6 +35,26 @@ gates the ports, as the specification's section Release 1.1 says. The main bench
 no change of its own for the four-state run: on the patched RTL every one of its 12
 runs passes in four states (``make four-state-bench``).
 
+Tests of the fix
+----------------
+
+The bench patch asserts ``por_n`` 3 ps after time zero and checks both valids low 2 ps
+after every assertion until the release. Run axi_drain stalls L2 with both valids
+high, stops ``clk`` in its low phase and asserts ``por_n`` (twice), then asserts it at
+four phases of a running cycle. On the frozen RTL with the patched bench the sign-off
+command's bench check fails in axi_drain and resets_alone, for example:
+
+.. code-block:: text
+
+   axi_awvalid 1 axi_wvalid 1 2 ps after the assertion, por_n asserted at 4341.203 ns, clk stopped
+   axi_awvalid 0 axi_wvalid 1 2 ps after the assertion, por_n asserted at 4003.943 ns, clk running
+
+On the patched copy all 12 runs pass, in two states and in four. The four-state bench
+with ``+por_valids`` fails on the frozen RTL (``first axi_awvalid x, axi_wvalid x at
+3.301 ns, 0 clk edges after por_n fell at 3.300 ns``) and passes on the patched copy.
+The mutant draw on the patched copy put one mutant into the new gate
+(``axi_wvalid_q`` stuck at 1), and the bench caught it.
+
 V0: gates fed from the nearest copy of drain_rst_n
 --------------------------------------------------
 
@@ -110,3 +130,47 @@ electrical, corners, sdc and constrained. Its timing and clock checks passed on 
 same layout: the worst output setup is now the new path to ``axi_wvalid`` at
 +162.5 ps (SS), and the synchronizer's output flop joins the port registers (2,161,
 was 2,160) with the worst port skew still 23.4 ps at SS.
+
+Release run (commit 97ecaa1)
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit 97ecaa1, with
+the build folder empty. It synthesized the frozen RTL, laid out the base (run R9's
+layout, rebuilt exactly), ran the I/O ECO (E1), applied the 1.1 stage to both (V1 and
+V2, bit-identical to the runs above), synthesized the patched copy, and then ran the
+sign-off command on each 1.1 configuration under the release bars, followed by the
+project's checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS alvine_exp_v11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   base_v11: signoff run pass, layout-checks pass, scan-shift pass, four-state pass, four-state-bench pass, v11-check pass
+   SIGNOFF PASS alvine_exp_eco_v11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   eco_v11: signoff run pass, layout-checks pass, scan-shift pass, four-state pass, v11-check pass
+
+Figures of the release run, each within 2% of its row in runs/signoff.csv:
+
+============================ ========================== ==========================
+figure                       V1 (base)                  V2 (ECO)
+============================ ========================== ==========================
+setup slack, worst           +102.9 ps                  +73.9 ps
+worst output setup (SS)      +162.5 ps, ``axi_wvalid``  +101.7 ps, ``axi_awvalid``
+                             from the synchronizer      from the synchronizer
+hold slack, worst (FF)       +7.6 ps                    +7.6 ps
+port skew, worst (SS / FF)   23.4 / 9.3 ps, 2,161       23.2 / 10.3 ps, 2,161
+                             port registers             port registers
+IR drop VDD / VSS            0.74% / 0.73%              0.74% / 0.73%
+power (workload, TT)         90.8 mW                    90.8 mW
+mutants, main bench alone    27 of 30, 20 of 20         27 of 30, 20 of 20
+coverage, lines / branches   99.8% / 99.8%              99.8% / 99.8%
+frozen against 1.0           0 changes (ports, clock    0 changes (the same six)
+                             tree, pins, pin order,
+                             outline, placement)
+============================ ========================== ==========================
+
+The whole run took 103 minutes on 8 threads. ``make handoff`` on the same checkout then
+wrote the views of both 1.1 revisions, and their pin order check passed.
+
+Not run in this record: the formal checks of the surviving mutants (``make
+formal-mutants``, ``make formal-each-byte``) and the Murphi models, which run outside
+``make signoff``; their last results are in tb/README.rst and doc/protocol_models.rst.
