@@ -109,26 +109,17 @@ test-model:
 SIGNOFF_CORES ?= 8
 LAYOUT_THREADS ?= 8
 SIGNOFF_FLAGS ?=
-release_revisions_1.0 := base eco
-release_revisions_1.1 := base_v11 eco_v11
-SIGNOFF_REVISIONS ?= $(release_revisions_$(RELEASE))
+SIGNOFF_REVISIONS ?= $(handoff_revisions_$(RELEASE))
 ifeq ($(SIGNOFF_REVISIONS),)
 $(error RELEASE is 1.0 or 1.1, not $(RELEASE))
 endif
 
-# Configuration, layout, pin sides and project checks of each revision
+# Configuration and project checks of each revision. Its layout and pin sides are those of
+# the hand-off's table (flow/handoff.mk).
 signoff_config_base := $(SIGNOFF_CONFIG)
 signoff_config_eco := signoff/alvine_exp_eco.toml
 signoff_config_base_v11 := signoff/alvine_exp_v11.toml
 signoff_config_eco_v11 := signoff/alvine_exp_eco_v11.toml
-signoff_layout_base := $(PNR_DIR)
-signoff_layout_eco := $(ECO_DIR)
-signoff_layout_base_v11 := $(V11_DIR)/base
-signoff_layout_eco_v11 := $(V11_DIR)/eco
-signoff_pins_base := base
-signoff_pins_eco := eco
-signoff_pins_base_v11 := base
-signoff_pins_eco_v11 := eco
 signoff_checks_base := layout-checks scan-shift four-state
 signoff_checks_eco := layout-checks scan-shift four-state eco-check
 signoff_checks_base_v11 := layout-checks scan-shift four-state four-state-bench v11-check
@@ -168,8 +159,8 @@ signoff-$(1):
 	cat build/signoff_$(1).log; \
 	summary="$(1): signoff run $$$$verdict"; \
 	for check in $(signoff_checks_$(1)); do \
-	  if $(MAKE) --no-print-directory $$$$check PNR_DIR=$(signoff_layout_$(1)) LAYOUT_REVISION=$(signoff_pins_$(1)) \
-	      SIM_NETLIST=$(signoff_layout_$(1))/8_final.v SIM_CHECK_DIR=build/simchecks/$(1) $(signoff_arguments_$(1)) \
+	  if $(MAKE) --no-print-directory $$$$check PNR_DIR=$(handoff_layout_$(1)) LAYOUT_REVISION=$(handoff_pins_$(1)) \
+	      SIM_NETLIST=$(handoff_layout_$(1))/8_final.v SIM_CHECK_DIR=build/simchecks/$(1) $(signoff_arguments_$(1)) \
 	      > build/$$$${check}_$(1).log 2>&1; then \
 	    summary="$$$$summary, $$$$check pass"; \
 	  else \
