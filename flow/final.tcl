@@ -21,7 +21,13 @@ check_supplies
 # They are written before extraction, which drops the router's patches.
 write_db $::env(FLOW_OUT)
 write_def $out.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $out.v
+set decaps {}
+foreach vt_tag {L R SL} {
+  foreach size {1 2 2b 4 6 10} {
+    lappend decaps DECAPx${size}_ASAP7_75t_$vt_tag
+  }
+}
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers $decaps] $out.v
 write_verilog -include_pwr_gnd -remove_cells $fillers $out.pg.v
 
 # Parasitics of the routed wires

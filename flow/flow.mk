@@ -32,7 +32,7 @@ FLOW_PLATFORM_FILES := $(sort $(wildcard \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl))
 
-.PHONY: layout-setup floorplan power-grid scan-swap place place-timing place-image place-check \
+.PHONY: layout-setup floorplan power-grid scan-swap spares place place-timing place-image place-check \
   place-reports place-ci cts global-route route final gds layout layout-reports
 
 # Stamps
@@ -91,6 +91,13 @@ $(1)/$(6)_routed.png: $(1)/8_final.image.sha256
 	  openroad -no_splash -exit $$(FLOW_SCRIPTS)/image.tcl > $(1)/image_routed.log 2>&1
 endef
 
+# Spare cells and decap
+# From release 2.0 on, spare groups are placed between the scan swap and placement, and decap
+# between global and detailed routing. Releases 1.0 and 1.1 are built without both stages.
+FLOW_SPARES ?= 0
+place_start := $(if $(filter 1,$(FLOW_SPARES)),4_spares,4_scan)
+route_start := $(if $(filter 1,$(FLOW_SPARES)),7_decap,7_groute)
+
 # Stamps of the flow's stages
 $(PNR_DIR)/1_setup.sha256: $(FLOW_NETLIST) $(PNR_DIR)/settings.sha256 FORCE
 	$(call stage_stamp)
@@ -104,7 +111,10 @@ $(PNR_DIR)/3_power.sha256: $(PNR_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)/power.tcl 
 $(PNR_DIR)/4_scan.sha256: $(PNR_DIR)/3_power.odb $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_RTL) $(PNR_DIR)/settings.sha256 FORCE
 	$(call stage_stamp)
 
-$(PNR_DIR)/5_place.sha256: $(PNR_DIR)/4_scan.odb $(FLOW_SCRIPTS)/place.tcl $(PNR_DIR)/settings.sha256 FORCE
+$(PNR_DIR)/4_spares.sha256: $(PNR_DIR)/4_scan.odb $(FLOW_SCRIPTS)/spares.tcl $(PNR_DIR)/settings.sha256 FORCE
+	$(call stage_stamp)
+
+$(PNR_DIR)/5_place.sha256: $(PNR_DIR)/$(place_start).odb $(FLOW_SCRIPTS)/place.tcl $(PNR_DIR)/settings.sha256 FORCE
 	$(call stage_stamp)
 
 $(PNR_DIR)/6_cts.sha256: $(PNR_DIR)/5_place.odb $(FLOW_SCRIPTS)/cts.tcl $(PNR_DIR)/settings.sha256 FORCE
@@ -113,7 +123,10 @@ $(PNR_DIR)/6_cts.sha256: $(PNR_DIR)/5_place.odb $(FLOW_SCRIPTS)/cts.tcl $(PNR_DI
 $(PNR_DIR)/7_groute.sha256: $(PNR_DIR)/6_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(PNR_DIR)/settings.sha256 FORCE
 	$(call stage_stamp)
 
-$(PNR_DIR)/7_route.sha256: $(PNR_DIR)/7_groute.odb $(FLOW_SCRIPTS)/route.tcl $(PNR_DIR)/settings.sha256 FORCE
+$(PNR_DIR)/7_decap.sha256: $(PNR_DIR)/7_groute.odb $(FLOW_SCRIPTS)/decap.tcl $(PNR_DIR)/settings.sha256 FORCE
+	$(call stage_stamp)
+
+$(PNR_DIR)/7_route.sha256: $(PNR_DIR)/$(route_start).odb $(FLOW_SCRIPTS)/route.tcl $(PNR_DIR)/settings.sha256 FORCE
 	$(call stage_stamp)
 
 $(PNR_DIR)/8_final.sha256: $(PNR_DIR)/7_route.odb $(FLOW_SCRIPTS)/final.tcl $(PNR_DIR)/settings.sha256 FORCE
@@ -139,8 +152,12 @@ $(PNR_DIR)/4_scan.odb: $(PNR_DIR)/4_scan.sha256
 	FLOW_IN=$(PNR_DIR)/3_power.odb FLOW_OUT=$@ \
 	  $(call pnr_stage,$(FLOW_SCRIPTS)/scan_swap.tcl,$(PNR_DIR)/4_scan.log)
 
-$(PNR_DIR)/5_place.odb: $(PNR_DIR)/5_place.sha256
+$(PNR_DIR)/4_spares.odb: $(PNR_DIR)/4_spares.sha256
 	FLOW_IN=$(PNR_DIR)/4_scan.odb FLOW_OUT=$@ \
+	  $(call pnr_stage,$(FLOW_SCRIPTS)/spares.tcl,$(PNR_DIR)/4_spares.log)
+
+$(PNR_DIR)/5_place.odb: $(PNR_DIR)/5_place.sha256
+	FLOW_IN=$(PNR_DIR)/$(place_start).odb FLOW_OUT=$@ \
 	  $(call pnr_stage,$(FLOW_SCRIPTS)/place.tcl,$(PNR_DIR)/5_place.log)
 
 # Clock trees and repair at both corners, then routing
@@ -152,8 +169,13 @@ $(PNR_DIR)/7_groute.odb: $(PNR_DIR)/7_groute.sha256
 	$(behind_tree) FLOW_IN=$(PNR_DIR)/6_cts.odb FLOW_OUT=$@ FLOW_REPORT=$(PNR_DIR)/7_groute.rpt \
 	  $(call pnr_stage,$(FLOW_SCRIPTS)/global_route.tcl,$(PNR_DIR)/7_groute.log)
 
+$(PNR_DIR)/7_decap.odb: $(PNR_DIR)/7_decap.sha256
+	$(behind_tree) FLOW_IN=$(PNR_DIR)/7_groute.odb FLOW_OUT=$@ FLOW_REPORT=$(PNR_DIR)/7_decap.rpt \
+	  $(call pnr_stage,$(FLOW_SCRIPTS)/decap.tcl,$(PNR_DIR)/7_decap.log)
+	@cat $(PNR_DIR)/7_decap.rpt
+
 $(PNR_DIR)/7_route.odb: $(PNR_DIR)/7_route.sha256
-	$(behind_tree) FLOW_IN=$(PNR_DIR)/7_groute.odb FLOW_OUT=$@ FLOW_REPORT=$(PNR_DIR)/7_route.rpt \
+	$(behind_tree) FLOW_IN=$(PNR_DIR)/$(route_start).odb FLOW_OUT=$@ FLOW_REPORT=$(PNR_DIR)/7_route.rpt \
 	  $(call pnr_stage,$(FLOW_SCRIPTS)/route.tcl,$(PNR_DIR)/7_route.log)
 
 $(PNR_DIR)/8_final.odb: $(PNR_DIR)/8_final.sha256
@@ -177,6 +199,7 @@ layout-setup: $(PNR_DIR)/1_setup.odb
 floorplan: $(PNR_DIR)/2_floorplan.odb
 power-grid: $(PNR_DIR)/3_power.odb
 scan-swap: $(PNR_DIR)/4_scan.odb
+spares: $(PNR_DIR)/4_spares.odb
 place: $(PNR_DIR)/5_place.odb
 place-timing: $(PNR_DIR)/5_place.func.rpt $(PNR_DIR)/5_place.shift.rpt
 place-image: $(PNR_DIR)/alvine_exp_placed.png
@@ -190,6 +213,7 @@ place-ci: place-reports
 
 cts: $(PNR_DIR)/6_cts.odb
 global-route: $(PNR_DIR)/7_groute.odb
+decap: $(PNR_DIR)/7_decap.odb
 route: $(PNR_DIR)/7_route.odb
 final: $(PNR_DIR)/8_final.odb
 gds: $(PNR_DIR)/8_final.gds
