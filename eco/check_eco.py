@@ -5,9 +5,16 @@ import argparse
 import re
 import sys
 
-# Fillers, decaps and taps are placed anew by the final stage, so they are not counted. They are
-# told by the kit's master names.
-UNCOUNTED_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+# Cell changes
+# Fillers are placed anew by the final stage, so they are never counted. Every other instance
+# counts when it is added or moved, and a decap or spare cell that the ECO takes out counts as
+# displaced, since its place went to another cell. The base's instances without fillers, taps and
+# decap are the count that the limit is a share of. Kinds are told by the kit's master names and
+# the spare groups' instance names.
+FILLER_MASTER = re.compile(r"^FILLER")
+BASE_UNCOUNTED_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+DECAP_MASTER = re.compile(r"^DECAP")
+SPARE_NAME = re.compile(r"^spare_[0-9]+_")
 
 # Pins of a clock cell's output, by which a clock cell is told from a sink on a clock net
 CLOCK_OUTPUT_PINS = {"Y", "GCLK"}
@@ -155,25 +162,31 @@ def check(base, eco, limit_pct, pins="axi-east", most=None):
             "die unchanged")
 
     # Cell changes
-    counted_base = {name: cell for name, cell in base["components"].items()
-                    if not UNCOUNTED_MASTER.match(cell[0])}
-    counted_eco = {name: cell for name, cell in eco["components"].items()
-                   if not UNCOUNTED_MASTER.match(cell[0])}
-    added = sorted(set(counted_eco) - set(counted_base))
-    removed = sorted(set(counted_base) - set(counted_eco))
-    common = set(counted_base) & set(counted_eco)
-    resized = sorted(name for name in common if counted_base[name][0] != counted_eco[name][0])
-    moved = sorted(name for name in common if counted_base[name][1:4] != counted_eco[name][1:4])
-    limit = len(counted_base) * limit_pct / 100.0
-    changed = len(added) + len(moved)
-    summary = (f"{len(counted_base)} base instances without fillers and taps; added {len(added)}, "
-               f"removed {len(removed)}, resized {len(resized)}, moved {len(moved)}; added and moved "
-               f"{changed}, at most {limit:.1f} ({limit_pct:g}%)")
+    placed_base = {name: cell for name, cell in base["components"].items() if not FILLER_MASTER.match(cell[0])}
+    placed_eco = {name: cell for name, cell in eco["components"].items() if not FILLER_MASTER.match(cell[0])}
+    base_counted = [name for name, cell in base["components"].items() if not BASE_UNCOUNTED_MASTER.match(cell[0])]
+    added = sorted(set(placed_eco) - set(placed_base))
+    gone = set(placed_base) - set(placed_eco)
+    displaced = sorted(name for name in gone if DECAP_MASTER.match(placed_base[name][0]) or SPARE_NAME.match(name))
+    removed = sorted(gone - set(displaced))
+    common = set(placed_base) & set(placed_eco)
+    resized = sorted(name for name in common if placed_base[name][0] != placed_eco[name][0])
+    moved = sorted(name for name in common if placed_base[name][1:4] != placed_eco[name][1:4])
+    limit = len(base_counted) * limit_pct / 100.0
+    changed = len(added) + len(moved) + len(displaced)
+
+    def decap(names, design):
+        return sum(1 for name in names if DECAP_MASTER.match(design["components"][name][0]))
+
+    summary = (f"{len(base_counted)} base instances without fillers, taps and decap; added {len(added)}, "
+               f"removed {len(removed)}, resized {len(resized)}, moved {len(moved)}, displaced {len(displaced)}; "
+               f"added, moved and displaced {changed}, at most {limit:.1f} ({limit_pct:g}%); of them decap "
+               f"added {decap(added, eco)}, moved {decap(moved, eco)}, displaced {decap(displaced, base)}")
     verdict("cell changes", [] if changed <= limit else [summary], summary)
 
     # Targets of a functional ECO: at most so many of each kind
     if most:
-        found = {"added": added, "removed": removed, "resized": resized, "moved": moved}
+        found = {"added": added, "removed": removed, "resized": resized, "moved": moved + displaced}
         faults = [f"{len(found[kind])} {kind}, at most {count}: {' '.join(found[kind][:10])}"
                   for kind, count in most.items() if count is not None and len(found[kind]) > count]
         verdict("cell counts", faults, ", ".join(f"{kind} {len(found[kind])} of at most {count}"
@@ -208,7 +221,8 @@ def check(base, eco, limit_pct, pins="axi-east", most=None):
         faults = [f"{name} changed" for name in sorted(set(base["pins"]) | set(eco["pins"]))
                   if base["pins"].get(name) != eco["pins"].get(name)]
         verdict("pins", faults, f"{len(base['pins'])} pins unchanged")
-        return results, {"added": added, "removed": removed, "resized": resized, "moved": moved}
+        return results, {"added": added, "removed": removed, "resized": resized, "moved": moved,
+                         "displaced": displaced}
 
     # AXI4 pins: east edge, below the color link, in bit order, on the color pins' layer
     east = eco["die"][2]
@@ -246,18 +260,21 @@ def check(base, eco, limit_pct, pins="axi-east", most=None):
         if base["pins"].get(name) != eco["pins"].get(name):
             faults.append(f"{name} changed")
     verdict("other pins", faults, f"{len([n for n in base['pins'] if not n.startswith('axi_')])} other pins unchanged")
-    return results, {"added": added, "removed": removed, "resized": resized, "moved": moved}
+    return results, {"added": added, "removed": removed, "resized": resized, "moved": moved,
+                     "displaced": displaced}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="final DEF of the base revision")
     parser.add_argument("--eco", required=True, help="final DEF of the ECO revision")
-    parser.add_argument("--limit-pct", type=float, default=3.0, help="added and moved instances, percent of the base's")
+    parser.add_argument("--limit-pct", type=float, default=3.0,
+                        help="added, moved and displaced instances, percent of the base's")
     parser.add_argument("--pins", choices=["axi-east", "unchanged"], default="axi-east",
                         help="the I/O ECO's AXI4 pins on the east edge, or every pin as the base has it")
     for kind in ("added", "removed", "resized", "moved"):
-        parser.add_argument(f"--most-{kind}", type=int, help=f"instances {kind} at most")
+        parser.add_argument(f"--most-{kind}", type=int, help=f"instances {kind} at most"
+                            + (", displaced decap and spare cells included" if kind == "moved" else ""))
     parser.add_argument("--list", help="file for the names of the changed instances")
     args = parser.parse_args()
     try:

@@ -110,4 +110,5 @@ eco-check-cases:
 	$(call expect_eco_failure,other_pin,other pins)
 	$(call expect_eco_failure,outline,outline)
 	$(call expect_eco_failure,unreadable,read)
+	$(call expect_eco_failure,displaced_decap,cell changes)
 	@echo "ECO check: the good case passed and every bad case failed on its check"

@@ -1,5 +1,15 @@
 # Snapshots and comparisons shared by the ECO stages
 
+# Fillers out of the rows. Decap stays where it is, since to the database it is filler too and
+# OpenROAD's remove_fillers would take it out.
+proc remove_filler_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # Standard cells without fillers and taps, each with master, place and orientation
 proc cell_snapshot {} {
   set cells [dict create]

@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set report $::env(FLOW_REPORT)
 
 # Base state
-remove_fillers
+remove_filler_cells
 set base_cells [cell_snapshot]
 set base_nets [net_snapshot]
 lassign [clock_network] clock_cells clock_nets clock_sinks

@@ -19,6 +19,8 @@ BASE = {
         "u_gate": ["ICGx1_ASAP7_75t_L", 7000, 3000, "FS", "PLACED"],
         "PHY_TAP_0": ["TAPCELL_ASAP7_75t_L", 1080, 1080, "N", "FIXED"],
         "FILLER_0_1": ["FILLER_ASAP7_75t_L", 9000, 1080, "N", "PLACED"],
+        "decap_0": ["DECAPx10_ASAP7_75t_L", 12000, 1080, "N", "FIXED"],
+        "decap_1": ["DECAPx4_ASAP7_75t_L", 13188, 1080, "N", "FIXED"],
         **{f"reg_{i}": ["DFFHQNx1_ASAP7_75t_L", 4000 + 1500 * i, 4080, "N", "PLACED"] for i in range(6)},
         **{f"g_{i}": ["INVx1_ASAP7_75t_L", 2000 + 400 * (i % 20), 7020 + 1080 * (i // 20), "N", "PLACED"]
            for i in range(40)},
@@ -110,6 +112,11 @@ def bad_cases():
     eco = good_eco()
     eco["die"] = (0, 0, 20000, 12540)
     cases["outline"] = eco
+
+    # A decap taken out counts as displaced, so with the good ECO's buffer 2 of 49 instances change, over 3%
+    eco = good_eco()
+    del eco["components"]["decap_0"]
+    cases["displaced_decap"] = eco
     return cases
 
 
