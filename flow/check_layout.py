@@ -23,6 +23,29 @@ ASPECT_TOLERANCE = 0.02
 HOLD_BUFFER_LIMIT = 5500
 MACRO_COUNT = 12
 
+# Spare cells and decap, from release 2.0 on, as the specification sets them in section "Spare
+# cells and decoupling". A group's kinds are the suffixes of its instance names, each with its
+# function and drive (the master's name without the flavour suffix).
+SPARE_RELEASES = ("2.0",)
+SPARE_GROUP = {"inv0": "INVx2", "inv1": "INVx2", "nand2": "NAND2x1", "nor2": "NOR2x1", "and2": "AND2x2",
+               "or2": "OR2x2", "ao22": "AO22x1", "xor2": "XOR2x1", "buf": "BUFx4", "flop": "SDFHx1",
+               "tie": "TIELOx1"}
+SPARE_FLAVOUR = "LVT"
+SPARE_GROUPS_MIN = 75
+SPARE_SHARE_PCT = (1.0, 2.0)
+TIE_FANOUT_MAX = 20
+TIE_DISTANCE_MAX = 10.0
+SPREAD_MAX_UM = 30.0
+CHANNEL_SPREAD_MAX_UM = 55.0
+DECAP_FF = {"DECAPx10": 5.42, "DECAPx6": 3.28, "DECAPx4": 2.22, "DECAPx2": 1.15, "DECAPx1": 0.57}
+DECAP_TARGET_PF = 184.0
+DECAP_STRETCH_SHARE_MAX = 0.75
+DECAP_NEAR_FILL_MIN = 0.6
+DECAP_SPREAD_SHARE_MAX = 0.75
+
+# The spread share is printed to two decimals, and a figure that rounds to the limit passes.
+DECAP_SPREAD_TOLERANCE = 0.005
+
 # Hold buffer classes, as check_layout.tcl writes them
 HOLD_CLASSES = ("scan", "shared", "untraced", "input_rf", "input_ring", "input_cred", "input_col",
                 "input_axi", "input_ahb", "input_other", "outputs", "sram_inputs", "sram_outputs",
@@ -73,11 +96,32 @@ LINE_FORMS = {
         "macros": r"macros (\d+)",
         "macro": rf"macro (\S+) (\w+) (?:(none)|({NUMBER})) writers (\d+) missing (\d+)(?: mean ({NUMBER}))?",
     },
+    "spares": {
+        "units": r"units (\d+)",
+        "site": r"site (\d+) (\d+)",
+        "spare": r"spare (spare_(\d+)_(\S+)) (\S+) (-?\d+) (-?\d+) (\d+) (\d+)"
+                 r"((?: < \S+ (?:none -|(?:tie|port|register|macro|logic) \S+) \d+"
+                 r"| > \S+ (?:open -|scan \S+|port \S+|loads \d+))*)",
+        "tie": rf"tie (\S+) fanout (\d+) distance ({NUMBER})",
+        "row": r"row (-?\d+) (-?\d+) (-?\d+)",
+        "channel_row": r"channel_row (-?\d+) (-?\d+) (-?\d+)",
+    },
+    "decap": {
+        "units": r"units (\d+)",
+        "site": r"site (\d+) (\d+)",
+        "master": rf"master (\S+) (\d+) ({NUMBER})",
+        "first": r"first tree (\d+) port (\d+) ram (\d+)",
+        "stretches": r"stretches (near|other|short) (\d+) sites (\d+) decap (\d+)",
+        "largest": r"largest (?:(none)|(\d+) (\d+) (-?\d+) (-?\d+) (-?\d+))",
+        "channels": r"channels (\d+)",
+    },
 }
+SPARE_PIN = re.compile(r" < (\S+) (\S+) (\S+) (\d+)| > (\S+) (\S+) (\S+)")
 
 
-def read_reports(paths):
-    """Sections by name, cells and ports once, clocks once for each corner."""
+def read_reports(paths, extra=()):
+    """Sections by name, cells and ports once, clocks once for each corner, and the extra
+    sections asked for."""
     sections = {}
     designs = set()
     for path in paths:
@@ -114,7 +158,7 @@ def read_reports(paths):
             raise ReportError(f"{path}: section {current['name']} has no end")
     if len(designs) > 1:
         raise ReportError(f"reports of different layouts: {', '.join(sorted(designs))}")
-    wanted = ["cells", "ports"] + [("clocks", corner) for corner in CORNERS]
+    wanted = ["cells", "ports"] + [("clocks", corner) for corner in CORNERS] + list(extra)
     missing = [key for key in wanted if key not in sections]
     if missing:
         raise ReportError("missing sections: " + ", ".join(
@@ -457,6 +501,329 @@ def clock_path_limits(paths, failures):
                        f"{shown})")
 
 
+# Spare cells
+def master_parts(master):
+    """Function and drive of a kit master, and its flavour."""
+    match = re.fullmatch(r"(\w+?)_ASAP7_75t_(L|R|SL)", master)
+    if not match:
+        return master, "unknown"
+    return match.group(1), {"L": "LVT", "R": "RVT", "SL": "SLVT"}[match.group(2)]
+
+
+def spare_figures(lines):
+    spares = {}
+    ties = {}
+    rows = []
+    channel_rows = []
+    for kind, groups, where in lines:
+        if kind == "spare":
+            name, group, spare_kind, master, x, y, width, height, pins = groups
+            if name in spares:
+                raise ReportError(f"{where}: spare {name} given twice")
+            inputs = {}
+            outputs = {}
+            for match in SPARE_PIN.finditer(pins):
+                pin, source, driver, passed, output, end, load = match.groups()
+                if output is not None:
+                    pin = output
+                if pin in inputs or pin in outputs:
+                    raise ReportError(f"{where}: pin {pin} of {name} given twice")
+                if output is None:
+                    inputs[pin] = (source, driver, int(passed))
+                else:
+                    outputs[pin] = (end, load)
+            spares[name] = {"group": int(group), "kind": spare_kind, "master": master,
+                            "box": tuple(int(value) for value in (x, y, width, height)),
+                            "inputs": inputs, "outputs": outputs}
+        elif kind == "tie":
+            name, fanout, distance = groups
+            if name in ties:
+                raise ReportError(f"{where}: tie {name} given twice")
+            ties[name] = (int(fanout), float(distance))
+        elif kind == "row":
+            rows.append(tuple(int(value) for value in groups))
+        elif kind == "channel_row":
+            channel_rows.append(tuple(int(value) for value in groups))
+    tie_cells = {name for name, spare in spares.items() if spare["master"].startswith("TIE")}
+    if tie_cells != set(ties):
+        raise ReportError("tie lines do not match the spare tie cells: "
+                          + ", ".join(sorted(tie_cells ^ set(ties))[:5]))
+    if not rows:
+        raise ReportError("no row in the spares section")
+    return {"units": int(single(lines, "units")[0]), "site": tuple(int(value) for value in single(lines, "site")),
+            "spares": spares, "ties": ties, "rows": rows, "channel_rows": channel_rows}
+
+
+def listed(faults, shown=5):
+    return "; ".join(faults[:shown]) + (f"; and {len(faults) - shown} more" if len(faults) > shown else "")
+
+
+def spare_groups(spares):
+    groups = {}
+    for name, spare in spares.items():
+        groups.setdefault(spare["group"], {})[spare["kind"]] = name
+    return groups
+
+
+# A group is complete when it has every kind of the table, right or wrong in master
+def check_spare_count(spares, standard, failures):
+    groups = spare_groups(spares)
+    complete = [group for group, kinds in groups.items() if set(SPARE_GROUP) <= set(kinds)]
+    share = 100 * len(spares) / standard if standard else 0.0
+    low, high = SPARE_SHARE_PCT
+    failures.check("spare groups", len(complete) >= SPARE_GROUPS_MIN and low <= share <= high,
+                   f"{len(complete)} complete groups of {len(groups)}, at least {SPARE_GROUPS_MIN}; {len(spares)} "
+                   f"spare cells, {share:.2f}% of {standard} standard cells, at least {low:.0f}% and at most "
+                   f"{high:.0f}%")
+
+
+def check_spare_mix(spares, failures):
+    faults = []
+    groups = spare_groups(spares)
+    for group, kinds in sorted(groups.items()):
+        missing = [kind for kind in SPARE_GROUP if kind not in kinds]
+        extra = sorted(set(kinds) - set(SPARE_GROUP))
+        wrong = [f"{kind} {master_parts(spares[name]['master'])[0]}" for kind, name in sorted(kinds.items())
+                 if kind in SPARE_GROUP and master_parts(spares[name]["master"])[0] != SPARE_GROUP[kind]]
+        if missing:
+            faults.append(f"group {group} lacks {' '.join(missing)}")
+        if extra:
+            faults.append(f"group {group} has {' '.join(extra)} beyond the table")
+        if wrong:
+            faults.append(f"group {group} holds {', '.join(wrong)}")
+    table = ", ".join(f"{kind} {function}" for kind, function in SPARE_GROUP.items())
+    failures.check("spare mix", bool(groups) and not faults,
+                   listed(faults) if faults else f"each of {len(groups)} groups holds exactly {table}")
+
+
+def check_spare_flavour(spares, failures):
+    flavours = {}
+    for name, spare in sorted(spares.items()):
+        flavours.setdefault(master_parts(spare["master"])[1], []).append(name)
+    others = [f"{len(names)} {flavour} such as {names[0]}" for flavour, names in sorted(flavours.items())
+              if flavour != SPARE_FLAVOUR]
+    failures.check("spare flavour", bool(spares) and not others,
+                   f"{'; '.join(others)}; every spare must be {SPARE_FLAVOUR}" if others else
+                   f"{len(spares)} spare cells, all {SPARE_FLAVOUR}")
+
+
+# Spare connections
+# Data inputs sit on the group's own tie cell with no cell between. The flop's clock, scan enable
+# and scan input are traced through buffers, inverters and clock gates to the clk port, the
+# scan_en port and a register or scan_in port. Its output goes to the next SI pin or a scan_out
+# port through buffers only.
+FLOP_PINS = {"CLK", "D", "SE", "SI"}
+
+
+def check_spare_ties(spares, ties, failures):
+    faults = []
+    driven = {name: 0 for name in ties}
+    data_inputs = 0
+    for name, spare in sorted(spares.items()):
+        own = f"spare_{spare['group']}_tie"
+        flop = spare["kind"] == "flop"
+        absent = sorted(FLOP_PINS - set(spare["inputs"])) if flop else []
+        if spare["kind"] != "tie" and (absent or not spare["inputs"] or not spare["outputs"]):
+            faults.append(f"{name} has {len(spare['inputs'])} inputs and {len(spare['outputs'])} outputs"
+                          + (f", no {' '.join(absent)}" if absent else ""))
+        for pin, (source, driver, passed) in sorted(spare["inputs"].items()):
+            if source == "tie" and passed == 0 and driver in driven:
+                driven[driver] += 1
+            if flop and pin == "CLK":
+                right = (source, driver) == ("port", "clk")
+            elif flop and pin == "SE":
+                right = (source, driver) == ("port", "scan_en")
+            elif flop and pin == "SI":
+                right = source == "register" or (source == "port" and driver.startswith("scan_in"))
+            else:
+                right = (source, driver, passed) == ("tie", own, 0)
+                data_inputs += 1
+            if not right:
+                faults.append(f"{name} {pin} is on {source} {driver} through {passed} cells")
+        for pin, (end, load) in sorted(spare["outputs"].items()):
+            if spare["kind"] == "tie":
+                continue
+            if flop:
+                right = end == "scan" or (end == "port" and load.startswith("scan_out"))
+            else:
+                right = end == "open"
+            if not right:
+                faults.append(f"{name} {pin} drives {end} {load}")
+    for name, (fanout, distance) in sorted(ties.items()):
+        if fanout > TIE_FANOUT_MAX or distance > TIE_DISTANCE_MAX:
+            faults.append(f"{name} drives {fanout} pins up to {distance:.2f} um away")
+        if fanout != driven[name]:
+            faults.append(f"{name} drives {fanout} pins, {driven[name]} of them spare inputs")
+    widest = max((fanout for fanout, distance in ties.values()), default=0)
+    farthest = max((distance for fanout, distance in ties.values()), default=0.0)
+    limits = f"at most {TIE_FANOUT_MAX} pins within {TIE_DISTANCE_MAX:.1f} um a tie"
+    failures.check("spare ties", bool(ties) and not faults,
+                   f"{listed(faults)}; {limits}" if faults else
+                   f"{data_inputs} data inputs on their own group's tie, flop clocks on clk, scan enables on "
+                   f"scan_en, flops on the scan chains, gate outputs open; {len(ties)} ties drive up to {widest} "
+                   f"pins, the farthest {farthest:.2f} um away, {limits}")
+
+
+def farthest_site(points, rows, site_width, half_height):
+    """Largest Manhattan distance from a row site to the nearest point, and where it is. Each row
+    is measured exactly between its first and last site centres, which bounds every site on it.
+    Along a row the distance is the lower envelope of one V per point; points under another's V
+    drop out, and the maxima lie between neighbours of the envelope or at the row's ends."""
+    points = sorted(points)
+    by_height = {}
+    for x0, x1, y in rows:
+        by_height.setdefault(y + half_height, []).append((x0 + site_width / 2, x1 - site_width / 2))
+    best = (-1.0, 0.0, 0.0)
+    for centre, stretches in by_height.items():
+        depths = [abs(y - centre) for x, y in points]
+        keep = [True] * len(points)
+        reach = float("inf")
+        for index, (x, y) in enumerate(points):
+            if index:
+                reach += x - points[index - 1][0]
+            keep[index] = depths[index] < reach
+            reach = min(reach, depths[index])
+        reach = float("inf")
+        for index in reversed(range(len(points))):
+            if index < len(points) - 1:
+                reach += points[index + 1][0] - points[index][0]
+            keep[index] = keep[index] and depths[index] <= reach
+            reach = min(reach, depths[index])
+        envelope = [(x, depth) for (x, y), depth, kept in zip(points, depths, keep) if kept]
+        peaks = [((right - left + depth_left + depth_right) / 2, (left + right + depth_right - depth_left) / 2)
+                 for (left, depth_left), (right, depth_right) in zip(envelope, envelope[1:])]
+        for start, end in stretches:
+            for x in (start, end):
+                distance = min(depth + abs(x - point) for point, depth in envelope)
+                best = max(best, (distance, x, centre))
+            for distance, x in peaks:
+                if start < x < end:
+                    best = max(best, (distance, x, centre))
+    return best
+
+
+def check_spare_spread(figures, failures):
+    units = figures["units"]
+    site_width, site_height = figures["site"]
+    faults = []
+    parts = []
+    for kind in SPARE_GROUP:
+        points = [(x + width / 2, y + height / 2) for x, y, width, height in
+                  (spare["box"] for spare in figures["spares"].values() if spare["kind"] == kind)]
+        if not points:
+            faults.append(kind)
+            continue
+        measured = []
+        for rows, limit in ((figures["rows"], SPREAD_MAX_UM), (figures["channel_rows"], CHANNEL_SPREAD_MAX_UM)):
+            if not rows:
+                continue
+            distance, x, y = farthest_site(points, rows, site_width, site_height / 2)
+            distance /= units
+            measured.append(f"{distance:.1f} at ({x / units:.2f}, {y / units:.2f})")
+            if distance > limit:
+                faults.append(kind)
+        parts.append(f"{kind} {' and '.join(measured)}")
+    failures.check("spare spread", not faults,
+                   (f"over the limit or missing: {', '.join(sorted(set(faults)))}; " if faults else "")
+                   + f"farthest row site from a spare of each kind, Manhattan from the cell centre, at most "
+                   f"{SPREAD_MAX_UM:.1f} um outside the ring channels"
+                   + (f" and {CHANNEL_SPREAD_MAX_UM:.1f} um in them" if figures["channel_rows"] else "")
+                   + ": " + ", ".join(parts))
+
+
+# Decap
+def decap_figures(lines):
+    figures = {"units": int(single(lines, "units")[0]),
+               "site": tuple(int(value) for value in single(lines, "site")),
+               "first": tuple(int(value) for value in single(lines, "first")),
+               "largest": single(lines, "largest"),
+               "channels": int(single(lines, "channels")[0]),
+               "masters": {}, "stretches": {}}
+    for kind, groups, where in lines:
+        if kind == "master":
+            if groups[0] in figures["masters"]:
+                raise ReportError(f"{where}: decap master {groups[0]} given twice")
+            figures["masters"][groups[0]] = (int(groups[1]), float(groups[2]))
+        elif kind == "stretches":
+            if groups[0] in figures["stretches"]:
+                raise ReportError(f"{where}: {groups[0]} stretches given twice")
+            figures["stretches"][groups[0]] = tuple(int(value) for value in groups[1:])
+    absent = [name for name in ("near", "other", "short") if name not in figures["stretches"]]
+    if absent:
+        raise ReportError(f"no stretches line for {', '.join(absent)}")
+    return figures
+
+
+def check_decap_amount(figures, failures):
+    femtofarads = 0.0
+    faults = []
+    parts = []
+    by_size = sorted(figures["masters"].items(), key=lambda item: -DECAP_FF.get(master_parts(item[0])[0], 0))
+    for name, (count, area) in by_size:
+        function = master_parts(name)[0]
+        if function not in DECAP_FF:
+            faults.append(f"{count} {name} of no known capacitance")
+            continue
+        femtofarads += count * DECAP_FF[function]
+        parts.append(f"{count} {name}")
+    cells = sum(count for count, area in figures["masters"].values())
+    area = sum(area for count, area in figures["masters"].values())
+    picofarads = femtofarads / 1000
+    detail = (f"{picofarads:.2f} pF of at least {DECAP_TARGET_PF:.1f} in {cells} cells of {area:.0f} um2 "
+              f"({', '.join(parts) if parts else 'none'})")
+    failures.check("decap amount", not faults and picofarads >= DECAP_TARGET_PF,
+                   f"{'; '.join(faults)}; {detail}" if faults else detail)
+
+
+# Decap placement
+# Every decap site must lie in a free stretch. No stretch of 4 sites or more is filled beyond its
+# share, so that buffers of a later fix still find room, the stretches near the first places are
+# filled to their minimum on the whole, and the rest stay at the spread share.
+def check_decap_placement(figures, revision, failures):
+    units = figures["units"]
+    site_width, site_height = figures["site"]
+    stretches = figures["stretches"]
+    faults = []
+    area = sum(area for count, area in figures["masters"].values())
+    cell_sites = round(area * units * units / (site_width * site_height))
+    stretch_sites = sum(decap for count, sites, decap in stretches.values())
+    if cell_sites != stretch_sites:
+        faults.append(f"decap cells take {cell_sites} sites, the free stretches hold {stretch_sites}")
+    tree, ports, rams = figures["first"]
+    if not (tree and ports and rams):
+        faults.append(f"first places found: {tree} clock drivers, {ports} port registers, {rams} burst RAMs")
+
+    shares = {}
+    for name in ("near", "other"):
+        count, sites, decap = stretches[name]
+        if sites == 0:
+            faults.append(f"no {name} stretch")
+        shares[name] = decap / sites if sites else 0.0
+    if shares["near"] < DECAP_NEAR_FILL_MIN:
+        faults.append(f"near the first places {shares['near']:.2f}, at least {DECAP_NEAR_FILL_MIN:.2f}")
+    if shares["other"] > DECAP_SPREAD_SHARE_MAX + DECAP_SPREAD_TOLERANCE:
+        faults.append(f"elsewhere {shares['other']:.2f}, at most {DECAP_SPREAD_SHARE_MAX:.2f}")
+
+    none, decap, sites, x0, x1, y = figures["largest"]
+    if none:
+        faults.append("no stretch of 4 sites or more")
+        largest = "none"
+    else:
+        decap, sites = int(decap), int(sites)
+        if decap > DECAP_STRETCH_SHARE_MAX * sites + 1e-9 and revision == "base":
+            faults.append(f"a stretch {decap / sites:.2f} filled, at most {DECAP_STRETCH_SHARE_MAX:.2f}")
+        largest = (f"{decap / sites:.2f} ({decap} of {sites} sites from x {int(x0) / units:.2f} to "
+                   f"{int(x1) / units:.2f} um at y {int(y) / units:.2f} um)")
+    detail = (f"stretches near the first places {shares['near']:.2f} filled ({stretches['near'][2]} of "
+              f"{stretches['near'][1]} sites in {stretches['near'][0]} stretches, at least "
+              f"{DECAP_NEAR_FILL_MIN:.2f}), elsewhere {shares['other']:.2f} ({stretches['other'][2]} of "
+              f"{stretches['other'][1]} sites in {stretches['other'][0]} stretches, at most "
+              f"{DECAP_SPREAD_SHARE_MAX:.2f} within {DECAP_SPREAD_TOLERANCE}), fullest stretch {largest} of at most "
+              f"{DECAP_STRETCH_SHARE_MAX:.2f}{'' if revision == 'base' else ' in the base (the ECO fills room that the base kept)'}; first places {tree} clock drivers, {ports} port registers and "
+              f"{rams} burst RAMs; {figures['channels']} decap cells in the ring channels (reported only)")
+    failures.check("decap placement", not faults, f"{listed(faults)}; {detail}" if faults else detail)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="reports of check_layout.tcl, one for each corner")
@@ -464,18 +831,31 @@ def main():
                         help="layout revision, which sets the pin sides and the default constraints")
     parser.add_argument("--sdc", nargs="+",
                         help="mode constraints, read with every file that they source (default: the revision's)")
+    parser.add_argument("--release", choices=("1.0", "1.1", "2.0"), default="1.1",
+                        help="release of the layout; from 2.0 on the spare cells and decap are checked as well")
     args = parser.parse_args()
+    spares = args.release in SPARE_RELEASES
 
     failures = floorplan.Failures()
     print(f"Revision {args.revision}")
     try:
-        sections = read_reports(args.reports)
+        sections = read_reports(args.reports, ("spares", "decap") if spares else ())
         figures = cell_figures(sections["cells"])
         check_utilization(sections["cells"], figures, failures)
         check_flavours(figures, failures)
         check_outline(sections["cells"], sections["ports"], args.revision, failures)
         check_clocks(sections, figures["hold"], failures)
         check_hold_buffers(figures, failures)
+        if spares:
+            spare = spare_figures(sections["spares"])
+            check_spare_count(spare["spares"], figures["class"]["standard"][0], failures)
+            check_spare_mix(spare["spares"], failures)
+            check_spare_flavour(spare["spares"], failures)
+            check_spare_ties(spare["spares"], spare["ties"], failures)
+            check_spare_spread(spare, failures)
+            decap = decap_figures(sections["decap"])
+            check_decap_amount(decap, failures)
+            check_decap_placement(decap, args.revision, failures)
     except (OSError, ReportError, KeyError, IndexError, ValueError) as error:
         failures.check("report", False, f"{type(error).__name__}: {error}")
     clock_path_limits(args.sdc or list(MODE_SDC[args.revision]), failures)

@@ -293,6 +293,380 @@ if {"cells" in $sections} {
   puts $report "end ports"
 }
 
+# Spare cells
+# Each input is traced back through buffers, inverters and clock gates to what drives it, with the
+# number of cells passed, and each output forward through single buffers to what it ends on.
+proc pin_source {net passed} {
+  if {$net eq "NULL" || $passed > 100} {
+    return [list none - $passed]
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName] $passed]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      return [list tie [$inst getName] $passed]
+    }
+    if {[regexp {^ICG} [$master getName]]} {
+      return [pin_source [pin_net $inst CLK] [expr {$passed + 1}]]
+    }
+    set role [cell_role $inst]
+    if {$role eq "buffer"} {
+      return [pin_source [pin_net $inst A] [expr {$passed + 1}]]
+    }
+    return [list $role [$inst getName] $passed]
+  }
+  return [list none - $passed]
+}
+
+proc pin_ends {net} {
+  if {$net eq "NULL"} {
+    return {open -}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend ports [$bterm getName]
+    }
+  }
+  set count [expr {[llength $loads] + [llength $ports]}]
+  if {$count == 0} {
+    return {open -}
+  }
+  if {$count > 1} {
+    return [list loads $count]
+  }
+  if {[llength $ports] == 1} {
+    return [list port [lindex $ports 0]]
+  }
+  set iterm [lindex $loads 0]
+  set inst [$iterm getInst]
+  set role [cell_role $inst]
+  if {$role eq "buffer" && [$inst getFirstOutput] ne "NULL"} {
+    return [pin_ends [[$inst getFirstOutput] getNet]]
+  }
+  if {$role eq "register" && [[$iterm getMTerm] getName] eq "SI"} {
+    return [list scan [$inst getName]]
+  }
+  return {loads 1}
+}
+
+# Pin position, from its shapes where it has them
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+if {"spares" in $sections || "decap" in $sections} {
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set site_height [$site getHeight]
+}
+
+if {"spares" in $sections} {
+  set spares [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+      dict set spares [$inst getName] $inst
+    }
+  }
+  puts $report ""
+  puts $report "begin spares"
+  puts $report "units $dbu"
+  puts $report "site $site_width $site_height"
+  foreach name [lsort -dictionary [dict keys $spares]] {
+    set inst [dict get $spares $name]
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set line "spare $name [$master getName] [$box xMin] [$box yMin] [$box getDX] [$box getDY]"
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        append line " < $pin [join [pin_source [$iterm getNet] 0]]"
+      } elseif {[$iterm isOutputSignal]} {
+        append line " > $pin [join [pin_ends [$iterm getNet]]]"
+        lappend outputs $iterm
+      }
+    }
+    puts $report $line
+
+    # Fanout of a tie cell and the Manhattan distance from its output to the farthest pin it drives
+    if {[$master getType] ni {CORE_TIEHIGH CORE_TIELOW}} {
+      continue
+    }
+    set tie_fanout 0
+    set farthest 0
+    foreach output $outputs {
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lassign [pin_point $output] x0 y0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr tie_fanout
+          lassign [pin_point $iterm] x1 y1
+          set farthest [expr {max($farthest, abs($x1 - $x0) + abs($y1 - $y0))}]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        incr tie_fanout
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x0) + abs(([$box yMin] + [$box yMax]) / 2 - $y0)}]
+        set farthest [expr {max($farthest, $distance)}]
+      }
+    }
+    puts $report [format "tie %s fanout %d distance %.3f" $name $tie_fanout [expr {double($farthest) / $dbu}]]
+  }
+
+  # Rows, for the spread of each kind. Rows inside a ring channel are told apart, because the
+  # groups keep out of the channels and reach them from the channels' ends.
+  set channel_boxes {}
+  foreach region [$block getRegions] {
+    if {[string match channel* [$region getName]]} {
+      foreach box [$region getBoundaries] {
+        lappend channel_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set kind row
+    foreach channel $channel_boxes {
+      lassign $channel x0 y0 x1 y1
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        set kind channel_row
+      }
+    }
+    puts $report "$kind [$box xMin] [$box xMax] [$box yMin]"
+  }
+  puts $report "end spares"
+}
+
+# Decap
+# A free stretch is the run of sites between two neighbouring cells that are neither filler nor
+# decap, so taps and spare cells bound it. Stretches of at least 4 sites are the ones that the flow
+# fills, and only they are summed. A stretch is near a first place (a clock driver of BUFx12f and
+# up, a port register or a burst RAM, found as the flow finds them) when the place's box, grown by
+# 5.4 um on every side, touches it.
+proc port_flops {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      lappend found $inst
+    } elseif {$depth > 0 && [regexp {^(BUF|INV)} [$master getName]]} {
+      foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+          lappend found {*}[port_flops [$other getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+if {"decap" in $sections} {
+  set smallest 4
+  set reach [expr {round(5.4 * $dbu)}]
+
+  # Rows by height, bounding cells and decap by row
+  set rows_at [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set channels {}
+  foreach region [$block getRegions] {
+    if {[string match channel* [$region getName]]} {
+      foreach box [$region getBoundaries] {
+        lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set items_at [dict create]
+  set decap_masters [dict create]
+  set in_channels 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set class [cell_class $master]
+    if {$class eq "fill"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$class eq "decap"} {
+      dict lappend items_at [$box yMin] [list [$box xMin] [$box xMax] decap]
+      set name [$master getName]
+      if {![dict exists $decap_masters $name]} {
+        dict set decap_masters $name {0 0.0}
+      }
+      lassign [dict get $decap_masters $name] count area
+      set area [expr {$area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+      dict set decap_masters $name [list [incr count] $area]
+      foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          incr in_channels
+          break
+        }
+      }
+      continue
+    }
+    if {[$box getDY] == $site_height && [dict exists $rows_at [$box yMin]]} {
+      dict lappend items_at [$box yMin] [list [$box xMin] [$box xMax] cell]
+      continue
+    }
+    foreach y [dict keys $rows_at] {
+      if {$y < [$box yMax] && $y + $site_height > [$box yMin]} {
+        dict lappend items_at $y [list [$box xMin] [$box xMax] cell]
+      }
+    }
+  }
+
+  # First places, in bins of twice the reach
+  set first_boxes {}
+  set first_count [dict create tree 0 port 0 ram 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "fakeram7_64x256"} {
+      lappend first_boxes [$inst getBBox]
+      dict incr first_count ram
+    } elseif {[regexp {^BUFx(12f|16f|24)_} [$master getName]]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        lappend first_boxes [$inst getBBox]
+        dict incr first_count tree
+      }
+    }
+  }
+  set port_registers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND}} {
+      lappend port_registers {*}[port_flops $net 1]
+    }
+  }
+  foreach inst [lsort -unique $port_registers] {
+    lappend first_boxes [$inst getBBox]
+    dict incr first_count port
+  }
+  set bin [expr {2 * $reach}]
+  set near_bins [dict create]
+  set index 0
+  foreach box $first_boxes {
+    for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
+      for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
+        dict lappend near_bins "$x $y" $index
+      }
+    }
+    incr index
+  }
+
+  proc is_near {x0 x1 y} {
+    global bin near_bins first_boxes reach site_height
+    set y1 [expr {$y + $site_height}]
+    for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
+      for {set line [expr {$y / $bin}]} {$line <= $y1 / $bin} {incr line} {
+        if {![dict exists $near_bins "$column $line"]} {
+          continue
+        }
+        foreach index [dict get $near_bins "$column $line"] {
+          set box [lindex $first_boxes $index]
+          if {[$box xMin] - $reach <= $x1 && [$box xMax] + $reach >= $x0
+              && [$box yMin] - $reach <= $y1 && [$box yMax] + $reach >= $y} {
+            return 1
+          }
+        }
+      }
+    }
+    return 0
+  }
+
+  # Stretches of every row
+  set totals [dict create near {0 0 0} other {0 0 0} short {0 0 0}]
+  set largest {}
+  proc add_stretch {x0 x1 y decap} {
+    global site_width smallest totals largest
+    if {$x1 <= $x0} {
+      return
+    }
+    set sites [expr {($x1 - $x0) / $site_width}]
+    set decap_sites [expr {$decap / $site_width}]
+    if {$sites < $smallest} {
+      set group short
+    } else {
+      set group [expr {[is_near $x0 $x1 $y] ? "near" : "other"}]
+      if {$largest eq "" || $decap_sites * [lindex $largest 1] > [lindex $largest 0] * $sites} {
+        set largest [list $decap_sites $sites $x0 $x1 $y]
+      }
+    }
+    lassign [dict get $totals $group] count total filled
+    dict set totals $group [list [incr count] [expr {$total + $sites}] [expr {$filled + $decap_sites}]]
+  }
+  dict for {y stretches} $rows_at {
+    set items [lsort -integer -index 0 [expr {[dict exists $items_at $y] ? [dict get $items_at $y] : {}}]]
+    foreach stretch $stretches {
+      lassign $stretch row_x0 row_x1
+      set x $row_x0
+      set decap 0
+      foreach item $items {
+        lassign $item x0 x1 kind
+        if {$x1 <= $row_x0 || $x0 >= $row_x1} {
+          continue
+        }
+        if {$kind eq "decap"} {
+          incr decap [expr {$x1 - $x0}]
+          continue
+        }
+        add_stretch $x [expr {min($x0, $row_x1)}] $y $decap
+        set x [expr {max($x, $x1)}]
+        set decap 0
+      }
+      add_stretch $x $row_x1 $y $decap
+    }
+  }
+
+  puts $report ""
+  puts $report "begin decap"
+  puts $report "units $dbu"
+  puts $report "site $site_width $site_height"
+  foreach name [lsort -dictionary [dict keys $decap_masters]] {
+    lassign [dict get $decap_masters $name] count area
+    puts $report [format "master %s %d %.3f" $name $count $area]
+  }
+  puts $report "first tree [dict get $first_count tree] port [dict get $first_count port] ram [dict get $first_count ram]"
+  foreach group {near other short} {
+    lassign [dict get $totals $group] count total filled
+    puts $report "stretches $group $count sites $total decap $filled"
+  }
+  puts $report "largest [expr {$largest eq "" ? "none" : [join $largest]}]"
+  puts $report "channels $in_channels"
+  puts $report "end decap"
+}
+
 # Clock arrival at a pin
 # Insertion is the mean of the early and late arrival, which with the even 5% derates of the
 # constraints is the arrival without them. The late arrival is kept as well.

@@ -23,6 +23,15 @@ else
 $(error LAYOUT_REVISION is base or eco, not $(LAYOUT_REVISION))
 endif
 
+# Release
+# From release 2.0 on, the slow session also writes the spare cells and decap, and the check holds
+# them to the specification's figures. Releases 1.0 and 1.1 are checked as they were released.
+LAYOUT_RELEASE ?= 1.1
+ifeq ($(filter $(LAYOUT_RELEASE),1.0 1.1 2.0),)
+$(error LAYOUT_RELEASE is 1.0, 1.1 or 2.0, not $(LAYOUT_RELEASE))
+endif
+layout_slow_checks := cells clocks $(if $(filter 2.0,$(LAYOUT_RELEASE)),spares decap)
+
 .PHONY: layout-checks layout-checks-cases eco-budget-report
 
 # One session a corner, so that no figure mixes the two. The slow session also writes the cell
@@ -36,10 +45,10 @@ layout-checks:
 	@test -f $(LAYOUT_CHECK_DB) || { echo "layout-checks: $(LAYOUT_CHECK_DB) is missing" >&2; exit 1; }
 	@mkdir -p $(LAYOUT_CHECK_DIR)
 	@rm -f $(LAYOUT_CHECK_DIR)/layout_checks.slow.rpt $(LAYOUT_CHECK_DIR)/layout_checks.fast.rpt
-	$(call layout_check_session,slow,cells clocks)
+	$(call layout_check_session,slow,$(strip $(layout_slow_checks)))
 	$(call layout_check_session,fast,clocks)
 	$(PYTHON) flow/check_layout.py $(LAYOUT_CHECK_DIR)/layout_checks.slow.rpt \
-	  $(LAYOUT_CHECK_DIR)/layout_checks.fast.rpt --revision $(LAYOUT_REVISION) \
+	  $(LAYOUT_CHECK_DIR)/layout_checks.fast.rpt --revision $(LAYOUT_REVISION) --release $(LAYOUT_RELEASE) \
 	  --sdc $(LAYOUT_CHECK_SDC) $(LAYOUT_CHECK_SHIFT_SDC) > $(LAYOUT_CHECK_DIR)/layout_checks.txt; \
 	  status=$$?; cat $(LAYOUT_CHECK_DIR)/layout_checks.txt; exit $$status
 
@@ -60,6 +69,7 @@ eco-budget-report:
 
 # Bad inputs
 # Each case swaps one good report of tests/cases for a bad one and must fail on the check named.
+# The spare and decap reports are written by tests/cases/layout_spare_cases.py.
 layout_case = $(addprefix tests/cases/layout_,$(addsuffix .rpt,$(1)))
 
 define expect_layout_failure
@@ -71,6 +81,7 @@ endef
 
 LAYOUT_CHECK_CASES ?= build/layoutchecks/cases
 layout_good = good_cells good_ports good_clocks
+layout_good_20 = $(layout_good) good_spares good_decap
 
 layout-checks-cases:
 	@mkdir -p $(LAYOUT_CHECK_CASES)
@@ -98,4 +109,17 @@ layout-checks-cases:
 	$(call expect_layout_failure,unread_sdc,$(layout_good),--sdc tests/cases/layout_missing_source.sdc,clock-path slew)
 	$(call expect_layout_failure,unparsed,good_cells good_ports bad_unparsed,,report)
 	$(call expect_layout_failure,missing_section,good_cells good_ports,,report)
+	$(PYTHON) flow/check_layout.py $(call layout_case,$(layout_good_20)) --release 2.0 \
+	  > $(LAYOUT_CHECK_CASES)/good_20.txt || { cat $(LAYOUT_CHECK_CASES)/good_20.txt; exit 1; }
+	$(call expect_layout_failure,spare_count,$(layout_good) bad_spare_count good_decap,--release 2.0,spare groups)
+	$(call expect_layout_failure,spare_mix,$(layout_good) bad_spare_mix good_decap,--release 2.0,spare mix)
+	$(call expect_layout_failure,spare_flavour,$(layout_good) bad_spare_flavour good_decap,--release 2.0,spare flavour)
+	$(call expect_layout_failure,spare_ties,$(layout_good) bad_spare_ties good_decap,--release 2.0,spare ties)
+	$(call expect_layout_failure,spare_spread,$(layout_good) bad_spare_spread good_decap,--release 2.0,spare spread)
+	$(call expect_layout_failure,spare_channel,$(layout_good) bad_spare_channel good_decap,--release 2.0,spare spread)
+	$(call expect_layout_failure,decap_amount,$(layout_good) good_spares bad_decap_amount,--release 2.0,decap amount)
+	$(call expect_layout_failure,decap_share,$(layout_good) good_spares bad_decap_share,--release 2.0,decap placement)
+	$(call expect_layout_failure,decap_near,$(layout_good) good_spares bad_decap_near,--release 2.0,decap placement)
+	$(call expect_layout_failure,decap_other,$(layout_good) good_spares bad_decap_other,--release 2.0,decap placement)
+	$(call expect_layout_failure,missing_spares,$(layout_good) good_decap,--release 2.0,report)
 	@echo "layout checks: every bad case failed on its check"
