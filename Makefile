@@ -5,9 +5,22 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 FLOW_SDC := constraints/alvine_exp.flow.sdc
 
-# Release that make signoff and make handoff build: 1.1, or 1.0 as it was released
-RELEASE ?= 1.1
+# Release that the layout flow, make signoff and make handoff build: 2.0, or 1.0 and 1.1 as
+# they were released
+RELEASE ?= 2.0
 V11_DIR ?= build/v11
+V20_DIR ?= build/v20
+
+# Release 2.0 lays out release 1.1's patched RTL again, with spare cells and decap, in a folder
+# of its own. Releases 1.0 and 1.1 start from the frozen RTL's netlist in build/pnr.
+ifeq ($(RELEASE),2.0)
+PNR_DIR ?= $(V20_DIR)/base
+ECO_DIR ?= $(V20_DIR)/eco
+FLOW_NETLIST ?= $(V11_DIR)/synth/$(TOP).v
+FLOW_RTL ?= $(addprefix $(V11_DIR)/src/,$(RTL_FILES))
+FLOW_SPARES ?= 1
+LAYOUT_RELEASE ?= 2.0
+endif
 
 SYNTH_DIR := build/synth
 EQUIV_DIR := build/equiv
@@ -69,8 +82,9 @@ endif
 -include tools/sim_checks.mk
 
 # Continuous integration: the function checks of sign-off on the frozen RTL and on release
-# 1.1's patched copy, the flow through placement with its checks, equivalence of the placed
-# netlist with the RTL, and the early sign-off of the placed design. The three run side by side.
+# 1.1's patched copy, which release 2.0 ships too, the flow of release 2.0 through placement
+# with its checks, equivalence of the placed netlist with the patched RTL, and the early sign-off
+# of the placed design. The three run side by side.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 5
 SIGNOFF_CONFIG := signoff/alvine_exp.toml
@@ -87,11 +101,11 @@ ci-function:
 ci-function-v11: v11-sources
 	signoff run signoff/alvine_exp_v11.toml --only $(CI_CHECKS) --out build/signoff/ci_function_v11 -j $(CI_CORES)
 
-ci-layout: test-model
-	$(MAKE) synth
+ci-layout: test-model v11-sources
+	$(MAKE) v11-synth
 	$(MAKE) place-ci
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_place.v
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_place.def --out build/signoff/ci_early -j 4
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_place.v RTL_FILES="$(V11_RTL_FILES)" EQUIV_STAGES=$(V11_SYNTH_DIR)/stages
+	signoff run signoff/alvine_exp_v20.toml --early $(PNR_DIR)/5_place.def --out build/signoff/ci_early -j 4
 
 # Reference model's own tests
 test-model:
@@ -99,8 +113,9 @@ test-model:
 
 # Sign-off
 # Both revisions of a release are rebuilt to GDS: release 1.0's base from the netlist and its
-# I/O ECO from the base's final database, and release 1.1's from the final databases of 1.0 by
-# the stage of eco/axi_valids. The sign-off command runs every check on each, and the project's
+# I/O ECO from the base's final database, release 1.1's from the final databases of 1.0 by
+# the stage of eco/axi_valids, and release 2.0's base from the patched RTL's netlist with spare
+# cells and decap and its I/O ECO from that base. The sign-off command runs every check on each, and the project's
 # own checks run after it whatever its verdict. The target fails if any of them fails, and prints
 # each verdict. RELEASE=1.0 signs off release 1.0 as it was released. SIGNOFF_FLAGS=--record
 # renews the figures in runs/signoff.csv, which later runs are held to, and
@@ -111,7 +126,7 @@ LAYOUT_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_REVISIONS ?= $(handoff_revisions_$(RELEASE))
 ifeq ($(SIGNOFF_REVISIONS),)
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 2.0, not $(RELEASE))
 endif
 
 # Configuration and project checks of each revision. Its layout and pin sides are those of
@@ -124,6 +139,10 @@ signoff_checks_base := layout-checks scan-shift four-state
 signoff_checks_eco := layout-checks scan-shift four-state eco-check
 signoff_checks_base_v11 := layout-checks scan-shift four-state four-state-bench v11-check
 signoff_checks_eco_v11 := layout-checks scan-shift four-state v11-check
+signoff_config_base_v20 := signoff/alvine_exp_v20.toml
+signoff_config_eco_v20 := signoff/alvine_exp_eco_v20.toml
+signoff_checks_base_v20 := layout-checks scan-shift four-state four-state-bench
+signoff_checks_eco_v20 := layout-checks scan-shift four-state eco-check
 
 # Release 1.1 runs the four-state checks on the patched RTL and testbench, with the valids
 # required low from the assertion of por_n, and counts each revision's change from its start.
@@ -131,6 +150,11 @@ v11_check_arguments = FOUR_STATE_RTL="$(V11_RTL_FILES)" FOUR_STATE_PLUSARGS=+por
   FOUR_STATE_BENCH_RTL="$(V11_RTL_FILES)" FOUR_STATE_BENCH_FILES="$(V11_BENCH_FILES)"
 signoff_arguments_base_v11 = $(v11_check_arguments) V11_REVISIONS=base
 signoff_arguments_eco_v11 = $(v11_check_arguments) V11_REVISIONS=eco
+
+# Release 2.0 runs the same four-state checks, and the ECO revision's count and tree against the
+# 2.0 base
+signoff_arguments_base_v20 = $(v11_check_arguments)
+signoff_arguments_eco_v20 = $(v11_check_arguments) ECO_DIR=$(V20_DIR)/eco ECO_BASE_DIR=$(V20_DIR)/base
 
 .PHONY: signoff signoff-layouts $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
@@ -143,7 +167,11 @@ signoff: signoff-layouts
 	exit $$status
 
 signoff-layouts:
+ifeq ($(RELEASE),2.0)
+	$(MAKE) v11-synth
+else
 	$(MAKE) synth
+endif
 	$(MAKE) layout PNR_THREADS=$(LAYOUT_THREADS)
 	$(MAKE) eco PNR_THREADS=$(LAYOUT_THREADS)
 ifeq ($(RELEASE),1.1)
@@ -171,4 +199,4 @@ signoff-$(1):
 	echo "$$$$summary" | tee build/signoff_$(1).summary; \
 	exit $$$$status
 endef
-$(foreach revision,base eco base_v11 eco_v11,$(eval $(call signoff_revision,$(revision))))
+$(foreach revision,base eco base_v11 eco_v11 base_v20 eco_v20,$(eval $(call signoff_revision,$(revision))))

@@ -9,7 +9,8 @@ ECO_FUNC_SDC ?= constraints/alvine_exp_eco.func.sdc
 HANDOFF_DIR ?= build/handoff
 handoff_revisions_1.0 := base eco
 handoff_revisions_1.1 := base_v11 eco_v11
-HANDOFF_REVISIONS ?= $(handoff_revisions_$(or $(RELEASE),1.1))
+handoff_revisions_2.0 := base_v20 eco_v20
+HANDOFF_REVISIONS ?= $(handoff_revisions_$(or $(RELEASE),2.0))
 
 # Final layout, functional constraints and pin sides of each revision. All take the same scan
 # shift constraints.
@@ -25,14 +26,22 @@ handoff_pins_base_v11 = base
 handoff_layout_eco_v11 = $(V11_DIR)/eco
 handoff_func_sdc_eco_v11 = $(ECO_FUNC_SDC)
 handoff_pins_eco_v11 = eco
+handoff_layout_base_v20 = $(V20_DIR)/base
+handoff_func_sdc_base_v20 = $(FLOW_FUNC_SDC)
+handoff_pins_base_v20 = base
+handoff_spares_base_v20 = 1
+handoff_layout_eco_v20 = $(V20_DIR)/eco
+handoff_func_sdc_eco_v20 = $(ECO_FUNC_SDC)
+handoff_pins_eco_v20 = eco
+handoff_spares_eco_v20 = 1
 
-.PHONY: handoff $(addprefix handoff-,base eco base_v11 eco_v11) handoff-check-cases
+.PHONY: handoff $(addprefix handoff-,base eco base_v11 eco_v11 base_v20 eco_v20) handoff-check-cases
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # $(call handoff_session,REVISION,VIEW,CORNERS,SDC,LOG,MODE)
 handoff_session = FLOW_TREE=1 FLOW_CORNERS="$(3)" FLOW_IN=$(handoff_layout_$(1))/8_final.odb FLOW_SDC=$(4) \
-  HANDOFF_VIEW=$(2) HANDOFF_MODE=$(6) HANDOFF_DIR=$(HANDOFF_DIR)/$(1).new \
+  HANDOFF_VIEW=$(2) HANDOFF_MODE=$(6) HANDOFF_SPARES=$(or $(handoff_spares_$(1)),0) HANDOFF_DIR=$(HANDOFF_DIR)/$(1).new \
   $(call pnr_stage,$(FLOW_SCRIPTS)/handoff.tcl,$(HANDOFF_DIR)/logs/$(1)_$(5)) > /dev/null \
   || { tail -20 $(HANDOFF_DIR)/logs/$(1)_$(5); exit 1; }
 
@@ -57,7 +66,7 @@ handoff-$(1): $(handoff_layout_$(1))/8_final.odb $(handoff_layout_$(1))/8_final.
 	mv $(HANDOFF_DIR)/$(1).new $(HANDOFF_DIR)/$(1)
 	@ls -l $(HANDOFF_DIR)/$(1)
 endef
-$(foreach revision,base eco base_v11 eco_v11,$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,base eco base_v11 eco_v11 base_v20 eco_v20,$(eval $(call handoff_revision,$(revision))))
 
 # Bad inputs
 # Small hand-written layouts and pin files of tests/cases: the good pairs pass, and each bad one

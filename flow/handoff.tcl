@@ -102,4 +102,29 @@ if {$view eq "timing" && $corner eq "slow"} {
     }
   }
   close $channel
+
+  # Spare cells
+  # From release 2.0 each revision carries spare groups, which a metal-only fix takes from this
+  # list: instance, master, group, kind, place of its lower left corner and orientation.
+  if {[info exists ::env(HANDOFF_SPARES)] && $::env(HANDOFF_SPARES)} {
+    set spares {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_([0-9]+)_(\w+)$} [$inst getName] -> group kind]} {
+        lassign [$inst getLocation] x y
+        lappend spares [list $group $kind [$inst getName] [[$inst getMaster] getName] \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+      }
+    }
+    if {[llength $spares] == 0} {
+      error "no spare cell found"
+    }
+    set channel [open $out/${design}_spares.txt w]
+    puts $channel "# $design spare cells, from the final layout; inputs are tied low by the group's tie cell"
+    puts $channel [format "# %-22s %-22s %5s %-5s %10s %10s %s" instance master group kind "x um" "y um" orient]
+    foreach spare [lsort -integer -index 0 [lsort -index 1 $spares]] {
+      lassign $spare group kind name master x y orient
+      puts $channel [format "%-24s %-22s %5d %-5s %10.3f %10.3f %s" $name $master $group $kind $x $y $orient]
+    }
+    close $channel
+  }
 }
