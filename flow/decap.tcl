@@ -16,7 +16,7 @@ set decap_cells {
   DECAPx2_ASAP7_75t_L 1.15
   DECAPx1_ASAP7_75t_L 0.57
 }
-set target_pf 184.0
+set target_pf 186.0
 set near_distance 5.4
 set near_share 0.75
 set spread_share_limit 0.75
@@ -138,8 +138,9 @@ proc is_near {gap} {
 }
 
 # Filling
-# A stretch takes decap from its west end, largest cells first, up to its share of the sites, so
-# that the rest stays one free stretch for later buffers.
+# A stretch takes decap in its middle, largest cells first, up to its share of the sites. The
+# sites left free are split between its two ends, so that the cells on either side can be sized
+# up or get a buffer beside them without taking decap out.
 set cell_sites {}
 foreach {name capacitance_ff} $decap_cells {
   lappend cell_sites [expr {[[[ord::get_db] findMaster $name] getWidth] / $site_width}]
@@ -176,8 +177,13 @@ set added_area 0.0
 proc fill_gap {gap share} {
   global block added added_pf added_area dbu
   lassign $gap x0 x1 y orient
-  set x $x0
-  foreach cell [gap_cells $gap $share] {
+  set cells [gap_cells $gap $share]
+  set used 0
+  foreach cell $cells {
+    incr used [[[ord::get_db] findMaster [lindex $cell 0]] getWidth]
+  }
+  set x [expr {$x0 + (($x1 - $x0 - $used) / $site_width / 2) * $site_width}]
+  foreach cell $cells {
     lassign $cell name capacitance_ff
     set master [[ord::get_db] findMaster $name]
     set inst [odb::dbInst_create $block $master "decap_$added"]
