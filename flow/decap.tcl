@@ -175,7 +175,7 @@ set added 0
 set added_pf 0.0
 set added_area 0.0
 proc fill_gap {gap share} {
-  global block added added_pf added_area dbu
+  global block added added_pf added_area dbu site_width
   lassign $gap x0 x1 y orient
   set cells [gap_cells $gap $share]
   set used 0
