@@ -107,13 +107,14 @@ def spares_text(cells, rows, note, channel_rows=CHANNEL_ROWS):
 
 # Decap of the release 2.0 base layout, as flow/check_layout.tcl wrote it
 DECAP = {
-    "masters": {"DECAPx1": (6648, 216), "DECAPx2": (9931, 324), "DECAPx4": (4542, 540),
-                "DECAPx6": (6271, 756), "DECAPx10": (25532, 1188)},
+    "masters": {"DECAPx1": (5952, 216), "DECAPx2": (10361, 324), "DECAPx4": (4848, 540),
+                "DECAPx6": (6209, 756), "DECAPx10": (25750, 1188)},
     "first": (375, 835, 2),
-    "stretches": {"near": (22953, 628992, 431096), "other": (7616, 510880, 350000), "short": (8961, 16760, 0)},
+    "stretches": {"near": (22953, 628992, 431096), "other": (7616, 510880, 356784), "short": (8961, 16760, 0)},
     "largest": (54, 72, 107136, 111024, 1080),
-    "channels": 12971,
+    "channels": 13056,
 }
+
 
 def decap_text(decap, note):
     lines = [NOTE, note, "begin decap", "units 1000", f"site {SITE[0]} {SITE[1]}"]
@@ -164,7 +165,7 @@ def decap_cases():
     decap["masters"]["DECAPx10"] = (count - removed, width)
     count, sites, filled = decap["stretches"]["other"]
     decap["stretches"]["other"] = (count, sites, filled - removed * width // SITE[0])
-    cases["bad_decap_amount"] = (decap, "# 4,500 DECAPx10 fewer than the good case, 159.86 pF")
+    cases["bad_decap_amount"] = (decap, "# 4,500 DECAPx10 fewer than the good case, 161.61 pF")
 
     decap = copy.deepcopy(DECAP)
     decap["largest"] = (17, 22, 54324, 55512, 183060)
