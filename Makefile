@@ -107,6 +107,14 @@ ci-layout: test-model v11-sources
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_place.v RTL_FILES="$(V11_RTL_FILES)" EQUIV_STAGES=$(V11_SYNTH_DIR)/stages
 	signoff run signoff/alvine_exp_v20.toml --early $(PNR_DIR)/5_place.def --out build/signoff/ci_early -j 4
 
+# Equivalence of both 2.0 final netlists with the patched RTL
+.PHONY: v20-equiv
+v20-equiv: v11-synth
+	for revision in base eco; do \
+	  $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(V20_DIR)/$$revision/8_final.v RTL_FILES="$(V11_RTL_FILES)" \
+	    EQUIV_STAGES=$(V11_SYNTH_DIR)/stages EQUIV_DIR=$(V20_DIR)/equiv_$$revision || exit 1; \
+	done
+
 # Reference model's own tests
 test-model:
 	python3 tests/test_model.py
