@@ -13,7 +13,13 @@ the 3% count through it. Rows 27 to 34 come from the review of the release 1.1 p
 (section Release 1.1 of the specification), which worked each reset alone and
 together, scan shift with the resets held and the new paths' timing at SS and FF in
 both revisions through it, and rows 35 to 39 from the review of release 1.0 itself.
-Runs named V are release 1.1's: V1 the base revision and V2 the ECO revision. Runs named R belong to the base revision, runs named E to
+Rows 40 to 49 come from the review of the release 2.0 plan (section Spare cells and
+decoupling of the specification), which worked the room left after the decap, routing
+over decap and spares in the compaction region and the ring channels, the utilization,
+the tie cells, the spare flops in the tree and the ECO's frozen tree, the ECO's count
+where its cells meet decap, a later metal-only fix, and the decap and pitch
+derivations through it. Runs named V are release 1.1's: V1 the base revision and V2
+the ECO revision; runs named W are release 2.0's, W1 the base and W2 the ECO revision. Runs named R belong to the base revision, runs named E to
 the ECO revision. Both revisions share the RTL and the testbenches, and the sign-off
 of each runs every bench run, so rows 1 to 18 are covered in both; a row on the layout
 names a run of each.
@@ -415,3 +421,82 @@ says so.
        configurations.
      - the 1.0 layouts rebuilt after the change are bit-identical to the release's (DEF,
        netlists, SPEF, timing reports, hand-off views; the GDS apart from its dates)
+   * - 40
+     - The ring channels hold no spare group, so a site at a channel's mid-height is up to
+       54 um from the nearest spare of each kind, and a one-gate fix there needs about
+       100 um of wire and costs 115 to 150 ps at SS, against about 100 ps on the worst path.
+     - moderate
+     - The channels stay clear of spares, as the floorplan keeps them for the channel
+       registers and hold buffers. The layout checks hold channel sites to 55 um and the
+       rest to 30 um, and the specification gives the channel registers' own slack: on the
+       2.0 base their worst setup slack is 237 ps at SS, so a fix reached from a channel's
+       end fits.
+     - ``make layout-checks`` on W1 and W2 (spare spread, both figures); bad case
+       ``spare_channel`` of ``make layout-checks-cases``
+   * - 41
+     - The pitch was derived for 40 um of fix wire, while the spread check allows 30 um a
+       leg, 60 um in all, which costs 82 to 92 ps at SS.
+     - minor
+     - The specification gives both: about 60 to 70 ps for a fix within one pitch, which is
+       every site away from the core's edges, and about 90 ps at the checks' bound.
+     - ``make layout-checks`` on W1 and W2 (spare spread, farthest site per kind)
+   * - 42
+     - The decap target was missed (184.0 pF placed for 185.5 pF needed), and the amount
+       leans on the 150 ps window: 110 ps would ask for 202 pF.
+     - moderate
+     - The target is 186 pF, and the fill finds the least even share that reaches it. The
+       specification states the window's range and that the idle cells' own capacitance,
+       not counted, covers it.
+     - ``make layout-checks`` on W1 and W2 (decap amount); bad case ``decap_amount``
+   * - 43
+     - Decap goes in after global routing and takes room in the two places kept for
+       routing, the compaction region and the ring channels, whose overflow was judged
+       without it.
+     - moderate
+     - Decap goes in before detailed routing, which routes around it, and the router's
+       result on the layout with decap is the judge. The decap takes M1 only.
+     - W1 and W2: detailed routing with 0 violations and sign-off's routing and DRC checks
+       on the layouts with decap
+   * - 44
+     - Decap filled each stretch from its west end, so the free quarter lay away from the
+       cell at that end, and sizing that cell up in place would take decap out.
+     - moderate
+     - The decap stands in the middle of each stretch, with the free sites split between
+       its two ends.
+     - W1 and W2: the I/O ECO resized cells in place and displaced no decap (``make
+       eco-check``: displaced 0)
+   * - 45
+     - The count rule read as if the ECO moved decap and port registers, and named the
+       sign-off command's count while our own leaves taps and decap out.
+     - minor
+     - The specification says that decap is fixed and the ECO's cells go to free sites,
+       that our count would charge displaced decap, and that both counts are reported.
+     - ``make eco-check`` on W2 (both counts in the run record); bad case
+       ``displaced_decap`` of ``make eco-check-cases``
+   * - 46
+     - A later metal-only fix that rewires spares adds, moves and removes nothing, so every
+       count reads 0 changed instances.
+     - minor
+     - Not mended in 2.0: a rewired spare keeps its place, master and clock pin, so the
+       frozen placement and clock tree stay whole, and the count of rewired spares is left
+       to the fix's own stage, which will report it beside the other counts.
+     - none yet; listed as open in the README
+   * - 47
+     - Each tie cell drives 18 pins, not 17 as written.
+     - minor
+     - Corrected; the layout checks bound the fanout at 20 and the distance at 10 um.
+     - ``make layout-checks`` on W1 and W2 (spare ties: 18 pins, 3.7 um); bad case
+       ``spare_ties``
+   * - 48
+     - The specification said decap was out of the utilization "like the taps", while the
+       taps count.
+     - minor
+     - Corrected: the utilization counts cells, taps and macros; decap and fill stay out.
+     - ``make layout-checks`` (utilization) and the floorplan check of CI
+   * - 49
+     - The spare gates' faults cannot be seen by scan, and the chain length in the
+       specification was stale.
+     - minor
+     - Listed in the specification (800 gates with tied inputs and open outputs); chains
+       hold 1,184 or 1,185 flops.
+     - ``make scan-shift`` on W1 and W2 (every chain shifts, spare flops included)

@@ -163,12 +163,42 @@ timing views                    the same arcs; the clock-to-output arcs of ``axi
 power, IR drop                  within the figures of 1.0 (four small cells)
 =============================== ==============================================================
 
+Release 2.0 at the boundary
+---------------------------
+
+Release 2.0 lays both revisions out again from release 1.1's logic, with spare cell
+groups and decap (see the specification, section Spare cells and decoupling). Nothing
+at the pins changes, and the logic and its timing at the ports are release 1.1's; the
+layout inside is new:
+
+=============================== ==============================================================
+item                            release 2.0 against 1.1
+=============================== ==============================================================
+outline, pins, pin order, LEF   the same outline, pin places, layers and order in both
+                                revisions; the LEF's obstructions are the new layout's
+budgets                         unchanged
+function at the ports           release 1.1's, from the same patched RTL
+clock tree, insertion delays    a new tree, built with the spare flops as leaves; its
+                                insertion and spread are held to the same limits (see the
+                                runs W1 and W2)
+timing views                    the same arcs, with the new layout's delays
+power, IR drop                  the spares add their leakage and the spare flops' clock pins;
+                                the decap is in the GDS and the power netlist, not in the
+                                netlist or the timing views, and the kit's Liberty has no
+                                decap cell, so power figures leave it out
+=============================== ==============================================================
+
+A later fix of this block will use the spares, in the metal layers only, so that the
+top's base layers stay as they are. The list of spare cells below names each one.
+
 Views
 -----
 
-``make handoff`` writes the views of each routed revision of release 1.1 into
-``build/handoff/base_v11`` and ``build/handoff/eco_v11``, and ``make handoff RELEASE=1.0``
-those of release 1.0 into ``build/handoff/base`` and ``build/handoff/eco``:
+``make handoff`` writes the views of each routed revision of release 2.0 into
+``build/handoff/base_v20`` and ``build/handoff/eco_v20``. ``make handoff RELEASE=1.1``
+writes those of release 1.1 into ``build/handoff/base_v11`` and ``build/handoff/eco_v11``,
+and ``make handoff RELEASE=1.0`` those of release 1.0 into ``build/handoff/base`` and
+``build/handoff/eco``:
 
 =========================== ==========================================================
 file                        content
@@ -185,6 +215,9 @@ file                        content
 ``alvine_exp_shift.sdc``    the scan shift constraints
 ``alvine_exp_pins.txt``     pin order by edge: order along the edge, pin, direction,
                             layer and position
+``alvine_exp_spares.txt``   from release 2.0: each spare cell's instance, master, group,
+                            kind and the place of its lower left corner with its
+                            orientation, for a metal-only fix's script
 =========================== ==========================================================
 
 The pin order file is written from the final database and compared by a check with

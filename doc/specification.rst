@@ -382,7 +382,11 @@ base's instances may be added or moved, and the netlist stays equivalent to the 
 RTL, so only sizing, buffering and moving cells are allowed. We count added and moved
 instances against the base's instances without fillers, as the sign-off command's
 frozen check counts them; a cell whose size changes in place is counted apart and not
-against the 3%.
+against the 3%. From release 2.0 the base holds decap and spare cells (see Spare cells
+and decoupling). Our own count then leaves fill, taps and decap out of the base's
+instances, and counts every decap or spare cell that the ECO adds, moves or takes out
+among the changed ones, so a port register that lands on decap is counted with the
+decap it displaces.
 
 We lay out the base so that the ECO has little to do. The layout flow times the
 ``rf_`` inputs and the ``axi_`` outputs at the ECO's 500 ps already, while sign-off of
@@ -493,6 +497,142 @@ Two faults of the new logic cannot be seen by scan: the gates' ``drain_rst_n`` i
 stuck at 1, because shift and capture hold ``por_n`` inactive and the synchronizer is
 off the chains. The testbench covers them in simulation.
 
+Spare cells and decoupling
+--------------------------
+
+From release 2.0 both revisions carry spare cell groups and decap cells. The spares let
+a late fix be made in the metal layers alone, so that every base-layer shape stays as it
+is, and the next late change of the block will be made that way on the 2.0 databases.
+The decap holds charge on the rails beside the logic that switches at every ``clk``
+edge, which the static IR analysis does not see.
+
+Spare groups. A metal-only fix in this block is most likely one of the kind that the
+1.1 release needed: a gate on a valid or a ready, an inverted control, a select between
+two values, a register or a counter bit, or a buffer for a long new wire. One group
+holds one cell for each, and a second inverter, because an inverter also completes
+the NAND and NOR to an AND or OR of inverted inputs and the AO22 to a 2:1 multiplexer:
+
+======== ===================== =============================================
+kind     cell                  typical use
+======== ===================== =============================================
+and2     ``AND2x2``            gate a valid or a ready
+or2      ``OR2x2``             merge two requests or two resets
+nand2    ``NAND2x1``           gate with inversion, or an AND with ``inv1``
+nor2     ``NOR2x1``            gate with inversion, or an OR with ``inv1``
+inv0     ``INVx2``             invert a control
+inv1     ``INVx2``             second inversion, select of the multiplexer
+ao22     ``AO22x1``            2:1 select with ``inv0`` or ``inv1``
+xor2     ``XOR2x1``            counter bit, with the flop
+flop     ``SDFHx1``            register or counter bit
+buf      ``BUFx4``             repeater for a long new wire
+tie      ``TIELOx1``           holds every input of the group low
+======== ===================== =============================================
+
+Every spare is LVT, the flavour of the rest of the logic. No spare is SLVT, because the
+SLVT share is held for paths that need it and a spare that leaks most while it waits is
+the wrong trade. One tie cell per group holds every data input of the group low, 18
+pins within the group's 4.75 um (the flop's clock, scan enable and scan input are not
+tied), and every output is left open. A fix cuts the input it
+needs away from the tie and the rest stay tied.
+
+The spare flop is a scan flop on ``clk``. Its clock pin is on the ``clk`` tree from the
+start, so the tree builder balances it as one more leaf. A flop whose clock pin a later
+fix had to join to the tree would change the load of a frozen clock net, and with it
+the arrival at every register on that leaf, which a metal-only fix must not do. The
+flop has no reset, as no scan flop of the kit has one: a fix that needs a reset builds
+it in front of D with the group's AND2 and a synchronized reset, as the logic does
+everywhere (see Resets). The flop is stitched into the scan chains by location like
+every other ``clk`` flop, so a fix that uses it keeps full scan. The ``hclk`` domain
+has no spare flop: the register slave's 59 flops sit in one corner, and a fix there
+that needs a register is not a metal-only fix.
+
+Number and spacing. The groups stand on a square grid over the core, 19.44 um (72
+rows) apart. A grid point takes the nearest free stretch of a row within half a pitch,
+and is dropped where none is free, inside the macros, their halos and the ring
+channels. The channels are kept clear, because their rows hold the channel registers
+and the SRAMs' hold buffers. On the 2.0 floorplan that gives 80 groups of 11 cells,
+880 cells or 103 um2: 1.4% of the standard cells and 0.9% of their area. Anywhere in
+the logic a cell of each kind is then within about one pitch, measured along the
+wires, and the layout checks hold the farthest row site from a spare of each kind to
+30 um. In the ring channels, which the groups keep out of, a site can be up to 54 um
+from the nearest group at a channel's end, and the checks allow 55 um there. The
+channel registers' paths have room for that: on the 2.0 base the worst setup slack
+into or out of a channel register is 237 ps at SS, against about 150 ps for a one-gate
+fix with 100 um of wire.
+
+The pitch comes from the wire that a fix can afford. A fix with one spare cell adds a
+wire from the old net to the spare and one from the spare to the load, together at
+most about two pitches, 40 um. On the platform's average signal wire (32.3 ohm and
+0.173 fF a micron) that is 6.9 fF. A ``NAND2x1`` at SS adds about 5 ps for each fF it
+drives, so the load costs it about 35 ps, the wire's own resistance 4.5 ps more, and
+with the gate's own 20 to 30 ps a fix with one gate adds about 60 to 70 ps at SS; the
+``AND2x2``, ``OR2x2`` and ``BUFx4`` drive two to three times harder. The worst setup
+path of the released layouts has about 100 ps, and most have far more, so a fix of
+that size fits the 1 ns cycle on almost every path. At the checks' bound of 30 um,
+which only sites at the core's edges reach, the wires come to 60 um and the fix to
+about 90 ps. Half the pitch would quadruple the
+count to about 5% of the cells for a gain of about 25 ps; twice the pitch would leave a
+quarter of the groups and add about 50 ps to every fix.
+
+What the spares count in. The spares are standard cells, so they count in the
+utilization (0.2 points) and the sign-off command's placed cells, and the layout
+checks measure them apart. They are not in the synthesized netlist or its cell count,
+and not among the hold buffers. They stay out of the equivalence with the RTL on their
+own: every spare input is constant, every gate output open, and the flop's output
+reaches only the next flop's scan input, which the proof holds unused (``scan_en`` at 0).
+The chains stay balanced, because the stitch cuts the ``clk`` flops into 15 runs of
+equal count after the spares are placed: 1,184 or 1,185 flops a chain.
+
+Decap amount. At the main testbench's sustained workload the logic draws 20.6 mW at
+TT (sign-off's power run of release 1.1's base, run V1, with the SRAMs apart, since
+they carry their own), 29.4 pC a cycle at 0.7 V. The grid, fed from the top's bumps
+over the block, delivers the average current. What it cannot follow is the burst at
+each ``clk`` edge: the clock tree (4.16 mW), the clock gates (0.40 mW) and the
+registers' own clocking (7.62 mW) switch within about 150 ps, the tree's 48 ps of
+spread at SS and the flops' clock-to-output, and draw 17.4 pC then. Over those 150 ps
+the average current brings 4.4 pC, so 13.0 pC must come from capacitance beside the
+cells. We allow that burst a droop of 70 mV, 10% of the 0.7 V supply, which is the
+usual budget for dynamic drop and sits beside the static limit of 2% per rail. That
+asks for 186 pF. The figure leans on the window: at 110 ps (the spread and a typical
+clock-to-output alone) it would be 202 pF, and at 200 ps 165 pF. The idle cells' own
+capacitance between the rails helps too, but it is not counted, so the window's
+uncertainty is covered by capacitance that we leave out rather than by more decap.
+
+The capacitance of each decap cell between the rails was simulated from the kit's
+transistor netlists at TT (``flow/decap_capacitance.py``): 5.42 fF for ``DECAPx10``
+(16.9 fF/um2), 3.28 for ``x6``, 2.22 for ``x4``, 1.15 for ``x2`` and 0.57 for ``x1``,
+in LVT. 186 pF is then about 11,500 um2 of decap, 67% of the 17,050 um2 of free row
+sites. The decap is LVT like the logic. Its leakage by the same models is about 0.8 uW at TT
+for the whole block, a thousandth of the logic's leakage. The kit's Liberty holds no
+decap cell, so the power figures of sign-off leave the decap out, and the record of the
+2.0 runs adds this figure to them.
+
+Decap placement. The flow puts the decap in after global routing and before detailed
+routing, so the router routes around it, and fill closes the rest after routing. It
+takes the free stretches of each row and puts the decap in the middle of each,
+largest cells first. Stretches within 5.4 um of a driver of the clock tree of ``BUFx12f`` or
+larger, of a port register or of a burst RAM come first and take up to 75% of their
+sites, because those are the places that switch hardest at the edge. Every other
+stretch then takes the same share, the least that reaches the amount, at most 75%. A
+quarter of every stretch stays free, split between its two ends, so that the cells on
+either side can be sized up, and the ECO's buffers find room beside their drivers,
+without taking decap out. On the 2.0 base (run W1) that is 53,120 decap cells holding 186.0 pF in
+11,487 um2, 69% of the sites near the first places and 70% elsewhere.
+
+What the decap counts in. Decap is physical only, like fill: it is not in the
+utilization (which counts the cells, the taps and the macros), the netlist or the cell
+counts, and it is in the power netlist and the GDS. The I/O ECO keeps it where it is:
+its cells are fixed, and the ECO's legalizer puts new and resized cells in free sites
+only. Our own count of the ECO would still charge any decap or spare that an ECO took
+out (displaced), and its 3% is a share of the base's instances without fill, taps and
+decap. The sign-off command counts the ECO its own way, over its placed cells, and
+both figures are reported.
+
+Scan and spares. The spare gates' faults cannot be tested: their inputs are tied and
+their outputs open, so none of the 800 gates' stuck-at faults is observable, and the
+spare flops' D inputs are held low. These are the only untestable faults that the
+spares add; the flops shift with their chains.
+
 Clocking and scan
 -----------------
 
@@ -565,7 +705,8 @@ data) or have no reset at all (pipeline data). Both take ``scan_en`` as the test
 enable.
 
 Full scan uses 16 chains, stitched by location after global placement. Chain 15 holds
-the ``hclk`` flops and chains 0 to 14 the ``clk`` flops, about 1,150 each. Reset
+the ``hclk`` flops and chains 0 to 14 the ``clk`` flops, 1,184 or 1,185 each from
+release 2.0 on, the spare flops among them. Reset
 synchronizers and the first stage of every synchronizer stay off the chains. In scan
 shift both clocks run at 5 ns, and case analysis holds ``scan_en`` at 1 and every
 reset inactive.
