@@ -190,6 +190,11 @@ $(PNR_DIR)/alvine_exp_placed.png: $(PNR_DIR)/5_place.image.sha256
 	FLOW_DEF=$(PNR_DIR)/5_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(FLOW_SCRIPTS)/image.tcl > $(PNR_DIR)/image.log 2>&1
 
+# Picture of the spare groups and the decap, before routing
+$(PNR_DIR)/alvine_exp_spares.png: $(PNR_DIR)/7_decap.image.sha256
+	FLOW_DEF=$(PNR_DIR)/7_decap.def FLOW_IMAGE=$@ FLOW_SPARES_IMAGE=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(FLOW_SCRIPTS)/image.tcl > $(PNR_DIR)/image_spares.log 2>&1
+
 # Floorplan and scan targets on the placed design
 $(PNR_DIR)/5_place.check.rpt: $(PNR_DIR)/5_place.check.sha256
 	python3 $(FLOW_SCRIPTS)/check_floorplan.py $(PNR_DIR)/5_place.def > $@; \

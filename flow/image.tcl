@@ -25,5 +25,10 @@ gui::show {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
   }
+  # Spare groups in the first highlight colour and decap in the second
+  if {[info exists ::env(FLOW_SPARES_IMAGE)]} {
+    select -type Inst -name "spare_*" -highlight 0
+    select -type Inst -name "decap_*" -highlight 1
+  }
   save_image -width 1600 $::env(FLOW_IMAGE)
 } false
