@@ -48,6 +48,23 @@ alvine_exp_eco_v11,setup_slack_ns,0.073893
 alvine_exp_eco_v11,synth_cells,51528
 alvine_exp_eco_v11,timed_endpoints,77013
 alvine_exp_eco_v11,wire_length_um,838645
+alvine_exp_eco_v20,bench_packer_lanes,16
+alvine_exp_eco_v20,bench_param_export_cycles,16
+alvine_exp_eco_v20,cell_area_um2,11287.2
+alvine_exp_eco_v20,core_area_um2,50464.2
+alvine_exp_eco_v20,die_area_um2,51459.7
+alvine_exp_eco_v20,eco_changed_pct,0.00633884
+alvine_exp_eco_v20,excepted_endpoints,310
+alvine_exp_eco_v20,exceptions,12
+alvine_exp_eco_v20,hold_slack_ns,0.005794
+alvine_exp_eco_v20,max_delays_ns,6.8
+alvine_exp_eco_v20,param_export_rate,1
+alvine_exp_eco_v20,period_ns,1
+alvine_exp_eco_v20,power_mw,91.6207
+alvine_exp_eco_v20,setup_slack_ns,0.038917
+alvine_exp_eco_v20,synth_cells,51528
+alvine_exp_eco_v20,timed_endpoints,77173
+alvine_exp_eco_v20,wire_length_um,828230
 alvine_exp_v11,bench_packer_lanes,16
 alvine_exp_v11,bench_param_export_cycles,16
 alvine_exp_v11,cell_area_um2,11084.9
@@ -64,3 +81,19 @@ alvine_exp_v11,setup_slack_ns,0.102854
 alvine_exp_v11,synth_cells,51528
 alvine_exp_v11,timed_endpoints,77013
 alvine_exp_v11,wire_length_um,806376
+alvine_exp_v20,bench_packer_lanes,16
+alvine_exp_v20,bench_param_export_cycles,16
+alvine_exp_v20,cell_area_um2,11286.9
+alvine_exp_v20,core_area_um2,50464.2
+alvine_exp_v20,die_area_um2,51459.7
+alvine_exp_v20,excepted_endpoints,310
+alvine_exp_v20,exceptions,12
+alvine_exp_v20,hold_slack_ns,0.005794
+alvine_exp_v20,max_delays_ns,6.8
+alvine_exp_v20,param_export_rate,1
+alvine_exp_v20,period_ns,1
+alvine_exp_v20,power_mw,91.5978
+alvine_exp_v20,setup_slack_ns,0.038917
+alvine_exp_v20,synth_cells,51528
+alvine_exp_v20,timed_endpoints,77173
+alvine_exp_v20,wire_length_um,796692
