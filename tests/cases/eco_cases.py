@@ -6,9 +6,9 @@ rule. Run it again after a change here and commit the DEF files with it.
 """
 
 import copy
-import os
 
-HERE = os.path.dirname(os.path.abspath(__file__))
+from case_files import write_cases
+
 DIE = (0, 0, 20000, 12000)
 
 BASE = {
@@ -206,10 +206,7 @@ def main():
     # A component statement that never ends cannot be read, so the check fails
     broken = def_text(good_eco()).replace("N ;\n    - g_1 ", "N\n    - g_1 ", 1)
     files["eco_unreadable.def"] = broken
-    for name, text in files.items():
-        with open(os.path.join(HERE, name), "w") as channel:
-            channel.write(text)
-    print(f"wrote {len(files)} cases to {HERE}")
+    write_cases(files)
 
 
 if __name__ == "__main__":
