@@ -123,9 +123,10 @@ test-model:
 # Both revisions of a release are rebuilt to GDS: release 1.0's base from the netlist and its
 # I/O ECO from the base's final database, release 1.1's from the final databases of 1.0 by
 # the stage of eco/axi_valids, and release 2.0's base from the patched RTL's netlist with spare
-# cells and decap and its I/O ECO from that base. The sign-off command runs every check on each, and the project's
-# own checks run after it whatever its verdict. The target fails if any of them fails, and prints
-# each verdict. RELEASE=1.0 signs off release 1.0 as it was released. SIGNOFF_FLAGS=--record
+# cells and decap and its I/O ECO from that base. The sign-off command runs every check on
+# each, and the project's own checks run after it whatever its verdict. The target fails if any
+# of them fails, and prints each verdict. RELEASE=1.0 and RELEASE=1.1 sign off those releases as
+# they were released. SIGNOFF_FLAGS=--record
 # renews the figures in runs/signoff.csv, which later runs are held to, and
 # SIGNOFF_FLAGS=--release applies the release bars; the sign-off command takes the two in separate
 # runs.
