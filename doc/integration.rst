@@ -175,7 +175,8 @@ layout inside is new:
 item                            release 2.0 against 1.1
 =============================== ==============================================================
 outline, pins, pin order, LEF   the same outline, pin places, layers and order in both
-                                revisions; the LEF's obstructions are the new layout's
+                                revisions (the pin order files are byte-identical to
+                                1.1's); the LEF's obstructions are the new layout's
 budgets                         unchanged
 function at the ports           release 1.1's, from the same patched RTL
 clock tree, insertion delays    a new tree, built with the spare flops as leaves; its

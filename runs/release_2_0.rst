@@ -79,12 +79,43 @@ kit's Liberty has no decap cell. The decap changed nothing the router saw: W0, w
 its decap at the west end of each stretch, and W1 have the same slack, power and wire
 length to the micron.
 
+Every one of the 880 spare cells has the same master, place and orientation in the
+final DEF as where the spare stage put it. The sign-off command took neither the
+spares nor the decap for a fault: on W0 its structure, equivalence, RTL, crossing, DRC
+and LVS checks passed with no entry for them.
+
 The I/O ECO on the 2.0 base added no cell, moved 4 and resized 155 in place (4 of the
 1,893 that 3% of the base's 63,115 instances without fill, taps and decap allows; the
 sign-off command's count is 0.006%). It displaced no decap, since the decap now leaves
 room at both ends of each stretch; on W0, with the room at one end, it moved 8. Its
 worst setup path is the base's, inside the block; the AXI4 nets' 75 to 180 um of new
 wire add 31,500 um to the wire length.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit 3e20c97 with
+an empty build folder, 8 threads, in 1 h 48 min. It synthesized the patched RTL,
+rebuilt W1 and W2 byte-identical (DEF, netlists, SPEF; the GDS apart from its dates),
+and ran every check of both configurations under the release bars, every figure held
+to runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS alvine_exp_v20: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS alvine_exp_eco_v20: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make signoff, release 2.0:
+   base_v20: signoff run pass, layout-checks pass, scan-shift pass, four-state pass, four-state-bench pass
+   eco_v20: signoff run pass, layout-checks pass, scan-shift pass, four-state pass, eco-check pass
+
+Lines of the base's report: static drop ``0.73743 % (at most 2), 5.16 mV at
+u_coalesce/u_burst_ram1.u_sram`` on VDD and ``0.74714 %`` on VSS; the DRC deck ran on 107
+of the die's 532 windows with no violation outside the rules that stock blocks break;
+mutants 27 of 30 and 20 of 20 in control logic; lines 99.8% and branches 99.8%. The
+ECO revision's port skew is 22.5 ps and the sign-off command's change count 0.006%.
+``make handoff`` on the same checkout wrote both 2.0 revisions' views; the pin checks
+passed (``PASS pins base: 1618 pins``, ``PASS pins eco: 1618 pins``), each pin order file
+is byte-identical to release 1.1's, and each spare list names 880 cells.
 
 What failed on the way
 ----------------------
