@@ -362,8 +362,10 @@ offset name         access   domain reset           fields
 0x08   STATUS       RO       clk    0               [0] BUSY: an export is open;
                                                     [13:8] OPEN: open exports, 0 to 32
 0x0C   ERR          RW1C     clk    0               [0] DESC, [1] LAST, [2] AXI, [3] CREDIT
-0x10   ERR_WAVE     RO       clk    0               [5:0] wave of the latest DESC, LAST or AXI
-                                                    error
+0x10   ERR_WAVE     RO       clk    0               [5:0] WAVE: wave of the first DESC, LAST
+                                                    or AXI error since those ERR bits were
+                                                    all clear; [15:14] KIND: that error,
+                                                    1 DESC, 2 LAST, 3 AXI
 0x14   PARAM_FREE   RO       clk    2048            [11:0] free parameter entries
 0x18   POS_FREE     RO       clk    512             [9:0] free position entries
 0x1C   DONE_COUNT   RO       clk    0               [31:0] exports reported since reset,
@@ -379,7 +381,22 @@ Order and collisions at the registers:
   accepted always completes.
 * A write of 1 to an ``ERR`` bit in the same cycle as a new error of that bit leaves the
   bit set.
+* ``ERR_WAVE`` loads at the edge of a DESC, LAST or AXI error if no DESC, LAST or AXI
+  bit of ``ERR`` stays set through that edge, and holds otherwise. A bit stays set when
+  it was set and the same cycle does not write 1 to it. So a write that clears every
+  set bit in the cycle of a new error lets the new error load ``ERR_WAVE``, rather
+  than leave ``ERR`` set beside the wave of an error that was cleared. ``CREDIT``
+  neither loads nor blocks ``ERR_WAVE``.
+* When several errors arrive in one cycle, KIND names the first of DESC, LAST and AXI
+  in that order. WAVE is then the wave of the export at the input for DESC or LAST,
+  and that of the memory export whose burst was answered with an error for AXI alone.
+* Clearing ``ERR`` leaves ``ERR_WAVE`` as it is until the next error loads it. A core
+  reset clears both fields.
 * A read returns a value that the register held at one core edge during the access.
+
+Up to release 2.0, ``ERR_WAVE`` held the wave of the latest DESC, LAST or AXI error and
+bits [15:14] read 0. Release 2.1 keeps the first error and adds KIND (see the
+specification, section Release 2.1: first error in ERR_WAVE).
 
 Scan
 ----

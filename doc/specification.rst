@@ -633,6 +633,156 @@ their outputs open, so none of the 800 gates' stuck-at faults is observable, and
 spare flops' D inputs are held low. These are the only untestable faults that the
 spares add; the flops shift with their chains.
 
+From release 2.1, 21 gates and 2 flops of groups 66 to 69 are in use (see section
+Release 2.1: first error in ERR_WAVE). What this section says of tied inputs, open
+outputs and untestable faults holds for the other 857 spares.
+
+Release 2.1: first error in ERR_WAVE
+-------------------------------------
+
+Errors tend to come in runs: a stream of bad descriptors, or an L2 that answers every
+burst with SLVERR. Up to release 2.0 ``ERR_WAVE`` takes the wave of every DESC, LAST or
+AXI error, so a driver that reads it after seeing ``ERR`` set finds a later wave than
+the one that started the run. Release 2.1 keeps the first error and says which kind it
+was, in bits that read 0 before (see the interface's section Registers). Nothing else
+changes at the ports or in the registers, and no pin moves.
+
+The rule. ``ERR_WAVE`` loads at a DESC, LAST or AXI error when none of those three
+``ERR`` bits stays set through the same edge:
+
+.. code-block:: text
+
+   stays = err[2:0] & ~(err_write ? hold_data[2:0] : 0)
+   load  = (ev_desc_err | ev_last_err | ev_axi_err) & (stays == 0)
+
+Taking the clear of the same cycle into ``stays`` is what keeps ``ERR`` from showing a new
+error beside the wave of a cleared one. The cases where events meet:
+
+=============================================== =============================================
+case                                            outcome
+=============================================== =============================================
+DESC, LAST or AXI bits all clear, new error     WAVE and KIND load
+a bit set and not cleared, new error            both hold the first error
+write of 1s clearing every set bit, new error   the new error loads, its bit is set
+in the same cycle
+write clearing some set bits, new error         both hold while any DESC, LAST or AXI bit
+                                                stays
+DESC and LAST in one cycle                      KIND 1 (DESC), the input export's wave
+LAST and AXI in one cycle                       KIND 2 (LAST), the input export's wave
+DESC or LAST with AXI in one cycle              the input's error wins, as the wave did
+                                                before
+CREDIT set, or a CREDIT error                   no effect on ``ERR_WAVE``
+write of 1s to ``ERR``, no error                ``ERR_WAVE`` keeps its value
+core reset                                      ``ERR``, WAVE and KIND clear
+=============================================== =============================================
+
+KIND sits in bits [15:14] rather than next to WAVE. The read path of bits 7 to 12
+reaches the response holding register over M5 in the 2.0 layouts, and a fix there would
+have to route that net again above M4. Bits 14 and 15 read only ``DONE_COUNT`` today,
+through one AND gate each, on M2 and M3.
+
+The change is ``eco/err_first/rtl.patch`` and the testbench's ``eco/err_first/tb.patch``,
+applied by make after release 1.1's patches to a copy in the build folder. The frozen
+RTL stays as it is, and the patched copy is synthesized only as the reference for
+equivalence.
+
+The fix as gates. The fix is made on the 2.0 final netlists, which hold every net it needs:
+the three event flops' outputs, the ``err`` and ``hold_data`` flops and their inverted
+copies, the decoded ``err_write``, the core reset as seen by the ``err`` flops, the
+``INDEX_WAVE`` decode and the read terms of bits 14 and 15. The six ``err_wave`` flops
+load through one AO332 each, whose three terms are the AXI wave (selected by an AND3 of
+no input error, reset released and an AXI error), the input wave (reset released and an
+input error) and the held value (an AND3 of reset released and no error). The fix feeds
+a ``load`` net, reset released and nothing staying, to the first two terms in place of
+reset released, and drives the hold term from an OR of the old term with "reset released
+and something staying". The same two nets load or hold the two KIND flops:
+
+=========== ====== ==========================================================
+gate        kind   function
+=========== ====== ==========================================================
+err_or      AND2   no ``err[0]`` and no ``err[1]`` (from the flops' QN)
+err_any     NAND2  any of ``err[2:0]``
+stay01      AO22   ``err[0]`` or ``err[1]`` set and its ``hold_data`` bit 0
+stay2       AO22   ``err[2]`` set and its ``hold_data`` bit 0, or any set and no
+                   ``err_write``
+stays       OR2    a DESC, LAST or AXI bit stays set through the edge
+first       INV    nothing stays
+load        AND2   reset released and nothing stays
+keep        AND2   reset released and something stays
+hold        OR2    old hold term or ``keep``, now the hold term of ``err_wave``
+code0       XOR2   KIND bit 0: DESC, or AXI alone (the two never meet)
+last_axi_n  NOR2   neither LAST nor AXI
+code1       NOR2   KIND bit 1: LAST or AXI, and no DESC
+kind0/1     SDFHx1 the KIND register, one spare flop each
+value0/1    INV    KIND from the flops' QN
+next0/1     AO22   ``load`` and the code, or ``hold`` and the held value
+wave_n      INV    not ``INDEX_WAVE``
+read14/15   NOR2   KIND bit and ``INDEX_WAVE``
+out14/15    XOR2   read term of bit 14 or 15 (``DONE_COUNT``'s term never meets
+                   ``INDEX_WAVE``)
+=========== ====== ==========================================================
+
+Ten existing pins move: the ``load`` net replaces the reset input of the AXI select's
+AND3 and of the input-wave term of the six AO332 cells, the hold term's AND3 output goes
+to the new OR, and the two ``D`` pins of the response holding register's bits 14 and 15
+move to the XOR outputs. No gate is left without a load.
+
+``hold_data`` is written in the ``hclk`` domain. Its bits now reach the ``err_wave`` and
+KIND flops through ``stay01`` and ``stay2`` as well as the ``err`` flops, and without
+``err_write`` in front: while ``err_write`` is low, ``stay2`` holds ``stays`` high whenever a
+bit is set, and with no bit set the ``hold_data`` terms are 0. The crossing is the
+request holding register's, qualified by the synchronized request as for ``err``, and the
+2.1 sign-off configurations list the new endpoints with it.
+
+The spare flops have no reset, so the reset is built in front of ``D``, as the section
+Spare cells and decoupling planned: both ``load`` and ``hold`` are low in a core reset, so
+``next0`` and ``next1`` give 0 and KIND clears at the first edge of the reset, as the
+synchronous clear of the other registers does. The flops stay on their scan chains, with
+the chain order and length of 2.0, and their QN nets take the new loads beside the next
+flop's scan input.
+
+The spares. The four groups next to the register slave (66 to 69, within about 30 um of
+the error logic) hold 44 cells: 32 logic gates, four buffers, four flops and four ties.
+The fix takes 21 gates and 2 flops from them: all four AO22 and all four NOR2, three AND2,
+two OR2, three XOR2, one NAND2 and four inverters. The nearest free AO22 and NOR2 are
+then in group 70, about 50 um from the error logic and up to about 100 um from the
+corner's far sites, so a later fix there would have to reach farther or use other kinds.
+The layout checks report the spread of the free spares for that reason. A spare is passed over when a net that the fix would route again (its tie net,
+or a flop's scan chain net) has wires above M4; of the four flops, group 66's is passed
+over for that reason. The stage chooses each spare by query: every gate first takes the
+nearest free spare of its kind, and then gates move to other free spares or swap with gates
+of the same kind, from a fixed seed, while the estimated wire gets shorter. The longest new
+connection, from a driver to its farthest load, is 41.8 um, on ``load``.
+
+Layout. The stage runs on the final database of each 2.0 revision and makes the same
+change on both, since the register slave is the same there. It moves no cell, so every
+base layer and fill and decap cell stays. The fix's nets are routed in a session of their
+own, in which every other net is held as special wiring with its exact shapes, on M2 to
+M4 only; their wiring is then put into the database in place of theirs, and every other
+net keeps its wires byte for byte. A net that the fix changes is routed again whole, so
+each must have had no wire above M4 in 2.0, which the stage checks. This changes M2, M3 and
+M4 and the vias V1 to V3, on the fix's 46 nets: 21 new, 19 that it taps or moves pins on,
+four tie nets and two scan nets. M1, V4 and every layer above stay. Every new via from M1
+to M2 lands inside the M1 shape of the pin it reaches, so the M1 mask stays too, and the
+project's mask check holds each of them to that.
+
+Timing. The longest new path starts at the core reset's copy beside the ``err`` flops or
+at the ``err_write`` decode and runs through up to seven spare gates and the AXI select's
+AND3 (``stays``, ``first``, ``load``, the AND3, ``code0`` and ``next0``) to a KIND flop. On
+the 2.1 base at SS it keeps 197 ps of setup slack. The spare gates on it take 26 to 68 ps
+each with their wires; the slowest is ``load``, an AND2 that drives 13 fF over about 42 um,
+which is the one-gate fix of the section Spare cells and decoupling and lands at its
+estimate. The ``err_wave`` flops keep 253 ps. At FF the shortest new paths are the KIND flops'
+own hold loops (40.9 ps of hold slack) and the read path into the response holding
+register, which the gated ``rsp_clk`` captures (38.1 ps), against 5.8 ps on the whole
+block, so hold needed no new cell.
+
+Equivalence. The KIND register of the patched RTL is ``err_kind``, and in the layout it is
+two spare flops with their own names. The sign-off command's equivalence pairs registers
+by function, not by name. The two XOR gates stand for ORs of terms that never meet in the
+same cycle, and that holds for the logic alone (a DESC error clears the AXI select, and the
+read index cannot be 4 and 7 at once), so no register invariant is needed.
+
 Clocking and scan
 -----------------
 

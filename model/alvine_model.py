@@ -1,5 +1,6 @@
 # Alvine-EXP reference model at transaction level
 
+from contextlib import contextmanager
 from dataclasses import dataclass, field
 
 from convert import FORMAT_BYTES, FP32, encode
@@ -42,6 +43,10 @@ ERR_DESC = 1 << 0
 ERR_LAST = 1 << 1
 ERR_AXI = 1 << 2
 ERR_CREDIT = 1 << 3
+ERR_KINDS = (ERR_DESC, ERR_LAST, ERR_AXI)
+KIND_SHIFT = 14
+
+RELEASES = ("1.0", "1.1", "2.0", "2.1")
 
 
 class ModelError(Exception):
@@ -289,6 +294,13 @@ class Ring:
 
 
 @dataclass
+class Edge:
+    """Register events that meet at one core edge."""
+    errors: list = field(default_factory=list)
+    clear: int = 0
+
+
+@dataclass
 class OpenExport:
     tag: int
     wave: int
@@ -302,8 +314,13 @@ class OpenExport:
 
 
 class AlvineModel:
-    def __init__(self, lanes=16):
+    def __init__(self, lanes=16, release="2.1"):
+        if release not in RELEASES:
+            raise ValueError(f"no release {release}")
         self.lanes = lanes
+        self.release = release
+        self.first_error = RELEASES.index(release) >= RELEASES.index("2.1")
+        self.edge = None
         self.param_ring = Ring(PARAM_ENTRIES)
         self.pos_ring = Ring(POS_ENTRIES)
         self.done = []
@@ -338,8 +355,13 @@ class AlvineModel:
         self.ctrl_enable = 1
         self.err = 0
         self.err_wave = 0
+        self.err_kind = 0
         self.done_count = 0
         self.core_in_reset = True
+
+        # Events of the edge where reset asserts are lost
+        if self.edge is not None:
+            self.edge = Edge()
 
     def assert_power_on_reset(self):
         """por_n asserted: as rst_n, and the AXI write side is cleared, so no burst is finished or awaited."""
@@ -374,7 +396,7 @@ class AlvineModel:
         record = OpenExport(tag=self.next_tag, wave=desc.wave, type=desc.type, base=0)
         self.next_tag = (self.next_tag + 1) % OPEN_LIMIT
 
-        # Both errors of one export carry the same wave, so their order does not matter
+        # DESC goes first, so that KIND names it when one export has both errors
         if not desc.legal():
             self.raise_error(ERR_DESC, desc.wave)
         if list(export.last) != [False] * (BEATS - 1) + [True]:
@@ -476,10 +498,46 @@ class AlvineModel:
 
     # Registers
 
+    @contextmanager
+    def cycle(self):
+        """Errors and ERR writes made inside the block meet at one core edge and take effect as it closes.
+
+        Outside a block every call is an edge of its own. A block opened inside another one joins it.
+        """
+        if self.edge is not None:
+            yield self
+            return
+        self.edge = Edge()
+        try:
+            yield self
+            edge = self.edge
+        finally:
+            self.edge = None
+        self.update_err(edge.errors, edge.clear)
+
     def raise_error(self, bit, wave):
-        self.err |= bit
-        if wave is not None:
-            self.err_wave = wave
+        if self.edge is not None:
+            self.edge.errors.append((bit, wave))
+        else:
+            self.update_err([(bit, wave)], 0)
+
+    def update_err(self, errors, clear):
+        """One edge of ERR and ERR_WAVE: the errors that arrive, and the bits that a write of 1s clears."""
+        staying = self.err & ~clear & (ERR_DESC | ERR_LAST | ERR_AXI)
+        self.err &= ~clear & 0xF
+        for bit, _ in errors:
+            self.err |= bit
+
+        loads = [(bit, wave) for bit, wave in errors if bit in ERR_KINDS]
+        if not loads:
+            return
+        if not self.first_error:
+            # Latest error up to release 2.0; the input's wave goes ahead of AXI at one edge
+            front = [wave for bit, wave in loads if bit != ERR_AXI]
+            self.err_wave = (front or [wave for _, wave in loads])[-1]
+        elif not staying:
+            bit, self.err_wave = min(loads, key=lambda load: ERR_KINDS.index(load[0]))
+            self.err_kind = ERR_KINDS.index(bit) + 1
 
     def status(self):
         count = len(self.open)
@@ -491,7 +549,7 @@ class AlvineModel:
             REG_CTRL: self.ctrl_enable,
             REG_STATUS: self.status(),
             REG_ERR: self.err,
-            REG_ERR_WAVE: self.err_wave,
+            REG_ERR_WAVE: (self.err_kind << KIND_SHIFT) | self.err_wave,
             REG_PARAM_FREE: self.param_ring.free,
             REG_POS_FREE: self.pos_ring.free,
             REG_DONE_COUNT: self.done_count,
@@ -514,6 +572,8 @@ class AlvineModel:
             return ERROR
         if address == REG_CTRL:
             self.ctrl_enable = value & 1
+        elif address == REG_ERR and self.edge is not None:
+            self.edge.clear |= value & 0xF
         elif address == REG_ERR:
-            self.err &= ~value & 0xF
+            self.update_err([], value & 0xF)
         return OKAY

@@ -13,6 +13,9 @@ import convert  # noqa: E402
 
 CASES = os.path.join(HERE, "cases")
 FORMATS = {name: code for code, name in convert.FORMAT_NAMES.items()}
+DESC_KIND = 1
+LAST_KIND = 2
+AXI_KIND = 3
 
 
 def case_lines(name):
@@ -36,6 +39,31 @@ def counting_export(desc):
     """Every thread different, so misplaced bytes show."""
     threads = [tuple(fp32(thread + component / 8.0) for component in range(4)) for thread in range(am.THREADS)]
     return am.Export(desc, threads)
+
+
+def illegal_export(wave):
+    return uniform_export(am.Descriptor(wave=wave, fmt=7), (0,) * 4)
+
+
+def unended_export(wave):
+    export = uniform_export(am.Descriptor(wave=wave), (0,) * 4)
+    export.last = [False] * am.BEATS
+    return export
+
+
+def one_burst_export(wave):
+    return uniform_export(am.Descriptor(type=am.MEMORY, wave=wave, fmt=convert.UNORM8, cmask=1, addr=0x1000),
+                          (0,) * 4)
+
+
+def err_wave(kind, wave):
+    return kind << 14 | wave
+
+
+def read(model, address):
+    response, data = model.ahb_read(address)
+    assert response == am.OKAY
+    return data
 
 
 # Conversions
@@ -392,7 +420,7 @@ def test_registers():
     assert model.ahb_read(am.REG_ERR) == (am.OKAY, am.ERR_DESC | am.ERR_CREDIT)
     assert model.ahb_write(am.REG_ERR, am.ERR_CREDIT) == am.OKAY
     assert model.ahb_read(am.REG_ERR) == (am.OKAY, am.ERR_DESC)
-    assert model.ahb_read(am.REG_ERR_WAVE) == (am.OKAY, 5)
+    assert model.ahb_read(am.REG_ERR_WAVE) == (am.OKAY, err_wave(DESC_KIND, 5))
     assert model.ahb_read(am.REG_DONE_COUNT) == (am.OKAY, 1)
 
     assert model.ahb_write(am.REG_CTRL, 0xFFFFFFFE) == am.OKAY
@@ -401,6 +429,163 @@ def test_registers():
     try:
         model.accept(uniform_export(am.Descriptor(), (0,) * 4))
     except am.ModelError:
+        raised = True
+    assert raised
+
+
+def test_err_wave_keeps_the_first_error():
+    model = am.AlvineModel()
+    model.accept(one_burst_export(20))
+    model.accept(unended_export(21))
+    model.accept(illegal_export(22))
+    model.b_response(am.BRESP_DECERR)
+    assert [done.wave for done in model.done] == [20, 21, 22]
+    assert read(model, am.REG_ERR) == am.ERR_DESC | am.ERR_LAST | am.ERR_AXI
+    assert read(model, am.REG_ERR_WAVE) == err_wave(LAST_KIND, 21)
+
+
+def test_err_wave_kinds():
+    model = am.AlvineModel()
+    assert read(model, am.REG_ERR_WAVE) == 0
+    model.accept(illegal_export(5))
+    assert read(model, am.REG_ERR_WAVE) == err_wave(DESC_KIND, 5)
+
+    # Clearing ERR keeps the wave until the next error
+    model.ahb_write(am.REG_ERR, 0xF)
+    assert read(model, am.REG_ERR) == 0
+    assert read(model, am.REG_ERR_WAVE) == err_wave(DESC_KIND, 5)
+    model.accept(unended_export(6))
+    assert read(model, am.REG_ERR_WAVE) == err_wave(LAST_KIND, 6)
+
+    model.ahb_write(am.REG_ERR, am.ERR_LAST)
+    model.accept(one_burst_export(7))
+    model.b_response(am.BRESP_SLVERR)
+    assert read(model, am.REG_ERR) == am.ERR_AXI
+    assert read(model, am.REG_ERR_WAVE) == err_wave(AXI_KIND, 7)
+
+    # An export with both input errors
+    model = am.AlvineModel()
+    export = illegal_export(9)
+    export.last = [True] + [False] * 15
+    model.accept(export)
+    assert read(model, am.REG_ERR) == am.ERR_DESC | am.ERR_LAST
+    assert read(model, am.REG_ERR_WAVE) == err_wave(DESC_KIND, 9)
+
+
+def test_err_wave_priority_in_one_cycle():
+    for export, kind, bit in ((unended_export(31), LAST_KIND, am.ERR_LAST),
+                              (illegal_export(31), DESC_KIND, am.ERR_DESC)):
+        model = am.AlvineModel()
+        model.accept(one_burst_export(30))
+        with model.cycle():
+            model.b_response(am.BRESP_SLVERR)
+            model.accept(export)
+            assert read(model, am.REG_ERR) == 0
+        assert read(model, am.REG_ERR) == bit | am.ERR_AXI
+        assert read(model, am.REG_ERR_WAVE) == err_wave(kind, 31)
+
+
+def test_err_clear_and_new_error_in_one_cycle():
+    model = am.AlvineModel()
+    model.accept(illegal_export(1))
+
+    # The write and the new error of the same bit leave it set, and the new error loads
+    with model.cycle():
+        model.ahb_write(am.REG_ERR, am.ERR_DESC)
+        model.accept(illegal_export(2))
+    assert read(model, am.REG_ERR) == am.ERR_DESC
+    assert read(model, am.REG_ERR_WAVE) == err_wave(DESC_KIND, 2)
+
+    with model.cycle():
+        model.accept(unended_export(3))
+        model.ahb_write(am.REG_ERR, 0xF)
+    assert read(model, am.REG_ERR) == am.ERR_LAST
+    assert read(model, am.REG_ERR_WAVE) == err_wave(LAST_KIND, 3)
+
+
+def test_err_partial_clear_holds_the_wave():
+    model = am.AlvineModel()
+    model.accept(one_burst_export(3))
+    model.accept(illegal_export(1))
+    model.accept(unended_export(2))
+    assert read(model, am.REG_ERR_WAVE) == err_wave(DESC_KIND, 1)
+
+    with model.cycle():
+        model.ahb_write(am.REG_ERR, am.ERR_DESC)
+        model.b_response(am.BRESP_SLVERR)
+    assert read(model, am.REG_ERR) == am.ERR_LAST | am.ERR_AXI
+    assert read(model, am.REG_ERR_WAVE) == err_wave(DESC_KIND, 1)
+
+    model.ahb_write(am.REG_ERR, am.ERR_LAST | am.ERR_AXI)
+    assert read(model, am.REG_ERR_WAVE) == err_wave(DESC_KIND, 1)
+    model.accept(unended_export(4))
+    assert read(model, am.REG_ERR_WAVE) == err_wave(LAST_KIND, 4)
+
+
+def test_err_wave_ignores_credit():
+    model = am.AlvineModel()
+    model.credit(False, 1)
+    assert read(model, am.REG_ERR) == am.ERR_CREDIT
+    assert read(model, am.REG_ERR_WAVE) == 0
+
+    model.accept(unended_export(8))
+    assert read(model, am.REG_ERR) == am.ERR_CREDIT | am.ERR_LAST
+    assert read(model, am.REG_ERR_WAVE) == err_wave(LAST_KIND, 8)
+
+    with model.cycle():
+        model.ahb_write(am.REG_ERR, am.ERR_LAST)
+        model.color_credit()
+        model.accept(illegal_export(9))
+    assert read(model, am.REG_ERR) == am.ERR_CREDIT | am.ERR_DESC
+    assert read(model, am.REG_ERR_WAVE) == err_wave(DESC_KIND, 9)
+
+    with model.cycle():
+        model.ahb_write(am.REG_ERR, 0xF)
+        model.credit(True, 1)
+    assert read(model, am.REG_ERR) == am.ERR_CREDIT
+    assert read(model, am.REG_ERR_WAVE) == err_wave(DESC_KIND, 9)
+
+
+def test_core_reset_clears_err_wave():
+    model = am.AlvineModel()
+    model.accept(illegal_export(4))
+    model.reset_core()
+    assert read(model, am.REG_ERR) == 0
+    assert read(model, am.REG_ERR_WAVE) == 0
+    model.accept(unended_export(5))
+    assert read(model, am.REG_ERR_WAVE) == err_wave(LAST_KIND, 5)
+
+    # An error at the edge where reset asserts is lost
+    with model.cycle():
+        model.accept(illegal_export(6))
+        model.assert_core_reset()
+    model.release_core_reset()
+    assert read(model, am.REG_ERR) == 0
+    assert read(model, am.REG_ERR_WAVE) == 0
+
+
+def test_earlier_releases_keep_the_latest_wave():
+    for release in ("1.0", "1.1", "2.0"):
+        model = am.AlvineModel(release=release)
+        model.accept(one_burst_export(20))
+        model.accept(unended_export(21))
+        model.accept(illegal_export(22))
+        assert read(model, am.REG_ERR_WAVE) == 22
+        model.b_response(am.BRESP_DECERR)
+        assert read(model, am.REG_ERR_WAVE) == 20
+
+        # The input's wave goes ahead of AXI at one edge
+        model.accept(one_burst_export(23))
+        with model.cycle():
+            model.b_response(am.BRESP_SLVERR)
+            model.accept(unended_export(24))
+        assert read(model, am.REG_ERR) == am.ERR_DESC | am.ERR_LAST | am.ERR_AXI
+        assert read(model, am.REG_ERR_WAVE) == 24
+
+    raised = False
+    try:
+        am.AlvineModel(release="2.2")
+    except ValueError:
         raised = True
     assert raised
 
