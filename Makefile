@@ -5,15 +5,17 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 FLOW_SDC := constraints/alvine_exp.flow.sdc
 
-# Release that the layout flow, make signoff and make handoff build: 2.0, or 1.0 and 1.1 as
-# they were released
-RELEASE ?= 2.0
+# Release that the layout flow, make signoff and make handoff build: 2.1, or 1.0, 1.1 and 2.0
+# as they were released
+RELEASE ?= 2.1
 V11_DIR ?= build/v11
 V20_DIR ?= build/v20
+V21_DIR ?= build/v21
 
 # Release 2.0 lays out release 1.1's patched RTL again, with spare cells and decap, in a folder
-# of its own. Releases 1.0 and 1.1 start from the frozen RTL's netlist in build/pnr.
-ifeq ($(RELEASE),2.0)
+# of its own, and release 2.1 is a metal-only fix on those layouts. Releases 1.0 and 1.1 start
+# from the frozen RTL's netlist in build/pnr.
+ifneq ($(filter $(RELEASE),2.0 2.1),)
 PNR_DIR ?= $(V20_DIR)/base
 ECO_DIR ?= $(V20_DIR)/eco
 FLOW_NETLIST ?= $(V11_DIR)/synth/$(TOP).v
@@ -65,6 +67,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 -include flow/flow.mk
 -include eco/eco.mk
 -include eco/axi_valids/axi_valids.mk
+-include eco/err_first/err_first.mk
 ifeq ($(wildcard flow/flow.mk),)
 floorplan place:
 	@echo "$@: the layout flow (flow/flow.mk) is not in this checkout" >&2
@@ -82,30 +85,33 @@ endif
 -include tools/sim_checks.mk
 
 # Continuous integration: the function checks of sign-off on the frozen RTL and on release
-# 1.1's patched copy, which release 2.0 ships too, the flow of release 2.0 through placement
-# with its checks, equivalence of the placed netlist with the patched RTL, and the early sign-off
-# of the placed design. The three run side by side.
+# 2.1's patched copy, which ships, the flow of release 2.0 through placement on the 2.1 netlist
+# with its checks, equivalence of the placed netlist with the 2.1 RTL, and the early sign-off of
+# the placed design. The three run side by side. Release 1.1's copy is checked by RELEASE=2.0's
+# make signoff.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 5
 SIGNOFF_CONFIG := signoff/alvine_exp.toml
+CI_PNR_DIR ?= build/ci21
 
-.PHONY: ci ci-function ci-function-v11 ci-layout test-model
+.PHONY: ci ci-function ci-function-v21 ci-layout test-model
 
 ci:
-	$(MAKE) -j3 ci-function-v11 ci-function ci-layout
+	$(MAKE) -j3 ci-function-v21 ci-function ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(CI_CORES)
 
-# The same checks on the patched copy that ships in release 1.1
-ci-function-v11: v11-sources
-	signoff run signoff/alvine_exp_v11.toml --only $(CI_CHECKS) --out build/signoff/ci_function_v11 -j $(CI_CORES)
+# The same checks on the patched copy that ships in release 2.1
+ci-function-v21: v21-sources
+	signoff run signoff/alvine_exp_v21.toml --only $(CI_CHECKS) --out build/signoff/ci_function_v21 -j $(CI_CORES)
 
-ci-layout: test-model v11-sources
-	$(MAKE) v11-synth
-	$(MAKE) place-ci
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_place.v RTL_FILES="$(V11_RTL_FILES)" EQUIV_STAGES=$(V11_SYNTH_DIR)/stages
-	signoff run signoff/alvine_exp_v20.toml --early $(PNR_DIR)/5_place.def --out build/signoff/ci_early -j 4
+ci-layout: test-model v21-sources
+	$(MAKE) v21-synth
+	$(MAKE) place-ci PNR_DIR=$(CI_PNR_DIR) FLOW_NETLIST=$(V21_SYNTH_DIR)/$(TOP).v FLOW_RTL="$(V21_RTL_FILES)"
+	$(MAKE) equiv EQUIV_NETLIST=$(CI_PNR_DIR)/5_place.v RTL_FILES="$(V21_RTL_FILES)" EQUIV_STAGES=$(V21_SYNTH_DIR)/stages \
+	  EQUIV_DIR=build/equiv_ci21
+	signoff run signoff/alvine_exp_v21.toml --early $(CI_PNR_DIR)/5_place.def --out build/signoff/ci_early -j 4
 
 # Equivalence of both 2.0 final netlists with the patched RTL
 .PHONY: v20-equiv
@@ -135,7 +141,7 @@ LAYOUT_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_REVISIONS ?= $(handoff_revisions_$(RELEASE))
 ifeq ($(SIGNOFF_REVISIONS),)
-$(error RELEASE is 1.0, 1.1 or 2.0, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 2.0 or 2.1, not $(RELEASE))
 endif
 
 # Configuration and project checks of each revision. Its layout and pin sides are those of
@@ -152,6 +158,10 @@ signoff_config_base_v20 := signoff/alvine_exp_v20.toml
 signoff_config_eco_v20 := signoff/alvine_exp_eco_v20.toml
 signoff_checks_base_v20 := layout-checks scan-shift four-state four-state-bench
 signoff_checks_eco_v20 := layout-checks scan-shift four-state eco-check
+signoff_config_base_v21 := signoff/alvine_exp_v21.toml
+signoff_config_eco_v21 := signoff/alvine_exp_eco_v21.toml
+signoff_checks_base_v21 := layout-checks scan-shift four-state four-state-bench v21-check
+signoff_checks_eco_v21 := layout-checks scan-shift four-state eco-check v21-check
 
 # Release 1.1 runs the four-state checks on the patched RTL and testbench, with the valids
 # required low from the assertion of por_n, and counts each revision's change from its start.
@@ -165,6 +175,13 @@ signoff_arguments_eco_v11 = $(v11_check_arguments) V11_REVISIONS=eco
 signoff_arguments_base_v20 = $(v11_check_arguments)
 signoff_arguments_eco_v20 = $(v11_check_arguments) ECO_DIR=$(V20_DIR)/eco ECO_BASE_DIR=$(V20_DIR)/base
 
+# Release 2.1 runs them on its own patched RTL and testbench, checks the used spares, and holds
+# each revision to its 2.0 start and the ECO revision's count and tree to the 2.1 base
+v21_check_arguments = FOUR_STATE_RTL="$(V21_RTL_FILES)" FOUR_STATE_PLUSARGS=+por_valids \
+  FOUR_STATE_BENCH_RTL="$(V21_RTL_FILES)" FOUR_STATE_BENCH_FILES="$(V21_BENCH_FILES)" LAYOUT_RELEASE=2.1
+signoff_arguments_base_v21 = $(v21_check_arguments) V21_REVISIONS=base
+signoff_arguments_eco_v21 = $(v21_check_arguments) V21_REVISIONS=eco ECO_DIR=$(V21_DIR)/eco ECO_BASE_DIR=$(V21_DIR)/base
+
 .PHONY: signoff signoff-layouts $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
 signoff: signoff-layouts
@@ -176,7 +193,7 @@ signoff: signoff-layouts
 	exit $$status
 
 signoff-layouts:
-ifeq ($(RELEASE),2.0)
+ifneq ($(filter $(RELEASE),2.0 2.1),)
 	$(MAKE) v11-synth
 else
 	$(MAKE) synth
@@ -185,6 +202,9 @@ endif
 	$(MAKE) eco PNR_THREADS=$(LAYOUT_THREADS)
 ifeq ($(RELEASE),1.1)
 	$(MAKE) v11 v11-synth PNR_THREADS=$(LAYOUT_THREADS)
+endif
+ifeq ($(RELEASE),2.1)
+	$(MAKE) v21 v21-synth PNR_THREADS=$(LAYOUT_THREADS)
 endif
 
 # One revision: the sign-off command, then the project's checks on its layout
@@ -203,9 +223,9 @@ signoff-$(1):
 	  else \
 	    summary="$$$$summary, $$$$check FAIL"; status=1; \
 	  fi; \
-	  grep -E '^(PASS|FAIL|PASSED|FAILED|SCAN|FOUR STATE|FOUR-STATE BENCH|ECO|Release 1.1|make)' build/$$$${check}_$(1).log; \
+	  grep -E '^(PASS|FAIL|PASSED|FAILED|SCAN|FOUR STATE|FOUR-STATE BENCH|ECO|Release 1.1|Release 2.1|make)' build/$$$${check}_$(1).log; \
 	done; \
 	echo "$$$$summary" | tee build/signoff_$(1).summary; \
 	exit $$$$status
 endef
-$(foreach revision,base eco base_v11 eco_v11 base_v20 eco_v20,$(eval $(call signoff_revision,$(revision))))
+$(foreach revision,base eco base_v11 eco_v11 base_v20 eco_v20 base_v21 eco_v21,$(eval $(call signoff_revision,$(revision))))
