@@ -26,7 +26,8 @@ MACRO_COUNT = 12
 # Spare cells and decap, from release 2.0 on, as the specification sets them in section "Spare
 # cells and decoupling". A group's kinds are the suffixes of its instance names, each with its
 # function and drive (the master's name without the flavour suffix).
-SPARE_RELEASES = ("2.0",)
+SPARE_RELEASES = ("2.0", "2.1")
+USED_SPARE_RELEASES = ("2.1",)
 SPARE_GROUP = {"inv0": "INVx2", "inv1": "INVx2", "nand2": "NAND2x1", "nor2": "NOR2x1", "and2": "AND2x2",
                "or2": "OR2x2", "ao22": "AO22x1", "xor2": "XOR2x1", "buf": "BUFx4", "flop": "SDFHx1",
                "tie": "TIELOx1"}
@@ -34,6 +35,7 @@ SPARE_FLAVOUR = "LVT"
 SPARE_GROUPS_MIN = 75
 SPARE_SHARE_PCT = (1.0, 2.0)
 TIE_FANOUT_MAX = 20
+TIE_DATA_INPUTS = 18
 TIE_DISTANCE_MAX = 10.0
 SPREAD_MAX_UM = 30.0
 CHANNEL_SPREAD_MAX_UM = 55.0
@@ -105,6 +107,10 @@ LINE_FORMS = {
         "tie": rf"tie (\S+) fanout (\d+) distance ({NUMBER})",
         "row": r"row (-?\d+) (-?\d+) (-?\d+)",
         "channel_row": r"channel_row (-?\d+) (-?\d+) (-?\d+)",
+    },
+    "spare_pins": {
+        "input": r"input (spare_\d+_\S+) (\S+) net (\S+) driver (?:(tie|cell|port) (\S+)|(none) -)",
+        "output": r"output (spare_\d+_\S+) (\S+) net (\S+) chain (\d+) (\S+) others (\d+)",
     },
     "decap": {
         "units": r"units (\d+)",
@@ -615,40 +621,55 @@ def check_spare_flavour(spares, failures):
 FLOP_PINS = {"CLK", "D", "SE", "SI"}
 
 
+def data_input(spare, pin):
+    return spare["kind"] != "flop" or pin not in FLOP_PINS - {"D"}
+
+
+def free_spare_faults(name, spare):
+    """Faults of a spare against the state that release 2.0 leaves it in, and its data input count."""
+    faults = []
+    data_inputs = 0
+    own = f"spare_{spare['group']}_tie"
+    flop = spare["kind"] == "flop"
+    absent = sorted(FLOP_PINS - set(spare["inputs"])) if flop else []
+    if spare["kind"] != "tie" and (absent or not spare["inputs"] or not spare["outputs"]):
+        faults.append(f"{name} has {len(spare['inputs'])} inputs and {len(spare['outputs'])} outputs"
+                      + (f", no {' '.join(absent)}" if absent else ""))
+    for pin, (source, driver, passed) in sorted(spare["inputs"].items()):
+        if flop and pin == "CLK":
+            right = (source, driver) == ("port", "clk")
+        elif flop and pin == "SE":
+            right = (source, driver) == ("port", "scan_en")
+        elif flop and pin == "SI":
+            right = source == "register" or (source == "port" and driver.startswith("scan_in"))
+        else:
+            right = (source, driver, passed) == ("tie", own, 0)
+            data_inputs += 1
+        if not right:
+            faults.append(f"{name} {pin} is on {source} {driver} through {passed} cells")
+    for pin, (end, load) in sorted(spare["outputs"].items()):
+        if spare["kind"] == "tie":
+            continue
+        if flop:
+            right = end == "scan" or (end == "port" and load.startswith("scan_out"))
+        else:
+            right = end == "open"
+        if not right:
+            faults.append(f"{name} {pin} drives {end} {load}")
+    return faults, data_inputs
+
+
 def check_spare_ties(spares, ties, failures):
     faults = []
     driven = {name: 0 for name in ties}
     data_inputs = 0
     for name, spare in sorted(spares.items()):
-        own = f"spare_{spare['group']}_tie"
-        flop = spare["kind"] == "flop"
-        absent = sorted(FLOP_PINS - set(spare["inputs"])) if flop else []
-        if spare["kind"] != "tie" and (absent or not spare["inputs"] or not spare["outputs"]):
-            faults.append(f"{name} has {len(spare['inputs'])} inputs and {len(spare['outputs'])} outputs"
-                          + (f", no {' '.join(absent)}" if absent else ""))
-        for pin, (source, driver, passed) in sorted(spare["inputs"].items()):
+        found, count = free_spare_faults(name, spare)
+        faults += found
+        data_inputs += count
+        for source, driver, passed in spare["inputs"].values():
             if source == "tie" and passed == 0 and driver in driven:
                 driven[driver] += 1
-            if flop and pin == "CLK":
-                right = (source, driver) == ("port", "clk")
-            elif flop and pin == "SE":
-                right = (source, driver) == ("port", "scan_en")
-            elif flop and pin == "SI":
-                right = source == "register" or (source == "port" and driver.startswith("scan_in"))
-            else:
-                right = (source, driver, passed) == ("tie", own, 0)
-                data_inputs += 1
-            if not right:
-                faults.append(f"{name} {pin} is on {source} {driver} through {passed} cells")
-        for pin, (end, load) in sorted(spare["outputs"].items()):
-            if spare["kind"] == "tie":
-                continue
-            if flop:
-                right = end == "scan" or (end == "port" and load.startswith("scan_out"))
-            else:
-                right = end == "open"
-            if not right:
-                faults.append(f"{name} {pin} drives {end} {load}")
     for name, (fanout, distance) in sorted(ties.items()):
         if fanout > TIE_FANOUT_MAX or distance > TIE_DISTANCE_MAX:
             faults.append(f"{name} drives {fanout} pins up to {distance:.2f} um away")
@@ -662,6 +683,212 @@ def check_spare_ties(spares, ties, failures):
                    f"{data_inputs} data inputs on their own group's tie, flop clocks on clk, scan enables on "
                    f"scan_en, flops on the scan chains, gate outputs open; {len(ties)} ties drive up to {widest} "
                    f"pins, the farthest {farthest:.2f} um away, {limits}")
+
+
+# Used spares
+# Release 2.1 takes spares out of their ties and wires them into the logic, without moving a cell.
+# Its fix stage lists the spares that it used (instance, kind and the fix's own gate name), and
+# every spare that the list leaves out must still be as release 2.0 left it.
+def spare_pin_figures(lines, spares):
+    pins = {}
+    for kind, groups, where in lines:
+        if kind == "input":
+            name, pin, net, driver_kind, driver, none = groups
+            entry = (net, none or driver_kind, "-" if none else driver)
+        else:
+            name, pin, net, chain, first, others = groups
+            entry = (net, int(chain), first, int(others))
+        side = pins.setdefault(name, {"inputs": {}, "outputs": {}})[f"{kind}s"]
+        if pin in side:
+            raise ReportError(f"{where}: pin {pin} of {name} given twice")
+        side[pin] = entry
+    for name, spare in spares.items():
+        have = pins.get(name, {"inputs": {}, "outputs": {}})
+        for side in ("inputs", "outputs"):
+            if set(have[side]) != set(spare[side]):
+                raise ReportError(f"the {side} of {name} differ between the spares and spare_pins sections")
+    extra = sorted(set(pins) - set(spares))
+    if extra:
+        raise ReportError(f"spare_pins section lists cells that the spares section does not: {', '.join(extra[:5])}")
+    return pins
+
+
+def counted(number, noun):
+    return f"{number} {noun}{'' if number == 1 else 's'}"
+
+
+def read_used_spares(path):
+    """Kind and gate name of each spare in the list, and the faults of the list itself."""
+    used = {}
+    faults = []
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 3:
+            faults.append(f"line {number} is not an instance, a kind and a gate: {line.strip()}")
+        elif words[0] in used:
+            faults.append(f"line {number} lists {words[0]} again")
+        else:
+            used[words[0]] = (words[1], words[2])
+    return used, faults
+
+
+def check_spare_list(path, spares, failures):
+    """Names of the listed spares that the layout holds, or None when the list cannot be read."""
+    if path is None:
+        failures.check("spare list", False, "no list of used spares given (--used-spares)")
+        return None
+    try:
+        used, faults = read_used_spares(path)
+    except OSError as error:
+        failures.check("spare list", False, f"{path} not read: {error.strerror}")
+        return None
+    if not used and not faults:
+        faults.append("the list names no spare")
+    for name, (kind, gate) in sorted(used.items()):
+        if name not in spares:
+            faults.append(f"{name} ({gate}) is not a spare cell of the layout")
+        elif kind == "tie" or spares[name]["kind"] == "tie":
+            faults.append(f"{name} ({gate}) is a tie cell, not a spare to use")
+        elif kind != spares[name]["kind"]:
+            faults.append(f"{name} ({gate}) is listed as {kind}, but the cell is the group's "
+                          f"{spares[name]['kind']} ({master_parts(spares[name]['master'])[0]})")
+    kinds = [spares[name]["kind"] for name in used if name in spares]
+    flops = kinds.count("flop")
+    summary = (f"{counted(len(used), 'used spare')} listed in {shown_path(os.path.abspath(path))}, "
+               f"{counted(len(used) - flops, 'gate')} and {counted(flops, 'flop')} ("
+               + ", ".join(f"{kind} {kinds.count(kind)}" for kind in SPARE_GROUP if kind in kinds) + ")")
+    failures.check("spare list", not faults,
+                   f"{listed(faults)}; {summary}" if faults else f"{summary}, each a spare cell of its listed kind")
+    return {name for name in used if name in spares and spares[name]["kind"] != "tie"}
+
+
+def input_faults(name, pin, spare, pins):
+    """Faults of a data input that a fix has wired: it must have a net with a driver of its own and
+    trace back to the logic or a port, not to a tie."""
+    net, driver_kind, driver = pins[name]["inputs"][pin]
+    source, origin, passed = spare["inputs"][pin]
+    if net == "-":
+        return [f"{name} {pin} is unconnected"]
+    if driver_kind == "tie":
+        return [f"{name} {pin} is on tie {driver}"]
+    if driver_kind == "none":
+        return [f"{name} {pin} is on net {net}, which has no driver"]
+    if source in ("tie", "none"):
+        return [f"{name} {pin} traces back to {source} {origin} through {passed} cells"]
+    return []
+
+
+def check_used_spares(used, spares, pins, failures):
+    faults = []
+    gates = flops = new_loads = 0
+    for name in sorted(used):
+        spare = spares[name]
+        connected = pins[name]
+        if spare["kind"] == "flop":
+            flops += 1
+            for pin, (source, driver, passed) in sorted(spare["inputs"].items()):
+                if pin == "CLK" and (source, driver) != ("port", "clk"):
+                    faults.append(f"{name} CLK is on {source} {driver} through {passed} cells, not on clk")
+                elif pin == "SE" and (source, driver) != ("port", "scan_en"):
+                    faults.append(f"{name} SE is on {source} {driver} through {passed} cells, not on scan_en")
+                elif pin == "SI" and not (source == "register" or (source == "port" and driver.startswith("scan_in"))):
+                    faults.append(f"{name} SI is on {source} {driver} through {passed} cells, off the scan chain")
+                elif data_input(spare, pin):
+                    faults += input_faults(name, pin, spare, pins)
+            for pin, (net, chain, first, others) in sorted(connected["outputs"].items()):
+                if not chain:
+                    faults.append(f"{name} {pin} has left the scan chain")
+                if not others:
+                    faults.append(f"{name} {pin} drives no load beside the scan chain")
+                new_loads += others
+        else:
+            gates += 1
+            for pin in sorted(spare["inputs"]):
+                faults += input_faults(name, pin, spare, pins)
+            for pin, (net, chain, first, others) in sorted(connected["outputs"].items()):
+                if chain + others == 0:
+                    faults.append(f"{name} {pin} drives nothing" + (" (unconnected)" if net == "-" else ""))
+        if not spare["inputs"] or not connected["outputs"]:
+            faults.append(f"{name} has {len(spare['inputs'])} inputs and {len(connected['outputs'])} outputs")
+    failures.check("used spares", bool(used) and not faults,
+                   listed(faults) if faults else
+                   f"{counted(gates, 'used gate')} and {counted(flops, 'used flop')}: every data input driven by the logic or a port, none "
+                   f"on a tie or open, every output loaded; flop clocks on clk, scan enables on scan_en, scan inputs "
+                   f"and outputs still on the chains, with {new_loads} new loads")
+
+
+def check_free_spares(used, spares, failures):
+    faults = []
+    free = data_inputs = 0
+    for name, spare in sorted(spares.items()):
+        if name in used or spare["kind"] == "tie":
+            continue
+        free += 1
+        found, count = free_spare_faults(name, spare)
+        faults += found
+        data_inputs += count
+    failures.check("free spares", free > 0 and not faults,
+                   listed(faults) if faults else
+                   f"{free} spares not listed as used, as release 2.0 left them: {data_inputs} data inputs on their "
+                   f"own group's tie, flop clocks on clk, scan enables on scan_en, flops on the scan chains, gate "
+                   f"outputs open")
+
+
+def check_spare_inputs(spares, pins, failures):
+    faults = []
+    count = 0
+    for name in sorted(spares):
+        for pin, (net, driver_kind, driver) in sorted(pins[name]["inputs"].items()):
+            count += 1
+            if net == "-":
+                faults.append(f"{name} {pin} is unconnected")
+            elif driver_kind == "none":
+                faults.append(f"{name} {pin} is on net {net}, which has no driver")
+    failures.check("spare inputs", count > 0 and not faults,
+                   listed(faults) if faults else
+                   f"every one of the {count} inputs of the {len(spares)} spare cells is on a net with a driver")
+
+
+# A tie drives exactly the data inputs of its own group's free spares: the 18 of a group less those
+# that the fix cut. Whether every free input is still on it is the free spares' check.
+def check_tie_fanout(used, spares, ties, pins, failures):
+    faults = []
+    on_tie = {name: [] for name in ties}
+    group_inputs = {}
+    for name, spare in spares.items():
+        for pin, (net, driver_kind, driver) in pins[name]["inputs"].items():
+            if driver_kind == "tie" and driver in on_tie:
+                on_tie[driver].append((name, pin))
+            if data_input(spare, pin):
+                group_inputs[spare["group"]] = group_inputs.get(spare["group"], 0) + 1
+    cut_total = 0
+    for tie, (fanout, distance) in sorted(ties.items()):
+        group = spares[tie]["group"]
+        own = [(name, pin) for name, pin in on_tie[tie]
+               if spares[name]["group"] == group and data_input(spares[name], pin)]
+        cut_total += group_inputs.get(group, 0) - len(own)
+        wrong = [f"{name} {pin}" for name, pin in sorted(on_tie[tie])
+                 if (name, pin) not in own or name in used]
+        if wrong:
+            faults.append(f"{tie} drives {', '.join(wrong)}, not a data input of its group's free spares")
+        if fanout != len(on_tie[tie]):
+            faults.append(f"{tie} drives {fanout} pins, {len(on_tie[tie])} of them spare inputs")
+        if group_inputs.get(group, 0) != TIE_DATA_INPUTS:
+            faults.append(f"group {group} has {group_inputs.get(group, 0)} data inputs, not {TIE_DATA_INPUTS}")
+        if fanout > TIE_FANOUT_MAX or distance > TIE_DISTANCE_MAX:
+            faults.append(f"{tie} drives {fanout} pins up to {distance:.2f} um away")
+    widest = max((fanout for fanout, distance in ties.values()), default=0)
+    farthest = max((distance for fanout, distance in ties.values()), default=0.0)
+    limits = f"at most {TIE_FANOUT_MAX} pins within {TIE_DISTANCE_MAX:.1f} um a tie"
+    failures.check("tie fanout", bool(ties) and not faults,
+                   f"{listed(faults)}; {limits}" if faults else
+                   f"{len(ties)} ties drive {sum(fanout for fanout, distance in ties.values())} pins, exactly the data "
+                   f"inputs of their own group's free spares, {TIE_DATA_INPUTS} a group less the {cut_total} cut "
+                   f"from them; the widest drives {widest}, the farthest pin {farthest:.2f} um away, {limits}")
 
 
 def farthest_site(points, rows, site_width, half_height):
@@ -729,6 +956,33 @@ def check_spare_spread(figures, failures):
                    f"{SPREAD_MAX_UM:.1f} um outside the ring channels"
                    + (f" and {CHANNEL_SPREAD_MAX_UM:.1f} um in them" if figures["channel_rows"] else "")
                    + ": " + ", ".join(parts))
+
+
+# The fix moves no cell, so the spread of every spare is judged as in release 2.0. The spread of
+# the spares still free is what a later fix can count on, and it is only reported.
+def report_free_spread(figures, used, failures):
+    units = figures["units"]
+    site_width, site_height = figures["site"]
+    parts = []
+    for kind in SPARE_GROUP:
+        if kind == "tie":
+            continue
+        points = [(x + width / 2, y + height / 2) for x, y, width, height in
+                  (spare["box"] for name, spare in figures["spares"].items()
+                   if spare["kind"] == kind and name not in used)]
+        if not points:
+            parts.append(f"{kind} none free")
+            continue
+        measured = []
+        for rows in (figures["rows"], figures["channel_rows"]):
+            if rows:
+                distance, x, y = farthest_site(points, rows, site_width, site_height / 2)
+                measured.append(f"{distance / units:.1f} at ({x / units:.2f}, {y / units:.2f})")
+        parts.append(f"{kind} {' and '.join(measured)}")
+    failures.check("free spare spread", True,
+                   f"reported only, not judged: farthest row site from a free spare of each kind, Manhattan from the "
+                   f"cell centre, outside the ring channels" + (" and in them" if figures["channel_rows"] else "")
+                   + f", with the {len(used)} used spares left out: " + ", ".join(parts))
 
 
 # Decap
@@ -824,6 +1078,29 @@ def check_decap_placement(figures, revision, failures):
     failures.check("decap placement", not faults, f"{listed(faults)}; {detail}" if faults else detail)
 
 
+def check_used_release(path, spare, pin_lines, failures):
+    spares = spare["spares"]
+    pins = spare_pin_figures(pin_lines, spares)
+    used = check_spare_list(path, spares, failures)
+    unread = "not judged, because the list of used spares was not read"
+    if used is None:
+        failures.check("used spares", False, unread)
+        failures.check("free spares", False, unread)
+    else:
+        check_used_spares(used, spares, pins, failures)
+        check_free_spares(used, spares, failures)
+    check_spare_inputs(spares, pins, failures)
+    if used is None:
+        failures.check("tie fanout", False, unread)
+    else:
+        check_tie_fanout(used, spares, spare["ties"], pins, failures)
+    check_spare_spread(spare, failures)
+    if used is None:
+        failures.check("free spare spread", False, unread)
+    else:
+        report_free_spread(spare, used, failures)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="reports of check_layout.tcl, one for each corner")
@@ -831,15 +1108,21 @@ def main():
                         help="layout revision, which sets the pin sides and the default constraints")
     parser.add_argument("--sdc", nargs="+",
                         help="mode constraints, read with every file that they source (default: the revision's)")
-    parser.add_argument("--release", choices=("1.0", "1.1", "2.0"), default="1.1",
+    parser.add_argument("--release", choices=("1.0", "1.1", "2.0", "2.1"), default="1.1",
                         help="release of the layout; from 2.0 on the spare cells and decap are checked as well")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="list of the spares that the release 2.1 fix used (instance, kind, gate)")
     args = parser.parse_args()
     spares = args.release in SPARE_RELEASES
+    used_spares = args.release in USED_SPARE_RELEASES
+    if args.used_spares is not None and not used_spares:
+        parser.error(f"--used-spares is for release {', '.join(USED_SPARE_RELEASES)}, not {args.release}")
 
     failures = floorplan.Failures()
     print(f"Revision {args.revision}")
     try:
-        sections = read_reports(args.reports, ("spares", "decap") if spares else ())
+        sections = read_reports(args.reports, (("spares", "decap") if spares else ())
+                                + (("spare_pins",) if used_spares else ()))
         figures = cell_figures(sections["cells"])
         check_utilization(sections["cells"], figures, failures)
         check_flavours(figures, failures)
@@ -851,8 +1134,11 @@ def main():
             check_spare_count(spare["spares"], figures["class"]["standard"][0], failures)
             check_spare_mix(spare["spares"], failures)
             check_spare_flavour(spare["spares"], failures)
-            check_spare_ties(spare["spares"], spare["ties"], failures)
-            check_spare_spread(spare, failures)
+            if used_spares:
+                check_used_release(args.used_spares, spare, sections["spare_pins"], failures)
+            else:
+                check_spare_ties(spare["spares"], spare["ties"], failures)
+                check_spare_spread(spare, failures)
             decap = decap_figures(sections["decap"])
             check_decap_amount(decap, failures)
             check_decap_placement(decap, args.revision, failures)

@@ -462,6 +462,93 @@ if {"spares" in $sections} {
   puts $report "end spares"
 }
 
+# Spare pins
+# From release 2.1 a fix wires spares into the logic, so every spare pin is written with its net.
+# An input gets the cell or port that drives its net directly. An output gets the scan inputs and
+# scan_out ports that it reaches through buffers and inverters, and the count of its other loads.
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return {none -}
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set kind [expr {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW} ? "tie" : "cell"}]
+      return [list $kind [$inst getName]]
+    }
+  }
+  return {none -}
+}
+
+proc chain_loads {net depth} {
+  set chain {}
+  set others 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend chain [$bterm getName]
+    } else {
+      incr others
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set role [cell_role $inst]
+    if {$role eq "register" && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend chain [$inst getName]
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$role eq "buffer" && $depth > 0 && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lassign [chain_loads [$output getNet] [expr {$depth - 1}]] ends rest
+      if {[llength $ends] > 0} {
+        lappend chain {*}$ends
+        incr others $rest
+        continue
+      }
+    }
+    incr others
+  }
+  return [list $chain $others]
+}
+
+if {"spare_pins" in $sections} {
+  set spare_insts {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+      lappend spare_insts [list [$inst getName] $inst]
+    }
+  }
+  puts $report ""
+  puts $report "begin spare_pins"
+  foreach entry [lsort -dictionary -index 0 $spare_insts] {
+    lassign $entry name inst
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+      if {[$iterm isInputSignal]} {
+        puts $report "input $name $pin net $net_name driver [join [net_driver $net]]"
+      } elseif {[$iterm isOutputSignal]} {
+        lassign [expr {$net eq "NULL" ? {{} 0} : [chain_loads $net 20]}] chain others
+        set first [expr {[llength $chain] ? [lindex $chain 0] : "-"}]
+        puts $report "output $name $pin net $net_name chain [llength $chain] $first others $others"
+      }
+    }
+  }
+  puts $report "end spare_pins"
+}
+
 # Decap
 # A free stretch is the run of sites between two neighbouring cells that are neither filler nor
 # decap, so taps and spare cells bound it. Stretches of at least 4 sites are the ones that the flow

@@ -10,6 +10,7 @@ HANDOFF_DIR ?= build/handoff
 handoff_revisions_1.0 := base eco
 handoff_revisions_1.1 := base_v11 eco_v11
 handoff_revisions_2.0 := base_v20 eco_v20
+handoff_revisions_2.1 := base_v21 eco_v21
 HANDOFF_REVISIONS ?= $(handoff_revisions_$(or $(RELEASE),2.0))
 
 # Final layout, functional constraints and pin sides of each revision. All take the same scan
@@ -35,7 +36,21 @@ handoff_func_sdc_eco_v20 = $(ECO_FUNC_SDC)
 handoff_pins_eco_v20 = eco
 handoff_spares_eco_v20 = 1
 
-.PHONY: handoff $(addprefix handoff-,base eco base_v11 eco_v11 base_v20 eco_v20) handoff-check-cases
+# Release 2.1 is a metal-only fix on both 2.0 layouts. Its spare list names only the spares that
+# are still free, found from each spare's connections in the final layout.
+V21_DIR ?= build/v21
+handoff_layout_base_v21 = $(V21_DIR)/base
+handoff_func_sdc_base_v21 = $(FLOW_FUNC_SDC)
+handoff_pins_base_v21 = base
+handoff_spares_base_v21 = free
+handoff_layout_eco_v21 = $(V21_DIR)/eco
+handoff_func_sdc_eco_v21 = $(ECO_FUNC_SDC)
+handoff_pins_eco_v21 = eco
+handoff_spares_eco_v21 = free
+
+handoff_all_revisions := base eco base_v11 eco_v11 base_v20 eco_v20 base_v21 eco_v21
+
+.PHONY: handoff $(addprefix handoff-,$(handoff_all_revisions)) handoff-check-cases
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -66,7 +81,7 @@ handoff-$(1): $(handoff_layout_$(1))/8_final.odb $(handoff_layout_$(1))/8_final.
 	mv $(HANDOFF_DIR)/$(1).new $(HANDOFF_DIR)/$(1)
 	@ls -l $(HANDOFF_DIR)/$(1)
 endef
-$(foreach revision,base eco base_v11 eco_v11 base_v20 eco_v20,$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,$(handoff_all_revisions),$(eval $(call handoff_revision,$(revision))))
 
 # Bad inputs
 # Small hand-written layouts and pin files of tests/cases: the good pairs pass, and each bad one

@@ -105,21 +105,52 @@ if {$view eq "timing" && $corner eq "slow"} {
 
   # Spare cells
   # From release 2.0 each revision carries spare groups, which a metal-only fix takes from this
-  # list: instance, master, group, kind, place of its lower left corner and orientation.
-  if {[info exists ::env(HANDOFF_SPARES)] && $::env(HANDOFF_SPARES)} {
+  # list: instance, master, group, kind, place of its lower left corner and orientation. With
+  # HANDOFF_SPARES at free, as from release 2.1, the list leaves out every spare in use, which is
+  # every spare with a data input off its own group's tie. The layout itself decides this, so the
+  # list cannot disagree with the database that it comes with.
+  set spare_list [expr {[info exists ::env(HANDOFF_SPARES)] ? $::env(HANDOFF_SPARES) : 0}]
+  if {$spare_list ni {0 1 free}} {
+    error "HANDOFF_SPARES is 0, 1 or free, not $spare_list"
+  }
+  if {$spare_list ne "0"} {
     set spares {}
+    set in_use 0
     foreach inst [$block getInsts] {
-      if {[regexp {^spare_([0-9]+)_(\w+)$} [$inst getName] -> group kind]} {
-        lassign [$inst getLocation] x y
-        lappend spares [list $group $kind [$inst getName] [[$inst getMaster] getName] \
-          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+      if {![regexp {^spare_([0-9]+)_(\w+)$} [$inst getName] -> group kind]} {
+        continue
       }
+      if {$spare_list eq "free" && $kind ne "tie"} {
+        set tied 1
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || ($kind eq "flop" && [[$iterm getMTerm] getName] in {CLK SE SI})} {
+            continue
+          }
+          set net [$iterm getNet]
+          set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+          if {$driver eq "NULL" || [[$driver getInst] getName] ne "spare_${group}_tie"} {
+            set tied 0
+          }
+        }
+        if {!$tied} {
+          incr in_use
+          continue
+        }
+      }
+      lassign [$inst getLocation] x y
+      lappend spares [list $group $kind [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
     }
     if {[llength $spares] == 0} {
       error "no spare cell found"
     }
     set channel [open $out/${design}_spares.txt w]
-    puts $channel "# $design spare cells, from the final layout; inputs are tied low by the group's tie cell"
+    if {$spare_list eq "free"} {
+      puts $channel "# $design spare cells still free, from the final layout; inputs are tied low by the group's tie cell"
+      puts $channel "# $in_use spare cells in use by metal-only fixes are left out"
+    } else {
+      puts $channel "# $design spare cells, from the final layout; inputs are tied low by the group's tie cell"
+    }
     puts $channel [format "# %-22s %-22s %5s %-5s %10s %10s %s" instance master group kind "x um" "y um" orient]
     foreach spare [lsort -integer -index 0 [lsort -index 1 $spares]] {
       lassign $spare group kind name master x y orient

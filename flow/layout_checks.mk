@@ -26,11 +26,18 @@ endif
 # Release
 # From release 2.0 on, the slow session also writes the spare cells and decap, and the check holds
 # them to the specification's figures. Releases 1.0 and 1.1 are checked as they were released.
+# Release 2.1 is a metal-only fix on the 2.0 layouts, so it writes every spare pin's net as well,
+# and its check takes the list of the spares that the fix used from the layout folder.
 LAYOUT_RELEASE ?= 1.1
-ifeq ($(filter $(LAYOUT_RELEASE),1.0 1.1 2.0),)
-$(error LAYOUT_RELEASE is 1.0, 1.1 or 2.0, not $(LAYOUT_RELEASE))
+ifeq ($(filter $(LAYOUT_RELEASE),1.0 1.1 2.0 2.1),)
+$(error LAYOUT_RELEASE is 1.0, 1.1, 2.0 or 2.1, not $(LAYOUT_RELEASE))
 endif
-layout_slow_checks := cells clocks $(if $(filter 2.0,$(LAYOUT_RELEASE)),spares decap)
+layout_slow_checks := cells clocks $(if $(filter 2.0 2.1,$(LAYOUT_RELEASE)),spares decap) \
+  $(if $(filter 2.1,$(LAYOUT_RELEASE)),spare_pins)
+ifeq ($(LAYOUT_RELEASE),2.1)
+LAYOUT_USED_SPARES ?= $(PNR_DIR)/spares_used.txt
+layout_release_options := --used-spares $(LAYOUT_USED_SPARES)
+endif
 
 .PHONY: layout-checks layout-checks-cases eco-budget-report
 
@@ -43,13 +50,15 @@ layout_check_session = FLOW_IN=$(LAYOUT_CHECK_DB) FLOW_SDC=$(LAYOUT_CHECK_SDC) F
 
 layout-checks:
 	@test -f $(LAYOUT_CHECK_DB) || { echo "layout-checks: $(LAYOUT_CHECK_DB) is missing" >&2; exit 1; }
+	@$(if $(filter 2.1,$(LAYOUT_RELEASE)),test -f "$(LAYOUT_USED_SPARES)" || \
+	  { echo "layout-checks: the list of used spares $(LAYOUT_USED_SPARES) is missing" >&2; exit 1; })
 	@mkdir -p $(LAYOUT_CHECK_DIR)
 	@rm -f $(LAYOUT_CHECK_DIR)/layout_checks.slow.rpt $(LAYOUT_CHECK_DIR)/layout_checks.fast.rpt
 	$(call layout_check_session,slow,$(strip $(layout_slow_checks)))
 	$(call layout_check_session,fast,clocks)
 	$(PYTHON) flow/check_layout.py $(LAYOUT_CHECK_DIR)/layout_checks.slow.rpt \
 	  $(LAYOUT_CHECK_DIR)/layout_checks.fast.rpt --revision $(LAYOUT_REVISION) --release $(LAYOUT_RELEASE) \
-	  --sdc $(LAYOUT_CHECK_SDC) $(LAYOUT_CHECK_SHIFT_SDC) > $(LAYOUT_CHECK_DIR)/layout_checks.txt; \
+	  $(layout_release_options) --sdc $(LAYOUT_CHECK_SDC) $(LAYOUT_CHECK_SHIFT_SDC) > $(LAYOUT_CHECK_DIR)/layout_checks.txt; \
 	  status=$$?; cat $(LAYOUT_CHECK_DIR)/layout_checks.txt; exit $$status
 
 # ECO budgets on a layout
@@ -69,7 +78,8 @@ eco-budget-report:
 
 # Bad inputs
 # Each case swaps one good report of tests/cases for a bad one and must fail on the check named.
-# The spare and decap reports are written by tests/cases/layout_spare_cases.py.
+# The spare and decap reports and the lists of used spares are written by
+# tests/cases/layout_spare_cases.py.
 layout_case = $(addprefix tests/cases/layout_,$(addsuffix .rpt,$(1)))
 
 define expect_layout_failure
@@ -82,6 +92,11 @@ endef
 LAYOUT_CHECK_CASES ?= build/layoutchecks/cases
 layout_good = good_cells good_ports good_clocks
 layout_good_20 = $(layout_good) good_spares good_decap
+layout_good_21 = $(layout_good) good_spares_21 good_decap
+
+# Release 2.1 cases take a list of used spares from tests/cases. The list of used_missing does not
+# exist.
+used_spares = --release 2.1 --used-spares tests/cases/layout_used_spares_$(1).txt
 
 layout-checks-cases:
 	@mkdir -p $(LAYOUT_CHECK_CASES)
@@ -122,4 +137,16 @@ layout-checks-cases:
 	$(call expect_layout_failure,decap_near,$(layout_good) good_spares bad_decap_near,--release 2.0,decap placement)
 	$(call expect_layout_failure,decap_other,$(layout_good) good_spares bad_decap_other,--release 2.0,decap placement)
 	$(call expect_layout_failure,missing_spares,$(layout_good) good_decap,--release 2.0,report)
+	$(PYTHON) flow/check_layout.py $(call layout_case,$(layout_good_21)) $(call used_spares,good) \
+	  > $(LAYOUT_CHECK_CASES)/good_21.txt || { cat $(LAYOUT_CHECK_CASES)/good_21.txt; exit 1; }
+	$(call expect_layout_failure,used_unlisted,$(layout_good_21),$(call used_spares,unlisted),free spares)
+	$(call expect_layout_failure,used_tied,$(layout_good) bad_used_tied good_decap,$(call used_spares,good),used spares)
+	$(call expect_layout_failure,used_not_spare,$(layout_good_21),$(call used_spares,not_spare),spare list)
+	$(call expect_layout_failure,used_kind,$(layout_good_21),$(call used_spares,kind),spare list)
+	$(call expect_layout_failure,used_missing,$(layout_good_21),$(call used_spares,missing),spare list)
+	$(call expect_layout_failure,free_open,$(layout_good) bad_free_open good_decap,$(call used_spares,good),spare inputs)
+	$(call expect_layout_failure,used_flop,$(layout_good) bad_used_flop good_decap,$(call used_spares,good),used spares)
+	$(call expect_layout_failure,used_open,$(layout_good) bad_used_open good_decap,$(call used_spares,good),used spares)
+	$(call expect_layout_failure,tie_fanout,$(layout_good) bad_tie_fanout good_decap,$(call used_spares,good),tie fanout)
+	$(call expect_layout_failure,missing_spare_pins,$(layout_good_20),$(call used_spares,good),report)
 	@echo "layout checks: every bad case failed on its check"

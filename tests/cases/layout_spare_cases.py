@@ -2,8 +2,8 @@
 """Writes the spare cell and decap reports of the layout check (flow/check_layout.py) beside this file.
 
 A good spares section, a good decap section, and bad ones that each break one rule. The cases go
-with the cells, ports and clocks reports of the same folder. Run it again after a change here and
-commit the reports with it.
+with the cells, ports and clocks reports of the same folder. Release 2.1 cases add the spare pins
+section and the list of used spares. Run it again after a change here and commit the reports with it.
 """
 
 import copy
@@ -76,21 +76,34 @@ def centre(cell):
     return x + width / 2, y + height / 2
 
 
-def spares_text(cells, rows, note, channel_rows=CHANNEL_ROWS):
-    # Tie fanout and the farthest pin, measured between cell centres
+def tie_loads(cells):
+    """Places of the pins that each tie drives: spare inputs at their cell's centre, and any other
+    pin that a case puts on the tie."""
     driven = {}
     for name, cell in cells.items():
         for source, driver, passed in cell["inputs"].values():
             if source == "tie":
                 driven.setdefault(driver, []).append(centre(cell))
+        if "foreign" in cell:
+            driven.setdefault(name, []).extend(cell["foreign"])
+    return driven
+
+
+def by_group(cells):
+    return sorted(cells, key=lambda name: (int(name.split("_")[1]), name))
+
+
+def spares_text(cells, rows, note, channel_rows=CHANNEL_ROWS):
+    # Tie fanout and the farthest pin, measured between cell centres
+    driven = tie_loads(cells)
     lines = [NOTE, note, "begin spares", "units 1000", f"site {SITE[0]} {SITE[1]}"]
-    for name in sorted(cells, key=lambda name: (int(name.split("_")[1]), name)):
+    for name in by_group(cells):
         cell = cells[name]
         text = f"spare {name} {cell['master']} " + " ".join(str(value) for value in cell["box"])
         for pin, (source, driver, passed) in cell["inputs"].items():
             text += f" < {pin} {source} {driver} {passed}"
         for pin, (end, load) in cell["outputs"].items():
-            if end == "loads":
+            if end == "loads" and load == "-":
                 load = len(driven.get(name, []))
             text += f" > {pin} {end} {load}"
         lines.append(text)
@@ -103,6 +116,170 @@ def spares_text(cells, rows, note, channel_rows=CHANNEL_ROWS):
     lines += [f"channel_row {x0} {x1} {y}" for x0, x1, y in channel_rows]
     lines.append("end spares")
     return "\n".join(lines) + "\n"
+
+
+# Spare pins of release 2.1
+# Each pin's net, the cell, port or tie that drives an input, and the scan ends and other loads of
+# an output. A cell's "nets" and "chains" give the pins that a fix wired; the rest follow from the
+# release 2.0 entries, with buffered nets named after their group.
+def input_net(name, cell, pin):
+    if pin in cell.get("nets", {}):
+        return cell["nets"][pin]
+    source, driver, passed = cell["inputs"][pin]
+    group = name.split("_")[1]
+    if source == "tie":
+        return f"spare_{group}_low", "tie", driver
+    if source == "none":
+        return "-", "none", "-"
+    if passed:
+        return f"{driver}_leaf_{group}", "cell", f"{driver}_buffer_{group}"
+    if source == "port":
+        return driver, "port", driver
+    return f"{driver}_QN", "cell", driver
+
+
+def output_net(name, cell, pin, driven):
+    if pin in cell.get("chains", {}):
+        return cell["chains"][pin]
+    end, load = cell["outputs"][pin]
+    if end == "open":
+        return "-", 0, "-", 0
+    if end == "loads":
+        return f"spare_{name.split('_')[1]}_low", 0, "-", len(driven.get(name, []))
+    return f"{name}_{pin}", 1, load, 0
+
+
+def pins_text(cells):
+    driven = tie_loads(cells)
+    lines = ["begin spare_pins"]
+    for name in by_group(cells):
+        cell = cells[name]
+        for pin in cell["inputs"]:
+            net, kind, driver = input_net(name, cell, pin)
+            lines.append(f"input {name} {pin} net {net} driver {kind} {driver}")
+        for pin in cell["outputs"]:
+            net, chain, first, others = output_net(name, cell, pin, driven)
+            lines.append(f"output {name} {pin} net {net} chain {chain} {first} others {others}")
+    lines.append("end spare_pins")
+    return "\n".join(lines) + "\n"
+
+
+# The release 2.1 fix as the case applies it, in the groups 47, 48, 66 and 67 of the good case:
+# gate, spare, the drivers of its inputs (another gate of the fix or a cell of the logic), and the
+# loads of its output in the logic. Cells of the logic named with $_ are flops.
+FIX = [
+    ("err_or", "spare_47_and2", {"A": "u_regs/err[0]$_SDFF_PP0_", "B": "u_regs/err[1]$_SDFF_PP0_"}, 0),
+    ("err_any", "spare_47_nand2", {"A": "err_or", "B": "u_regs/err[2]$_SDFF_PP0_"}, 0),
+    ("stay01", "spare_47_ao22", {"A1": "u_regs/_0573_", "A2": "u_regs/hold_data[0]$_DFF_P_",
+                                 "B1": "u_regs/_0574_", "B2": "u_regs/hold_data[1]$_DFF_P_"}, 0),
+    ("stay2", "spare_48_ao22", {"A1": "u_regs/_0575_", "A2": "u_regs/hold_data[2]$_DFF_P_",
+                                "B1": "err_any", "B2": "u_regs/_0736_"}, 0),
+    ("stays", "spare_47_or2", {"A": "stay01", "B": "stay2"}, 0),
+    ("first", "spare_47_inv0", {"A": "stays"}, 0),
+    ("load", "spare_48_and2", {"A": "u_regs/_0809_", "B": "first"}, 7),
+    ("keep", "spare_66_and2", {"A": "u_regs/_0809_", "B": "stays"}, 0),
+    ("hold", "spare_48_or2", {"A": "u_regs/_0760_", "B": "keep"}, 1),
+    ("code0", "spare_48_xor2", {"A": "u_input/_1446_", "B": "u_regs/_0759_"}, 0),
+    ("front_n", "spare_48_nor2", {"A": "u_input/_1447_", "B": "u_regs/_0553_"}, 0),
+    ("code1", "spare_47_nor2", {"A": "u_input/_1446_", "B": "front_n"}, 0),
+    ("kind0", "spare_66_flop", {"D": "next0"}, 0),
+    ("kind1", "spare_67_flop", {"D": "next1"}, 0),
+    ("value0", "spare_66_inv0", {"A": "kind0"}, 0),
+    ("value1", "spare_67_inv0", {"A": "kind1"}, 0),
+    ("next0", "spare_66_ao22", {"A1": "load", "A2": "code0", "B1": "hold", "B2": "value0"}, 0),
+    ("next1", "spare_67_ao22", {"A1": "load", "A2": "code1", "B1": "hold", "B2": "value1"}, 0),
+    ("wave_n", "spare_48_inv0", {"A": "u_regs/_0560_"}, 0),
+    ("read14", "spare_66_nor2", {"A": "kind0", "B": "wave_n"}, 0),
+    ("read15", "spare_67_nor2", {"A": "kind1", "B": "wave_n"}, 0),
+    ("out14", "spare_66_xor2", {"A": "u_regs/_0801_", "B": "read14"}, 1),
+    ("out15", "spare_67_xor2", {"A": "u_regs/_0802_", "B": "read15"}, 1),
+]
+
+
+def apply_fix(cells, leave=()):
+    """Wires the fix into the spare cells, except the gates named in leave, which stay tied."""
+    gates = {gate: spare for gate, spare, inputs, loads in FIX if gate not in leave}
+    fanout = {gate: loads for gate, spare, inputs, loads in FIX}
+    for gate, spare, inputs, loads in FIX:
+        for driver in inputs.values() if gate in gates else ():
+            if driver in fanout:
+                fanout[driver] += 1
+
+    # Release 2.0 tracing passes inverters, so an input behind a spare inverter names what drives it
+    def source(driver):
+        if driver not in gates:
+            return ["register" if "$_" in driver else "logic", driver, 0]
+        spare = gates[driver]
+        if spare.split("_")[2].startswith("inv"):
+            kind, origin, passed = source(next(inputs for gate, name, inputs, loads in FIX if gate == driver)["A"])
+            return [kind, origin, passed + 1]
+        return ["register" if spare.endswith("_flop") else "logic", spare, 0]
+
+    def net(driver):
+        if driver in gates:
+            spare = gates[driver]
+            return f"{spare}_QN" if spare.endswith("_flop") else f"{spare}_Y", "cell", spare
+        return f"{driver}_QN" if "$_" in driver else f"{driver}_Y", "cell", driver
+
+    for gate, spare, inputs, loads in FIX:
+        if gate not in gates:
+            continue
+        cell = cells[spare]
+        cell["nets"] = {}
+        for pin, driver in inputs.items():
+            cell["inputs"][pin] = source(driver)
+            cell["nets"][pin] = net(driver)
+        (pin, (end, chain_end)), = cell["outputs"].items()
+        if spare.endswith("_flop"):
+            cell["outputs"][pin] = ["loads", fanout[gate] + 1]
+            cell["chains"] = {pin: (f"{spare}_{pin}", 1, chain_end, fanout[gate])}
+        else:
+            cell["outputs"][pin] = ["loads", fanout[gate]]
+            cell["chains"] = {pin: (f"{spare}_{pin}", 0, "-", fanout[gate])}
+    return cells
+
+
+def used_list(note, drop=(), extra=(), kinds=None):
+    lines = [NOTE, note, "# instance        kind   gate"]
+    entries = [(spare, (kinds or {}).get(gate, spare.split("_")[2]), gate)
+               for gate, spare, inputs, loads in FIX if gate not in drop]
+    for spare, kind, gate in entries + list(extra):
+        lines.append(f"{spare:<17} {kind:<6} {gate}")
+    return "\n".join(lines) + "\n"
+
+
+def used_cases():
+    """Release 2.1 layouts, each a spares and a spare pins section, and lists of used spares."""
+    layouts = {"good_spares_21": (apply_fix(spare_groups()), "# The good case's groups with the release 2.1 fix")}
+
+    layouts["bad_used_tied"] = (apply_fix(spare_groups(), leave=("out15",)),
+                                "# The fix as listed, but spare_67_xor2 (out15) is still tied and open")
+
+    cells = apply_fix(spare_groups())
+    cells["spare_48_nor2"]["inputs"]["B"] = ["none", "-", 0]
+    cells["spare_48_nor2"]["nets"]["B"] = ("-", "none", "-")
+    layouts["bad_used_open"] = (cells, "# Input B of the used spare_48_nor2 (front_n) is left unconnected")
+
+    cells = apply_fix(spare_groups())
+    cells["spare_66_flop"]["inputs"]["SE"] = ["logic", "u_regs/_0809_", 0]
+    cells["spare_66_flop"]["nets"]["SE"] = ("u_regs/_0809__Y", "cell", "u_regs/_0809_")
+    layouts["bad_used_flop"] = (cells, "# The used spare_66_flop (kind0) takes its scan enable from the logic")
+
+    cells = apply_fix(spare_groups())
+    cells["spare_5_nand2"]["inputs"]["B"] = ["none", "-", 0]
+    layouts["bad_free_open"] = (cells, "# Input B of the free spare_5_nand2 is cut off its tie and left open")
+
+    cells = apply_fix(spare_groups())
+    x, y = centre(cells["spare_62_tie"])
+    cells["spare_62_tie"]["foreign"] = [(x + 5000, y)]
+    layouts["bad_tie_fanout"] = (cells, "# The tie of group 62 also holds a pin of the logic low, 5 um east of it")
+
+    lists = {"good": used_list("# The spares of the release 2.1 fix")}
+    lists["unlisted"] = used_list("# The fix's list without spare_66_and2 (keep), which is used", drop=("keep",))
+    lists["not_spare"] = used_list("# The fix's list with a cell of the logic added",
+                                   extra=[("u_regs/_0809_", "and2", "load")])
+    lists["kind"] = used_list("# The fix's list with spare_48_ao22 (stay2) listed as an or2", kinds={"stay2": "or2"})
+    return layouts, lists
 
 
 # Decap of the release 2.0 base layout, as flow/check_layout.tcl wrote it
@@ -189,6 +366,11 @@ def main():
         files[f"layout_{name}.rpt"] = spares_text(cells, rows, note, *channel_rows)
     for name, (decap, note) in decap_cases().items():
         files[f"layout_{name}.rpt"] = decap_text(decap, note)
+    layouts, lists = used_cases()
+    for name, (cells, note) in layouts.items():
+        files[f"layout_{name}.rpt"] = spares_text(cells, ROWS, note) + "\n" + pins_text(cells)
+    for name, text in lists.items():
+        files[f"layout_used_spares_{name}.txt"] = text
     write_cases(files)
 
 
