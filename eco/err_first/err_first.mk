@@ -123,3 +123,22 @@ v21-check:
 	    --nets $(V21_DIR)/$$revision/fix_nets.txt --lef $(V21_MASK_LEFS) --layers $(V21_LAYERS) || status=1; \
 	done; \
 	exit $$status
+
+# Bad inputs of the mask check: the good fix passes and each bad one fails on its own rule
+V21_CASES := tests/cases
+V21_CASE_DIR ?= build/v21/cases
+v21_mask_case = $(PYTHON) $(V21_SCRIPTS)/check_masks.py --start $(V21_CASES)/mask_start.def \
+  --final $(V21_CASES)/mask_$(1).def --nets $(V21_CASES)/mask_nets.txt --lef $(V21_MASK_LEFS) --layers $(V21_LAYERS)
+
+v21-check-cases:
+	@mkdir -p $(V21_CASE_DIR)
+	$(call v21_mask_case,good) > $(V21_CASE_DIR)/mask_good.txt || { cat $(V21_CASE_DIR)/mask_good.txt; exit 1; }
+	@for case in m5:held\ layers m1:held\ layers via45:held\ layers unlisted:changed\ nets \
+	    enclosure:M1\ enclosures moved:cells supply:supply\ wiring; do \
+	  name=$${case%%:*}; check=$${case#*:}; \
+	  $(call v21_mask_case,bad_$$name) > $(V21_CASE_DIR)/mask_bad_$$name.txt; \
+	  status=$$?; grep '^FAIL ' $(V21_CASE_DIR)/mask_bad_$$name.txt | sed "s/^/mask_bad_$$name: /"; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL $$check:" $(V21_CASE_DIR)/mask_bad_$$name.txt; then \
+	    echo "mask_bad_$$name: no FAIL $$check" >&2; exit 1; fi; \
+	done
+	@echo "Release 2.1 mask check: the good case passed and every bad case failed on its check"
