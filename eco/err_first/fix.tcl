@@ -123,6 +123,7 @@ proc top_metal {net} {
 # for a flop whose scan chain net, has wires above M4 is passed over, since the fix routes every
 # net it touches again on M2 to M4.
 set free [dict create]
+set passed_over {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_([0-9]+)_(\w+)$} [$inst getName] -> group kind] || $kind eq "tie"} {
     continue
@@ -144,6 +145,9 @@ foreach inst [$block getInsts] {
   }
   foreach net $touched {
     if {$net eq "NULL" || [top_metal $net] > 4} {
+      if {$tied} {
+        lappend passed_over "[$inst getName] ([expr {$net eq {NULL} ? {no net} : [$net getName]}])"
+      }
       set tied 0
     }
   }
@@ -505,6 +509,10 @@ dict for {name gate} $gates {
   lassign [dict get $chosen $name] inst x y
   puts $report [format "gate %-10s %-5s %-16s at %8.3f %8.3f" $name [dict get $gate kind] [$inst getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts $report "passed over for wires above M4: [llength $passed_over] free spares"
+foreach spare [lsort -dictionary $passed_over] {
+  puts $report "  $spare"
 }
 puts $report "cells used [dict size $gates], added 0, removed 0, resized 0, moved 0"
 puts $report "nets changed [llength $changed], new [llength $new_nets]"
