@@ -192,11 +192,45 @@ power, IR drop                  the spares add their leakage and the spare flops
 A later fix of this block will use the spares, in the metal layers only, so that the
 top's base layers stay as they are. The list of spare cells below names each one.
 
+Release 2.1 at the boundary
+---------------------------
+
+Release 2.1 changes one register for software and nothing at the pins. ``ERR_WAVE``
+(offset 0x10) now holds the wave of the first DESC, LAST or AXI error since those
+``ERR`` bits were all clear, and that error's kind in bits [15:14] (1 DESC, 2 LAST,
+3 AXI), until software clears the three bits. A driver that reads ``ERR`` and then
+``ERR_WAVE`` finds the error that started a run, and writing back the ``ERR`` value it
+read, as before, clears the bits and lets the next error load ``ERR_WAVE``. The rules
+where errors and clears meet are in *Alvine-EXP interface*, section Registers. Software
+written for 2.0 that masks ``ERR_WAVE`` to [5:0] reads the first error's wave instead of
+the latest one.
+
+The change was made in the metal layers of both 2.0 layouts, on spare cells:
+
+=============================== ==============================================================
+item                            release 2.1 against 2.0
+=============================== ==============================================================
+outline, pins, pin order, LEF   the same; the pin order files are byte-identical to 2.0's
+base layers, cells, fill, decap the same cells in the same places; 23 spare cells are now
+                                wired into the logic
+masks                           M2, M3, M4 and the vias from M1 to M4 change on 46 nets;
+                                M1, the vias from M4 up and M5 to M9 are the same
+budgets, clock tree             unchanged
+timing views                    the same arcs; the register slave's paths have the fix's
+                                delays, and no port path changes
+power, IR drop                  within the figures of 2.0 (23 spare cells now switch)
+=============================== ==============================================================
+
+The spare list of the 2.1 views names only the 857 spares that are still free. The
+register slave's corner has no free AO22 or NOR2 left within about 50 um.
+
 Views
 -----
 
-``make handoff`` writes the views of each routed revision of release 2.0 into
-``build/handoff/base_v20`` and ``build/handoff/eco_v20``. ``make handoff RELEASE=1.1``
+``make handoff`` writes the views of each routed revision of release 2.1 into
+``build/handoff/base_v21`` and ``build/handoff/eco_v21``. ``make handoff RELEASE=2.0``
+writes those of release 2.0 into ``build/handoff/base_v20`` and ``build/handoff/eco_v20``,
+``make handoff RELEASE=1.1``
 writes those of release 1.1 into ``build/handoff/base_v11`` and ``build/handoff/eco_v11``,
 and ``make handoff RELEASE=1.0`` those of release 1.0 into ``build/handoff/base`` and
 ``build/handoff/eco``:
@@ -216,9 +250,10 @@ file                        content
 ``alvine_exp_shift.sdc``    the scan shift constraints
 ``alvine_exp_pins.txt``     pin order by edge: order along the edge, pin, direction,
                             layer and position
-``alvine_exp_spares.txt``   from release 2.0: each spare cell's instance, master, group,
-                            kind and the place of its lower left corner with its
-                            orientation, for a metal-only fix's script
+``alvine_exp_spares.txt``   from release 2.0: each free spare cell's instance, master,
+                            group, kind and the place of its lower left corner with its
+                            orientation, for a metal-only fix's script (release 2.1
+                            leaves out the spares that its fix uses)
 =========================== ==========================================================
 
 The pin order file is written from the final database and compared by a check with

@@ -82,6 +82,12 @@ $(V21_DIR)/$(1)/2_route.odb: $(V21_DIR)/$(1)/2_route.sha256
 $(V21_DIR)/$(1)/8_final.odb: $(V21_DIR)/$(1)/8_final.sha256
 	$$(behind_tree) FLOW_SDC=$(v21_sdc_$(1)) FLOW_IN=$(V21_DIR)/$(1)/2_route.odb FLOW_OUT=$$@ \
 	  $$(call pnr_stage,$(FLOW_SCRIPTS)/final.tcl,$(V21_DIR)/$(1)/8_final.log)
+
+# Picture of the fix's region, the used spares and the fix's nets marked
+$(V21_DIR)/$(1)/alvine_exp_$(1)_v21_fix.png: $(V21_DIR)/$(1)/8_final.image.sha256 $(V21_SCRIPTS)/image.tcl
+	FLOW_DEF=$(V21_DIR)/$(1)/8_final.def FIX_SPARES=$(V21_DIR)/$(1)/spares_used.txt FIX_NETS=$(V21_DIR)/$(1)/fix_nets.txt \
+	  FLOW_IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(V21_SCRIPTS)/image.tcl \
+	  > $(V21_DIR)/$(1)/image_fix.log 2>&1
 endef
 
 $(foreach revision,$(V21_REVISIONS),$(eval $(call layout_folder,$(V21_DIR)/$(revision),$(v21_sdc_$(revision)),$(v21_sdc_$(revision)),$(FLOW_SHIFT_SDC),$(ECO_SCRIPTS)/eco_checks.tcl,alvine_exp_$(revision)_v21)))
@@ -90,7 +96,8 @@ $(foreach revision,$(V21_REVISIONS),$(eval $(call v21_stages,$(revision))))
 v21: $(V21_SRC)/patched $(foreach revision,$(V21_REVISIONS),$(V21_DIR)/$(revision)/8_final.gds)
 
 v21-reports: $(foreach revision,$(V21_REVISIONS),$(V21_DIR)/$(revision)/8_final.func.rpt \
-  $(V21_DIR)/$(revision)/8_final.shift.rpt $(V21_DIR)/$(revision)/alvine_exp_$(revision)_v21_routed.png)
+  $(V21_DIR)/$(revision)/8_final.shift.rpt $(V21_DIR)/$(revision)/alvine_exp_$(revision)_v21_routed.png \
+  $(V21_DIR)/$(revision)/alvine_exp_$(revision)_v21_fix.png)
 	@for report in $(filter %.rpt,$^); do echo "$$report"; awk 'NF == 0 && ++blank == 2 { exit } { print }' $$report; echo; done
 
 # Equivalence of each 2.1 netlist with the patched RTL
