@@ -18,9 +18,14 @@ decoupling of the specification), which worked the room left after the decap, ro
 over decap and spares in the compaction region and the ring channels, the utilization,
 the tie cells, the spare flops in the tree and the ECO's frozen tree, the ECO's count
 where its cells meet decap, a later metal-only fix, and the decap and pitch
-derivations through it. Runs named V are release 1.1's: V1 the base revision and V2
-the ECO revision; runs named W are release 2.0's, W1 the base and W2 the ECO revision. Runs named R belong to the base revision, runs named E to
-the ECO revision. Both revisions share the RTL and the testbenches, and the sign-off
+derivations through it. Rows 50 to 58 come from the review of the release 2.1 plan
+(section Release 2.1: first error in ERR_WAVE), which evaluated the gate list as logic
+through every collision, the spare flops' reset and scan, hold at FF, the equivalence
+of the spare flops, antennas and what the frozen comparison counts. Runs named V are
+release 1.1's: V1 the base revision and V2 the ECO revision; runs named W are release
+2.0's, W1 the base and W2 the ECO revision; runs named X are release 2.1's, X1 the base
+and X2 the ECO revision. Runs named R belong to the base revision, runs named E to the
+ECO revision. Both revisions share the RTL and the testbenches, and the sign-off
 of each runs every bench run, so rows 1 to 18 are covered in both; a row on the layout
 names a run of each.
 
@@ -479,8 +484,12 @@ says so.
      - minor
      - Not mended in 2.0: a rewired spare keeps its place, master and clock pin, so the
        frozen placement and clock tree stay whole, and the count of rewired spares is left
-       to the fix's own stage, which will report it beside the other counts.
-     - none yet; listed as open in the README
+       to the fix's own stage, which will report it beside the other counts. Closed in
+       2.1: the fix's stage lists the 23 spares it uses (``spares_used.txt``) beside its
+       counts, and the layout checks hold that list to the layout.
+     - X1 and X2: ``make layout-checks`` (spare list, used spares, free spares, tie
+       fanout) and ``make v21-check``; bad cases ``used_unlisted``, ``used_tied``,
+       ``used_kind`` of ``make layout-checks-cases``
    * - 47
      - Each tie cell drives 18 pins, not 17 as written.
      - minor
@@ -500,3 +509,72 @@ says so.
      - Listed in the specification (800 gates with tied inputs and open outputs); chains
        hold 1,184 or 1,185 flops.
      - ``make scan-shift`` on W1 and W2 (every chain shifts, spare flops included)
+   * - 50
+     - The fix's gates read ``hold_data``, ``hold_index`` and ``hold_write`` (``hclk``)
+       without ``err_write`` in front, so the ``err_wave`` and KIND flops are new ends of
+       the holding register's crossing.
+     - moderate
+     - The function cannot change: with ``err_write`` low ``stay2`` holds ``stays`` high
+       whenever a bit is set, and with no bit set the ``hold_data`` terms are 0. The
+       specification says so, and the 2.1 configurations list the new ends as a qualified
+       crossing with that reason.
+     - X1 and X2: sign-off ``crossings`` (11 of 11); bench run err_first (clears swept
+       over the error's cycle)
+   * - 51
+     - The fix takes every AO22 and NOR2 of the four groups at the register slave, so a
+       later fix there finds none within about 50 um, which the 2.0 spread rule would
+       fail.
+     - moderate
+     - Recorded in the specification and the integration notes. The layout checks judge
+       the placement of all spares as in 2.0 (cells do not move) and report the free
+       spares' spread without judging it.
+     - X1 and X2: ``make layout-checks`` (spare spread judged, free spare spread
+       reported)
+   * - 52
+     - The slowest new path was named as six spare gates into the ``err_wave`` cells; it
+       runs through up to seven spare gates and the AXI select's AND3 into a KIND flop.
+     - minor
+     - The specification names the path and gives its measured slack (197 ps at SS on the
+       2.1 base).
+     - X1 and X2: sign-off ``slack``; the run record's path
+   * - 53
+     - Hold at FF on the new paths was asserted, not shown; the read path into
+       ``rsp_data`` is captured by the gated ``rsp_clk``.
+     - minor
+     - The specification gives the measured FF hold slack of the KIND flops' loops (40.9
+       ps) and of the read path (38.1 ps).
+     - X1 and X2: sign-off ``slack`` at FF
+   * - 54
+     - The count of 46 nets did not add up from the parts given (17 tapped nets).
+     - minor
+     - The stage writes the changed nets (``fix_nets.txt``): 21 new, 19 tapped or with
+       moved pins, four tie nets and two scan nets; the specification says 19.
+     - X1 and X2: sign-off goal ``nets_rerouted`` at most 46 (46); ``make v21-check``
+       (changed nets)
+   * - 55
+     - The specification said seven existing pins move; the list moves ten.
+     - minor
+     - Corrected: ``load`` takes seven reset pins, the hold term's AND3 output moves to
+       the new OR, and two ``rsp_data`` D pins move to the XORs.
+     - X1 and X2: sign-off ``frozen`` and ``equiv``; ``make v21-check``
+   * - 56
+     - The four groups hold 44 cells, not 44 gates and 4 flops.
+     - minor
+     - Corrected: 32 logic gates, four buffers, four flops and four ties, of which the
+       fix takes 21 gates and 2 flops.
+     - X1 and X2: ``make layout-checks`` (spare list)
+   * - 57
+     - The ECO revision was said to be the same at the fix because the register slave is,
+       but two tapped nets come from the input stage.
+     - minor
+     - The stage resolves every named pin on each revision's own netlist and stops if one
+       is missing; both revisions resolve to the same nets, take the same spares and
+       change the same 46 nets.
+     - X2: the fix stage's report and ``fix_nets.txt``; sign-off ``equiv`` on X2
+   * - 58
+     - The section on spares still said every spare input is tied and every spare fault
+       untestable.
+     - minor
+     - The specification says that from 2.1, 21 gates and 2 flops of groups 66 to 69 are
+       in use and the rest stay as before.
+     - X1 and X2: ``make layout-checks`` (free spares)

@@ -748,8 +748,10 @@ two OR2, three XOR2, one NAND2 and four inverters. The nearest free AO22 and NOR
 then in group 70, about 50 um from the error logic and up to about 100 um from the
 corner's far sites, so a later fix there would have to reach farther or use other kinds.
 The layout checks report the spread of the free spares for that reason. A spare is passed over when a net that the fix would route again (its tie net,
-or a flop's scan chain net) has wires above M4; of the four flops, group 66's is passed
-over for that reason. The stage chooses each spare by query: every gate first takes the
+or a flop's scan chain net) has wires above M4. No tie net reaches M5, but 40 of the 80
+spare flops' scan nets do, since the chain hops from group to group, group 66's and 69's
+among them. A later fix held to M2 to M4 can use only the other 38 free flops, or has to
+let its mask set reach M5. The stage chooses each spare by query: every gate first takes the
 nearest free spare of its kind, and then gates move to other free spares or swap with gates
 of the same kind, from a fixed seed, while the estimated wire gets shorter. The longest new
 connection, from a driver to its farthest load, is 41.8 um, on ``load``.
