@@ -68,12 +68,11 @@
       "+test=backpressure +seed=1",
       "+test=ring_wrap +seed=1",
       "+test=done_order +seed=1",
-      "+test=illegal +seed=1",
+      "+test=illegal,err_first +seed=1",
       "+test=ahb +seed=1",
       "+test=resets_alone +seed=1",
       "+test=resets_min +seed=1",
-      "+test=axi_drain +seed=1",
-      "+test=err_first +seed=1"
+      "+test=axi_drain +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

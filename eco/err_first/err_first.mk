@@ -17,12 +17,12 @@ V21_SYNTH_DIR := $(V21_DIR)/synth
 
 # Patched copy of the frozen RTL and testbenches, release 1.1's patches first
 $(V21_SRC)/inputs.sha256: FORCE
-	$(call stamp_content,$(sort $(wildcard rtl/*.sv rtl/macro_models/* tb/*)) $(wildcard $(V21_PATCHES)))
+	$(call stamp_content,$(sort $(wildcard rtl/*.sv rtl/macro_models/* tb/*)) $(V21_PATCHES))
 
 $(V21_SRC)/patched: $(V21_SRC)/inputs.sha256
 	rm -rf $(V21_SRC)/rtl $(V21_SRC)/tb $@
 	cp -r rtl tb $(V21_SRC)/
-	for patch in $(wildcard $(V21_PATCHES)); do \
+	for patch in $(V21_PATCHES); do \
 	  patch -d $(V21_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	touch $@
