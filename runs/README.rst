@@ -33,6 +33,9 @@ W0    d5cb169   GDS           +38.9 signoff  0            +5.8 FF   1         de
 WC    --        GDS           +16.2 signoff  0            +5.9 FF   5         0         11,065                control without spares, decap
 W1    bf8186f   GDS           +38.9 signoff  0            +5.8 FF   1         deck pass 11,287                release 2.0, base revision
 W2    bf8186f   ECO on W1     +38.9 signoff  0            +5.8 FF   --        deck pass 11,287                release 2.0, ECO revision
+X0    --        fix on W1     met (stage)    0            met       --        0         11,287                first trials of the stages
+X1    a54f6d7   fix on W1     +38.9 signoff  0            +5.8 FF   --        deck pass 11,287                release 2.1, base revision
+X2    a54f6d7   fix on W2     +38.9 signoff  0            +5.8 FF   --        deck pass 11,287                release 2.1, ECO revision
 ===== ========= ============= ============== ============ ========= ========= ========= ===================== ==============================
 
 R1 ran the flow of commit b02e540 on an older netlist (marked \*), whose coalescer
@@ -57,6 +60,8 @@ clock tree is met at the slow corner with ideal clocks.
   release run.
 * release_2_0.rst: W0 to W2 and the control WC, release 2.0's layouts with spare
   groups and decap, what they cost, and its release run.
+* release_2_1.rst: X0 to X2, release 2.1's metal-only fix on spare cells in both
+  revisions, the masks it changes and its release run.
 
 ``signoff.csv`` holds the figures of both revisions of release 1.0 (rows
 ``alvine_exp`` and ``alvine_exp_eco``), written by the sign-off command with
@@ -66,8 +71,10 @@ R9 and E1, rebuilt from a clean checkout of commit 095fa73, and those of release
 (rows ``alvine_exp_v11`` and ``alvine_exp_eco_v11``), recorded in the same way on V1 and
 V2 (with frozen for both) and committed in 97ecaa1, and those of release 2.0 (rows
 ``alvine_exp_v20`` and ``alvine_exp_eco_v20``), recorded on W1 and W2 (with frozen for
-the ECO revision against W1). Later runs, the release runs among them, are held to
-them. WC ran in a scratch folder with ``FLOW_SPARES=0`` and has no commit of its own. V0 ran on a scratch copy of R9's layout and has no commit of
+the ECO revision against W1), and those of release 2.1 (rows ``alvine_exp_v21`` and
+``alvine_exp_eco_v21``), recorded on X1 and X2 (with frozen against W1 and W2). Later runs, the release runs among them, are held to
+them. WC ran in a scratch folder with ``FLOW_SPARES=0`` and X0 in a scratch folder before
+the stages were committed, so neither has a commit of its own. V0 ran on a scratch copy of R9's layout and has no commit of
 its own. R7 ran the flow only and E0 ran on a
 scratch copy of R5's layout, so neither has a commit of its own. The DRC column gives
 the router's violations, or the sign-off deck's verdict where it ran.

@@ -65,6 +65,22 @@ alvine_exp_eco_v20,setup_slack_ns,0.038917
 alvine_exp_eco_v20,synth_cells,51528
 alvine_exp_eco_v20,timed_endpoints,77173
 alvine_exp_eco_v20,wire_length_um,828230
+alvine_exp_eco_v21,bench_packer_lanes,16
+alvine_exp_eco_v21,bench_param_export_cycles,16
+alvine_exp_eco_v21,cell_area_um2,11287.2
+alvine_exp_eco_v21,core_area_um2,50464.2
+alvine_exp_eco_v21,die_area_um2,51459.7
+alvine_exp_eco_v21,excepted_endpoints,342
+alvine_exp_eco_v21,exceptions,12
+alvine_exp_eco_v21,hold_slack_ns,0.005798
+alvine_exp_eco_v21,max_delays_ns,6.8
+alvine_exp_eco_v21,param_export_rate,1
+alvine_exp_eco_v21,period_ns,1
+alvine_exp_eco_v21,power_mw,91.6224
+alvine_exp_eco_v21,setup_slack_ns,0.038917
+alvine_exp_eco_v21,synth_cells,51552
+alvine_exp_eco_v21,timed_endpoints,77177
+alvine_exp_eco_v21,wire_length_um,828967
 alvine_exp_v11,bench_packer_lanes,16
 alvine_exp_v11,bench_param_export_cycles,16
 alvine_exp_v11,cell_area_um2,11084.9
@@ -97,3 +113,19 @@ alvine_exp_v20,setup_slack_ns,0.038917
 alvine_exp_v20,synth_cells,51528
 alvine_exp_v20,timed_endpoints,77173
 alvine_exp_v20,wire_length_um,796692
+alvine_exp_v21,bench_packer_lanes,16
+alvine_exp_v21,bench_param_export_cycles,16
+alvine_exp_v21,cell_area_um2,11286.9
+alvine_exp_v21,core_area_um2,50464.2
+alvine_exp_v21,die_area_um2,51459.7
+alvine_exp_v21,excepted_endpoints,342
+alvine_exp_v21,exceptions,12
+alvine_exp_v21,hold_slack_ns,0.005798
+alvine_exp_v21,max_delays_ns,6.8
+alvine_exp_v21,param_export_rate,1
+alvine_exp_v21,period_ns,1
+alvine_exp_v21,power_mw,91.5995
+alvine_exp_v21,setup_slack_ns,0.038917
+alvine_exp_v21,synth_cells,51552
+alvine_exp_v21,timed_endpoints,77177
+alvine_exp_v21,wire_length_um,797428
