@@ -70,9 +70,11 @@ scan-shift: $(FLAVOUR_CELL_MODELS)
 # as well. FOUR_STATE_RTL names another RTL list, such as a patched copy, and
 # FOUR_STATE_PLUSARGS passes the bench's options: +por_valids for a release whose AXI
 # valids are low from the assertion of por_n, or +skip_reset=por_n as a bad input.
+# FOUR_STATE_TB names the bench, such as a patched copy's.
 FOUR_STATE_WORK ?= $(SIM_CHECK_DIR)/four_state
 FOUR_STATE_RTL ?= $(RTL_FILES)
 FOUR_STATE_PLUSARGS ?=
+FOUR_STATE_TB ?= tb/four_state_tb.sv
 
 define four_state_verdict
 	grep -E '^(FOUR-STATE|FOUR STATE|resets released|[a-z_]+ alone:|after )' $(1); \
@@ -87,7 +89,7 @@ endef
 
 define four_state_rtl_run
 	status=0; \
-	$(POPPY_SIM) $(FOUR_STATE_RTL) $(MACRO_MODELS) $(SIM_CHECK_DIR)/cells/asap7_L.v tb/four_state_tb.sv \
+	$(POPPY_SIM) $(FOUR_STATE_RTL) $(MACRO_MODELS) $(SIM_CHECK_DIR)/cells/asap7_L.v $(FOUR_STATE_TB) \
 	  --top four_state_tb $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_WORK)/rtl.log 2>&1 || status=$$?; \
 	$(call four_state_verdict,$(FOUR_STATE_WORK)/rtl.log,the RTL $(if $(filter-out $(RTL_FILES),$(FOUR_STATE_RTL)),$(dir $(firstword $(FOUR_STATE_RTL))),rtl/))
 endef
@@ -106,26 +108,27 @@ four-state: $(FLAVOUR_CELL_MODELS)
 	@failed=0; \
 	$(four_state_rtl_run); \
 	status=0; \
-	$(POPPY_SIM) $(CELL_MODELS) $(MACRO_MODELS) $(SIM_NETLIST) tb/four_state_tb.sv \
+	$(POPPY_SIM) $(CELL_MODELS) $(MACRO_MODELS) $(SIM_NETLIST) $(FOUR_STATE_TB) \
 	  --top four_state_tb $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_WORK)/netlist.log 2>&1 || status=$$?; \
 	$(call four_state_verdict,$(FOUR_STATE_WORK)/netlist.log,$(SIM_NETLIST)); \
 	exit $$failed
 
 # Main testbench in four states
-# Every run that design.json lists for the bench, in turn, on FOUR_STATE_BENCH_RTL with
-# the macro models and bench files of tb/tb.f. A run passes only if it exits 0, trips
+# Every run that FOUR_STATE_BENCH_DESIGN lists for the bench, in turn, on FOUR_STATE_BENCH_RTL
+# with the macro models and bench files of tb/tb.f. A run passes only if it exits 0, trips
 # no design assertion and ends with BENCH PASS and no BENCH FAIL line.
 FOUR_STATE_BENCH_WORK ?= $(SIM_CHECK_DIR)/four_state_bench
 FOUR_STATE_BENCH_RTL ?= $(RTL_FILES)
 FOUR_STATE_BENCH_FILES ?= $(filter-out $(RTL_FILES),$(shell cat tb/tb.f))
 FOUR_STATE_BENCH_TOP ?= alvine_exp_tb
+FOUR_STATE_BENCH_DESIGN ?= design.json
 
 four-state-bench: $(SIM_CHECK_DIR)/cells/asap7_L.v
 	rm -rf $(FOUR_STATE_BENCH_WORK)
 	mkdir -p $(FOUR_STATE_BENCH_WORK)
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(FOUR_STATE_BENCH_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(FOUR_STATE_BENCH_WORK)/runs.txt && test -s $(FOUR_STATE_BENCH_WORK)/runs.txt \
-	  || { echo "FOUR STATE BENCH FAIL: no bench runs read from design.json"; exit 1; }
+	  || { echo "FOUR STATE BENCH FAIL: no bench runs read from $(FOUR_STATE_BENCH_DESIGN)"; exit 1; }
 	@echo "RTL: $(words $(FOUR_STATE_BENCH_RTL)) files in $(sort $(dir $(FOUR_STATE_BENCH_RTL)))"
 	@echo "bench: $(FOUR_STATE_BENCH_FILES)"
 	@failed=0; \
