@@ -107,6 +107,7 @@ ci-function-v21: v21-sources
 	signoff run signoff/alvine_exp_v21.toml --only $(CI_CHECKS) --out build/signoff/ci_function_v21 -j $(CI_CORES)
 
 ci-layout: test-model v21-sources
+	$(MAKE) v21-check-cases
 	$(MAKE) v21-synth
 	$(MAKE) place-ci PNR_DIR=$(CI_PNR_DIR) FLOW_NETLIST=$(V21_SYNTH_DIR)/$(TOP).v FLOW_RTL="$(V21_RTL_FILES)"
 	$(MAKE) equiv EQUIV_NETLIST=$(CI_PNR_DIR)/5_place.v RTL_FILES="$(V21_RTL_FILES)" EQUIV_STAGES=$(V21_SYNTH_DIR)/stages \
@@ -178,7 +179,8 @@ signoff_arguments_eco_v20 = $(v11_check_arguments) ECO_DIR=$(V20_DIR)/eco ECO_BA
 # Release 2.1 runs them on its own patched RTL and testbench, checks the used spares, and holds
 # each revision to its 2.0 start and the ECO revision's count and tree to the 2.1 base
 v21_check_arguments = FOUR_STATE_RTL="$(V21_RTL_FILES)" FOUR_STATE_PLUSARGS=+por_valids \
-  FOUR_STATE_BENCH_RTL="$(V21_RTL_FILES)" FOUR_STATE_BENCH_FILES="$(V21_BENCH_FILES)" LAYOUT_RELEASE=2.1
+  FOUR_STATE_TB=$(V21_SRC)/tb/four_state_tb.sv FOUR_STATE_BENCH_RTL="$(V21_RTL_FILES)" \
+  FOUR_STATE_BENCH_FILES="$(V21_BENCH_FILES)" FOUR_STATE_BENCH_DESIGN=eco/err_first/design.json LAYOUT_RELEASE=2.1
 signoff_arguments_base_v21 = $(v21_check_arguments) V21_REVISIONS=base
 signoff_arguments_eco_v21 = $(v21_check_arguments) V21_REVISIONS=eco ECO_DIR=$(V21_DIR)/eco ECO_BASE_DIR=$(V21_DIR)/base
 

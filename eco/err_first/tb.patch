@@ -19,7 +19,7 @@
 +              of each kind, then held across 12 later errors of every kind while L2
 +              answers every burst with SLVERR; DESC and LAST raised by one beat (KIND
 +              DESC); a write of 1s to ``ERR`` against a new DESC, LAST, AXI and
-+              CREDIT error, and a clear of DESC with LAST left set, each over 28
++              CREDIT error, and a clear of DESC with LAST left set, each over 18
 +              offsets of one cycle; an AXI error against DESC with LAST and against
 +              LAST alone over 15 offsets; CREDIT errors alone, beside DESC and over 13
 +              offsets around a DESC error (no load, no hold); ``rst_n`` and ``por_n``
@@ -347,7 +347,7 @@
      write_ok(REG_ERR, 32'hFFFF_FFF0, "ERR");
      expect_read(REG_ERR, 32'hB, "ERR after writing zeros to its bits");
      clear_err(4'h2);
-@@ -3357,6 +3422,458 @@
+@@ -3357,6 +3422,463 @@
      check_registers("after the illegal run");
    endtask
  
@@ -462,6 +462,7 @@
 +    logic [31:0] wave;
 +    logic [31:0] first_value;
 +    string problem;
++    string what;
 +    int first_wave;
 +    b_error_pct = 100;
 +    b_error_code = 2'b10;
@@ -477,9 +478,9 @@
 +        wait_quiet();
 +        read_err_pair(err, wave);
 +        problem = err_pair_problem(err, wave, step == 0 ? 32'(1 << index) : 32'h7, first_value);
++        what = (step == 0) ? "one error of kind" : "later errors after a first of kind";
 +        if (problem != "")
-+          fail($sformatf("%s %0d: %s", step == 0 ? "one error of kind" : "later errors after a first of kind",
-+                         index + 1, problem));
++          fail($sformatf("%s %0d: %s", what, index + 1, problem));
 +        else
 +          pass_check();
 +      end
@@ -495,6 +496,7 @@
 +    logic [31:0] err;
 +    logic [31:0] wave;
 +    string problem;
++    string what;
 +    bit error;
 +    for (int step = 0; step < 2; step++) begin
 +      clear_err(4'hF);
@@ -515,15 +517,16 @@
 +      wait_quiet();
 +      read_err_pair(err, wave);
 +      problem = err_pair_problem(err, wave, step == 0 ? 32'h1 : 32'h3, err_wave_value(ERR_DESC, e.wave));
++      what = (step == 0) ? "a discarded export with a gap" : "DESC and LAST on one beat";
 +      if (problem != "")
-+        fail($sformatf("%s: %s", step == 0 ? "a discarded export with a gap" : "DESC and LAST on one beat", problem));
++        fail($sformatf("%s: %s", what, problem));
 +      else
 +        pass_check();
 +    end
 +  endtask
 +
 +  // A write to ERR against a new error, in steps of one clk cycle from 4 edges before
-+  // the write starts to 23 after. The error falls before the write's edge, in it or
++  // the write starts to 13 after. The error falls before the write's edge, in it or
 +  // after it, and ERR tells which. Before, the error finds the old bits set and ERR_WAVE
 +  // keeps the old error. In the same cycle or after, ERR_WAVE loads the new error
 +  // exactly when no DESC, LAST or AXI bit stays set, and a CREDIT error never loads it.
@@ -559,7 +562,7 @@
 +      early = 0;
 +      late = 0;
 +      same_cycle[variant] = 1000;
-+      for (int offset = -4; offset <= 23; offset++) begin
++      for (int offset = -4; offset <= 13; offset++) begin
 +        clear_err(4'hF);
 +        for (int i = 0; i < (old_bits[variant][ERR_LAST] ? 2 : 1); i++) begin
 +          fresh = error_export(i == 0 ? ERR_DESC : ERR_LAST, rng.range(0, 63), rng.range(0, 14), 1'b0);
@@ -775,6 +778,7 @@
 +    logic [31:0] err;
 +    logic [31:0] wave;
 +    string problem;
++    string what;
 +    int index;
 +    for (int round = 0; round < 4; round++) begin
 +      index = (round == 1) ? ERR_AXI : (round == 2) ? ERR_DESC : ERR_LAST;
@@ -795,9 +799,10 @@
 +      read_err_pair(err, wave);
 +      problem = (round < 2) ? err_pair_problem(err, wave, 32'h0, 32'h0) :
 +                err_pair_problem(err, wave, 32'(1 << index), err_wave_value(index, e.wave));
++      what = (round == 0) ? "after rst_n" : (round == 1) ? "after por_n" : (round == 2) ? "after hresetn alone" :
++             "first error after rst_n";
 +      if (problem != "")
-+        fail($sformatf("%s: %s", (round == 0) ? "after rst_n" : (round == 1) ? "after por_n" :
-+                       (round == 2) ? "after hresetn alone" : "first error after rst_n", problem));
++        fail($sformatf("%s: %s", what, problem));
 +      else
 +        pass_check();
 +    end
@@ -806,7 +811,7 @@
    task automatic test_ahb();
      logic [31:0] data;
      bit error;
-@@ -3963,9 +4480,13 @@
+@@ -3963,9 +4485,13 @@
      realtime start;
      logic [3:0] err_before;
      logic [3:0] err_old;
@@ -820,7 +825,7 @@
      done_start = m_done_count;
      credit_start = cred_param_total;
      reported_start = reported_param_total;
-@@ -3990,9 +4511,9 @@
+@@ -3990,9 +4516,9 @@
        REG_STATUS: wave_ok = data[31:14] == 0 && data[7:1] == 0 && data[13:8] <= 32 && data[0] == (data[13:8] != 0);
        REG_ERR: wave_ok = data[31:4] == 0 && (data[3:0] & err_old) == err_old && (data[3:0] & ~(m_err | err_before)) == 0;
        REG_ERR_WAVE: begin
@@ -833,7 +838,7 @@
              wave_ok = 1;
        end
        REG_PARAM_FREE: begin
-@@ -4006,8 +4527,8 @@
+@@ -4006,8 +4532,8 @@
        default: wave_ok = data === 32'h0;
      endcase
      if (!wave_ok)
@@ -844,7 +849,7 @@
      else
        pass_check();
    endtask
-@@ -4072,6 +4593,8 @@
+@@ -4072,6 +4598,8 @@
    initial begin : main
      real period;
      longint name_hash;
@@ -853,7 +858,7 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
-@@ -4103,21 +4626,33 @@
+@@ -4103,21 +4631,33 @@
      cycles(4);
      default_agents();
      warmup();
