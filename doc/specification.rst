@@ -676,7 +676,7 @@ write of 1s to ``ERR``, no error                ``ERR_WAVE`` keeps its value
 core reset                                      ``ERR``, WAVE and KIND clear
 =============================================== =============================================
 
-KIND sits in bits [15:14] rather than next to WAVE. The read path of bits 7 to 12
+KIND sits in bits [15:14] rather than next to WAVE. The read path of bits 7 to 9, 11 and 12
 reaches the response holding register over M5 in the 2.0 layouts, and a fix there would
 have to route that net again above M4. Bits 14 and 15 read only ``DONE_COUNT`` today,
 through one AND gate each, on M2 and M3.
