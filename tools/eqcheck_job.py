@@ -32,6 +32,46 @@ def remove_output_ports(text, top, ports):
     return text[: match.start()] + body + text[end:]
 
 
+def pair_registers(ladder, pairs_file, netlist):
+    """Point the ladder rows of the listed RTL registers at the netlist instances that now hold them."""
+    pairs = {}
+    for line in pathlib.Path(pairs_file).read_text().splitlines():
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 2:
+            raise SystemExit(f"{pairs_file}: want a register and an instance: {line}")
+        register, instance = fields
+        if register in pairs:
+            raise SystemExit(f"{pairs_file}: {register} is listed twice")
+        if not re.search(r"[\s\\]" + re.escape(instance) + r"\s*\(", netlist):
+            raise SystemExit(f"{pairs_file}: the netlist has no instance {instance}")
+        pairs[register] = instance
+    if len(set(pairs.values())) != len(pairs):
+        raise SystemExit(f"{pairs_file}: an instance is listed twice")
+
+    rows = ladder.read_text().splitlines(keepends=True)
+    found = set()
+    for index, row in enumerate(rows):
+        fields = row.rstrip("\n").split("\t")
+        if len(fields) != 6 or row.startswith("#"):
+            continue
+        if fields[2] in pairs.values() and fields[0] not in pairs:
+            raise SystemExit(f"{pairs_file}: {fields[2]} already holds {fields[0]} in the ladder")
+        if fields[0] not in pairs:
+            continue
+        if fields[0] in found or fields[1] != "kept":
+            raise SystemExit(f"{pairs_file}: {fields[0]} is no single kept register of the ladder")
+        fields[2] = pairs[fields[0]]
+        rows[index] = "\t".join(fields) + "\n"
+        found.add(fields[0])
+    missing = sorted(set(pairs) - found)
+    if missing:
+        raise SystemExit(f"{pairs_file}: the ladder lacks {', '.join(missing)}")
+    ladder.write_text("".join(rows))
+    print("register pairs: " + ", ".join(f"{register} on {instance}" for register, instance in pairs.items()))
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -41,6 +81,7 @@ def main():
     parser.add_argument("--work", required=True, help="real folder the check runs in; inputs go to its in/")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", help="stages folder of the synthesis run, used as hints")
+    parser.add_argument("--register-pairs", help="file of RTL registers and the netlist instances that hold them")
     parser.add_argument("--findings", required=True, help="findings of the reference")
     parser.add_argument("--top", default="alvine_exp")
     parser.add_argument("--clock", action="append", required=True)
@@ -50,6 +91,8 @@ def main():
     parser.add_argument("--wall", type=int, required=True, help="budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
+    if args.register_pairs and not args.stages:
+        parser.error("--register-pairs needs --stages")
 
     work = pathlib.Path(args.work)
     inputs = work / "in"
@@ -63,6 +106,11 @@ def main():
         shutil.rmtree(inputs / "stages", ignore_errors=True)
         shutil.copytree(args.stages, inputs / "stages")
         hints.append("in/stages")
+
+    # Registers that an ECO moved onto other flops, such as spares, keep no name that the
+    # synthesis ladder knows, and the check then finds no relation for them.
+    if args.register_pairs:
+        pair_registers(inputs / "stages" / "ladder.txt", args.register_pairs, netlist)
 
     kinds = {line.split()[0] for line in pathlib.Path(args.findings).read_text().splitlines() if line.strip()}
     loose = sorted(kinds & DONT_CARE_FINDINGS)

@@ -42,7 +42,10 @@ endef
 # Equivalence: the check refuses paths through links, so it runs in the real
 # folder, with its inputs one folder below.
 EQUIV_WALL_S := 3600
-EQUIV_TOOL_FILES := tools/eqcheck_job.py tools/tools.mk $(EQUIV_LIBERTY)
+
+# Registers that an ECO moved onto other flops: a file of RTL register and netlist instance
+EQUIV_REGISTER_PAIRS ?=
+EQUIV_TOOL_FILES := $(strip tools/eqcheck_job.py tools/tools.mk $(EQUIV_LIBERTY) $(EQUIV_REGISTER_PAIRS))
 
 define run_equivalence
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/report.json $(EQUIV_DIR)/eqcheck.log
@@ -51,6 +54,7 @@ define run_equivalence
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	$(PYTHON) tools/eqcheck_job.py --work $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) \
 	  --findings $(EQUIV_DIR)/in/findings.txt --top $(TOP) --clock clk --clock hclk --constant scan_en=0 \
-	  --remove-port scan_out --liberty $(EQUIV_LIBERTY) --wall $(EQUIV_WALL_S)
+	  --remove-port scan_out --liberty $(EQUIV_LIBERTY) --wall $(EQUIV_WALL_S)$(if $(EQUIV_REGISTER_PAIRS), \
+	  --register-pairs $(EQUIV_REGISTER_PAIRS))
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml
 endef
