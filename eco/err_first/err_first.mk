@@ -100,11 +100,15 @@ v21-reports: $(foreach revision,$(V21_REVISIONS),$(V21_DIR)/$(revision)/8_final.
   $(V21_DIR)/$(revision)/alvine_exp_$(revision)_v21_fix.png)
 	@for report in $(filter %.rpt,$^); do echo "$$report"; awk 'NF == 0 && ++blank == 2 { exit } { print }' $$report; echo; done
 
-# Equivalence of each 2.1 netlist with the patched RTL
+# Equivalence of each 2.1 netlist with the patched RTL. The KIND register stands on two spare
+# flops whose names synthesis never saw, so the check is told which flop holds which bit.
+V21_REGISTER_PAIRS := eco/err_first/register_pairs.txt
+
 v21-equiv: v21 v21-synth
 	for revision in $(V21_REVISIONS); do \
 	  $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(V21_DIR)/$$revision/8_final.v RTL_FILES="$(V21_RTL_FILES)" \
-	    EQUIV_STAGES=$(V21_SYNTH_DIR)/stages EQUIV_DIR=$(V21_DIR)/equiv_$$revision || exit 1; \
+	    EQUIV_STAGES=$(V21_SYNTH_DIR)/stages EQUIV_REGISTER_PAIRS=$(V21_REGISTER_PAIRS) \
+	    EQUIV_DIR=$(V21_DIR)/equiv_$$revision || exit 1; \
 	done
 
 endif
