@@ -2,15 +2,19 @@
 
 TOP := alvine_exp
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
-FLOW_SDC := constraints/alvine_exp.flow.sdc
 
-# Release that the layout flow, make signoff and make handoff build: 2.1, or 1.0, 1.1 and 2.0
-# as they were released
-RELEASE ?= 2.1
+# The 1.1 GHz grade's constraints stay out of the 1.0 GHz releases' inputs
+GRADE_CONSTRAINT_FILES := $(sort $(wildcard constraints/alvine_exp_fast*.sdc))
+CONSTRAINT_FILES := $(sort $(filter-out $(GRADE_CONSTRAINT_FILES),$(wildcard constraints/*.sdc))) /opt/signoff/sdc.tcl
+SYNTH_SDC ?= constraints/alvine_exp.flow.sdc
+
+# Release that the layout flow, make signoff and make handoff build: 3.0, the 1.1 GHz grade, or
+# 1.0, 1.1, 2.0 and 2.1 as they were released
+RELEASE ?= 3.0
 V11_DIR ?= build/v11
 V20_DIR ?= build/v20
 V21_DIR ?= build/v21
+V30_DIR ?= build/v30
 
 # Release 2.0 lays out release 1.1's patched RTL again, with spare cells and decap, in a folder
 # of its own, and release 2.1 is a metal-only fix on those layouts. Releases 1.0 and 1.1 start
@@ -22,6 +26,25 @@ FLOW_NETLIST ?= $(V11_DIR)/synth/$(TOP).v
 FLOW_RTL ?= $(addprefix $(V11_DIR)/src/,$(RTL_FILES))
 FLOW_SPARES ?= 1
 LAYOUT_RELEASE ?= 2.0
+endif
+
+# Release 3.0 lays out release 2.1's function again at a 909 ps core clock, with the flow of 2.0
+ifeq ($(RELEASE),3.0)
+PNR_DIR ?= $(V30_DIR)/base
+ECO_DIR ?= $(V30_DIR)/eco
+FLOW_NETLIST ?= $(V30_DIR)/synth/$(TOP).v
+FLOW_RTL ?= $(addprefix $(V30_DIR)/src/,$(RTL_FILES))
+FLOW_SPARES ?= 1
+LAYOUT_RELEASE ?= 3.0
+FLOW_SDC := constraints/alvine_exp_fast.flow.sdc
+FLOW_FUNC_SDC ?= constraints/alvine_exp_fast.func.sdc
+ECO_FUNC_SDC ?= constraints/alvine_exp_fast_eco.func.sdc
+FLOW_EXTRA_FILES ?= $(GRADE_CONSTRAINT_FILES)
+FLOW_HOLD_FIRST ?= 1
+FLOW_DECAP_PF ?= 189.0
+DECAP_TARGET_PF ?= $(FLOW_DECAP_PF)
+else
+FLOW_SDC := constraints/alvine_exp.flow.sdc
 endif
 
 SYNTH_DIR := build/synth
@@ -49,6 +72,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp_content,$(RTL_FILES) $(CONSTRAINT_FILES) $(SYNTH_TOOL_FILES),$(SYNTH_TOOL_VERSION) $(SYNTH_PARAMETERS))
 
+$(SYNTH_DIR)/$(TOP).v: FLOW_SDC = $(SYNTH_SDC)
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	$(run_synthesis)
 
@@ -68,6 +92,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 -include eco/eco.mk
 -include eco/axi_valids/axi_valids.mk
 -include eco/err_first/err_first.mk
+-include fast/fast.mk
 ifeq ($(wildcard flow/flow.mk),)
 floorplan place:
 	@echo "$@: the layout flow (flow/flow.mk) is not in this checkout" >&2
@@ -84,35 +109,31 @@ endif
 -include flow/layout_checks.mk
 -include tools/sim_checks.mk
 
-# Continuous integration: the function checks of sign-off on the frozen RTL and on release
-# 2.1's patched copy, which ships, the flow of release 2.0 through placement on the 2.1 netlist
-# with its checks, equivalence of the placed netlist with the 2.1 RTL, and the early sign-off of
-# the placed design. The three run side by side. Release 1.1's copy is checked by RELEASE=2.0's
-# make signoff.
+# Continuous integration: the function checks of sign-off on release 3.0's RTL copy, which is
+# also release 2.1's RTL, the grade's flow through placement at 909 ps with its checks,
+# equivalence of the placed netlist with that RTL, and the early sign-off of the placed design.
+# The two halves run side by side. The earlier releases' function checks run in their make
+# signoff.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_CORES ?= 5
+CI_CORES ?= 10
 SIGNOFF_CONFIG := signoff/alvine_exp.toml
-CI_PNR_DIR ?= build/ci21
+CI_PNR_DIR ?= build/ci30
 
-.PHONY: ci ci-function ci-function-v21 ci-layout test-model
+.PHONY: ci ci-function ci-layout test-model
 
 ci:
-	$(MAKE) -j3 ci-function-v21 ci-function ci-layout
+	$(MAKE) -j2 ci-function ci-layout
 
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(CI_CORES)
+ci-function: v30-sources
+	signoff run signoff/alvine_exp_fast.toml --only $(CI_CHECKS) --out build/signoff/ci_function -j $(CI_CORES)
 
-# The same checks on the patched copy that ships in release 2.1
-ci-function-v21: v21-sources
-	signoff run signoff/alvine_exp_v21.toml --only $(CI_CHECKS) --out build/signoff/ci_function_v21 -j $(CI_CORES)
-
-ci-layout: test-model v21-sources
+ci-layout: test-model v30-sources
 	$(MAKE) v21-check-cases
-	$(MAKE) v21-synth
-	$(MAKE) place-ci PNR_DIR=$(CI_PNR_DIR) FLOW_NETLIST=$(V21_SYNTH_DIR)/$(TOP).v FLOW_RTL="$(V21_RTL_FILES)"
-	$(MAKE) equiv EQUIV_NETLIST=$(CI_PNR_DIR)/5_place.v RTL_FILES="$(V21_RTL_FILES)" EQUIV_STAGES=$(V21_SYNTH_DIR)/stages \
-	  EQUIV_DIR=build/equiv_ci21
-	signoff run signoff/alvine_exp_v21.toml --early $(CI_PNR_DIR)/5_place.def --out build/signoff/ci_early -j 4
+	$(MAKE) v30-synth
+	$(MAKE) place-ci PNR_DIR=$(CI_PNR_DIR) PNR_THREADS=4
+	$(MAKE) equiv EQUIV_NETLIST=$(CI_PNR_DIR)/5_place.v RTL_FILES="$(V30_RTL_FILES)" EQUIV_STAGES=$(V30_SYNTH_DIR)/stages \
+	  EQUIV_DIR=build/equiv_ci30
+	signoff run signoff/alvine_exp_fast.toml --early $(CI_PNR_DIR)/5_place.def --out build/signoff/ci_early -j 4
 
 # Equivalence of both 2.0 final netlists with the patched RTL
 .PHONY: v20-equiv
@@ -142,7 +163,7 @@ LAYOUT_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_REVISIONS ?= $(handoff_revisions_$(RELEASE))
 ifeq ($(SIGNOFF_REVISIONS),)
-$(error RELEASE is 1.0, 1.1, 2.0 or 2.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 2.0, 2.1 or 3.0, not $(RELEASE))
 endif
 
 # Configuration and project checks of each revision. Its layout and pin sides are those of
@@ -197,6 +218,8 @@ signoff: signoff-layouts
 signoff-layouts:
 ifneq ($(filter $(RELEASE),2.0 2.1),)
 	$(MAKE) v11-synth
+else ifeq ($(RELEASE),3.0)
+	$(MAKE) v30-synth
 else
 	$(MAKE) synth
 endif
@@ -208,6 +231,18 @@ endif
 ifeq ($(RELEASE),2.1)
 	$(MAKE) v21 v21-synth PNR_THREADS=$(LAYOUT_THREADS)
 endif
+
+# Release 3.0 runs the four-state checks on its own RTL copy with release 2.1's testbench, and
+# the ECO revision's count and tree against the grade's base
+v30_check_arguments = FOUR_STATE_RTL="$(V30_RTL_FILES)" FOUR_STATE_PLUSARGS=+por_valids \
+  FOUR_STATE_TB=$(V30_SRC)/tb/four_state_tb.sv FOUR_STATE_BENCH_RTL="$(V30_RTL_FILES)" \
+  FOUR_STATE_BENCH_FILES="$(V30_BENCH_FILES)" FOUR_STATE_BENCH_DESIGN=fast/design.json LAYOUT_RELEASE=3.0
+signoff_config_base_v30 := signoff/alvine_exp_fast.toml
+signoff_config_eco_v30 := signoff/alvine_exp_fast_eco.toml
+signoff_checks_base_v30 := layout-checks scan-shift four-state four-state-bench
+signoff_checks_eco_v30 := layout-checks scan-shift four-state eco-check
+signoff_arguments_base_v30 = $(v30_check_arguments)
+signoff_arguments_eco_v30 = $(v30_check_arguments) ECO_DIR=$(V30_DIR)/eco ECO_BASE_DIR=$(V30_DIR)/base
 
 # One revision: the sign-off command, then the project's checks on its layout
 define signoff_revision
@@ -230,4 +265,4 @@ signoff-$(1):
 	echo "$$$$summary" | tee build/signoff_$(1).summary; \
 	exit $$$$status
 endef
-$(foreach revision,base eco base_v11 eco_v11 base_v20 eco_v20 base_v21 eco_v21,$(eval $(call signoff_revision,$(revision))))
+$(foreach revision,base eco base_v11 eco_v11 base_v20 eco_v20 base_v21 eco_v21 base_v30 eco_v30,$(eval $(call signoff_revision,$(revision))))

@@ -29,7 +29,7 @@ ifneq ($(eco_final),)
 
 # Settings stamp, GDS, timing reports in both modes and the routed picture, as in the flow. Every
 # stage reads the ECO's functional constraints.
-$(eval $(call layout_folder,$(ECO_DIR),$(ECO_FUNC_SDC),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_SCRIPTS)/eco_checks.tcl,alvine_exp_eco))
+$(eval $(call layout_folder,$(ECO_DIR),$(ECO_FUNC_SDC),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC),$(ECO_SCRIPTS)/eco_checks.tcl $(FLOW_EXTRA_FILES),alvine_exp_eco))
 
 # The base's parasitics are written with its final database
 $(ECO_BASE).spef: $(ECO_BASE).odb ;

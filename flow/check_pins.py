@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a revision's pin order file to the pins of its final DEF and to the revision's edges."""
+"""Holds a revision's pin order file to the pins of its final DEF and to the revision's edges, and
+where a release keeps an earlier one's pins, to that release's pin order file and final DEF."""
 
 import argparse
 import re
@@ -147,6 +148,73 @@ def read_def_pins(path):
     return int(units.group(1)), tuple(int(value) for value in die.groups()), pins
 
 
+def read_def_ports(path):
+    """Units, die area and every PINS statement of a DEF, supplies included, as words by port."""
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA (.*) ;", text, re.M)
+    if not units or not die:
+        raise ValueError(f"{path} has no units or no die area")
+    ports = {}
+    for statement in def_section(text, "PINS").split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            raise ValueError(f"{path}: unread PINS statement: {' '.join(words[:8])}")
+        if words[1] in ports:
+            raise ValueError(f"{path}: pin {words[1]} stands twice")
+        ports[words[1]] = words[2:]
+    return units.group(1), die.group(1), ports
+
+
+def first_difference(have, want):
+    """The clause of two PINS statements in which they first part, from its + to the next."""
+    index = next((index for index, (left, right) in enumerate(zip(have, want)) if left != right),
+                 min(len(have), len(want)))
+    start = max((position for position in range(index) if have[position] == "+"), default=0)
+
+    def clause(words):
+        end = next((position for position in range(index + 1, len(words)) if words[position] == "+"), len(words))
+        return " ".join(words[start:end]) or "nothing"
+    return clause(have), clause(want)
+
+
+def compare_pin_files(path, reference):
+    with open(path, "rb") as handle:
+        have = handle.read()
+    with open(reference, "rb") as handle:
+        want = handle.read()
+    if have == want:
+        return []
+    have_lines = have.decode(errors="replace").splitlines()
+    want_lines = want.decode(errors="replace").splitlines()
+    faults = [f"line {number}: {left.strip()!r} here, {right.strip()!r} in the reference"
+              for number, (left, right) in enumerate(zip(have_lines, want_lines), 1) if left != right]
+    if len(have_lines) != len(want_lines):
+        faults.append(f"{len(have_lines)} lines here, {len(want_lines)} in the reference")
+    return faults or ["the files differ in their line ends"]
+
+
+def compare_ports(def_file, reference):
+    """Faults of a DEF's ports, pin shapes and die area against the reference DEF's."""
+    units, die, ports = read_def_ports(def_file)
+    reference_units, reference_die, reference_ports = read_def_ports(reference)
+    faults = []
+    if units != reference_units:
+        faults.append(f"{units} database units a micron here, {reference_units} in the reference")
+    if die != reference_die:
+        faults.append(f"die area {die} here, {reference_die} in the reference")
+    faults += [f"{name} is not a port of the reference" for name in sorted(set(ports) - set(reference_ports))]
+    faults += [f"{name} of the reference is missing" for name in sorted(set(reference_ports) - set(ports))]
+    for name in sorted(set(ports) & set(reference_ports)):
+        if ports[name] != reference_ports[name]:
+            have, want = first_difference(ports[name], reference_ports[name])
+            faults.append(f"{name}: {have} here, {want} in the reference")
+    return faults
+
+
 def place_on_edges(pins, die):
     """Edge, order along it and centre of each DEF pin, ordered as the pin file is."""
     faults = []
@@ -179,7 +247,14 @@ def main():
     parser.add_argument("--revision", choices=sorted(EDGE_PORTS), required=True)
     parser.add_argument("pin_file")
     parser.add_argument("def_file")
+    parser.add_argument("--reference-pins", metavar="FILE",
+                        help="pin order file of the earlier release's revision of the same kind, which this one must "
+                             "equal byte for byte")
+    parser.add_argument("--reference-def", metavar="FILE",
+                        help="final DEF of that revision, whose ports and pin shapes this layout must keep")
     arguments = parser.parse_args()
+    if (arguments.reference_pins is None) != (arguments.reference_def is None):
+        parser.error("--reference-pins and --reference-def go together")
 
     failures = Failures()
     try:
@@ -242,10 +317,22 @@ def main():
             below.append(f"AXI4 pins reach {axi_top / units:.3f} um, color link pins start at {color_bottom / units:.3f} um")
         failures.check("AXI4 below the color link", below)
 
+    # Pins of the earlier release
+    if arguments.reference_pins:
+        try:
+            faults = compare_pin_files(arguments.pin_file, arguments.reference_pins)
+            failures.check("pin file as the reference", faults)
+            faults = compare_ports(arguments.def_file, arguments.reference_def)
+            failures.check("ports and pin shapes as the reference", faults)
+        except (OSError, ValueError) as error:
+            failures.check("reference read", [str(error)])
+
     if failures.failed:
         print(f"FAIL pins {arguments.revision}: {', '.join(failures.failed)}")
         return 1
-    print(f"PASS pins {arguments.revision}: {len(pins)} pins")
+    kept = (f", the same as {arguments.reference_pins} and {arguments.reference_def}"
+            if arguments.reference_pins else "")
+    print(f"PASS pins {arguments.revision}: {len(pins)} pins{kept}")
     return 0
 
 

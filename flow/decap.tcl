@@ -17,6 +17,9 @@ set decap_cells {
   DECAPx1_ASAP7_75t_L 0.57
 }
 set target_pf 186.0
+if {[info exists ::env(FLOW_DECAP_PF)] && $::env(FLOW_DECAP_PF) ne ""} {
+  set target_pf $::env(FLOW_DECAP_PF)
+}
 set near_distance 5.4
 set near_share 0.75
 set spread_share_limit 0.75

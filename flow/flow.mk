@@ -11,7 +11,8 @@ FLOW_NETLIST ?= build/synth/alvine_exp.v
 FLOW_SDC ?= constraints/alvine_exp.flow.sdc
 FLOW_FUNC_SDC ?= constraints/alvine_exp.func.sdc
 FLOW_SHIFT_SDC ?= constraints/alvine_exp.shift.sdc
-FLOW_CONSTRAINTS ?= $(wildcard $(FLOW_ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl
+FLOW_CONSTRAINTS ?= $(filter-out $(FLOW_ROOT)/constraints/alvine_exp_fast%,$(wildcard $(FLOW_ROOT)/constraints/*.sdc)) \
+  /opt/signoff/sdc.tcl
 FLOW_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 PNR_DIR ?= build/pnr
 
@@ -91,6 +92,10 @@ $(1)/$(6)_routed.png: $(1)/8_final.image.sha256
 	  openroad -no_splash -exit $$(FLOW_SCRIPTS)/image.tcl > $(1)/image_routed.log 2>&1
 endef
 
+# Repair order on the routes and decap amount, each left to the stage scripts' own choice unless
+# a release sets it
+export FLOW_HOLD_FIRST FLOW_DECAP_PF
+
 # Spare cells and decap
 # From release 2.0 on, spare groups are placed between the scan swap and placement, and decap
 # between global and detailed routing. Releases 1.0 and 1.1 are built without both stages.
@@ -121,10 +126,10 @@ $(PNR_DIR)/6_cts.sha256: $(PNR_DIR)/5_place.odb $(FLOW_SCRIPTS)/cts.tcl $(PNR_DI
 	$(call stage_stamp,$(FLOW_CTS_OPTIONS))
 
 $(PNR_DIR)/7_groute.sha256: $(PNR_DIR)/6_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(PNR_DIR)/settings.sha256 FORCE
-	$(call stage_stamp)
+	$(call stage_stamp,$(if $(FLOW_HOLD_FIRST),hold first $(FLOW_HOLD_FIRST)))
 
 $(PNR_DIR)/7_decap.sha256: $(PNR_DIR)/7_groute.odb $(FLOW_SCRIPTS)/decap.tcl $(PNR_DIR)/settings.sha256 FORCE
-	$(call stage_stamp)
+	$(call stage_stamp,$(if $(FLOW_DECAP_PF),decap $(FLOW_DECAP_PF) pF))
 
 $(PNR_DIR)/7_route.sha256: $(PNR_DIR)/$(route_start).odb $(FLOW_SCRIPTS)/route.tcl $(PNR_DIR)/settings.sha256 FORCE
 	$(call stage_stamp)
@@ -183,7 +188,7 @@ $(PNR_DIR)/8_final.odb: $(PNR_DIR)/8_final.sha256
 	  $(call pnr_stage,$(FLOW_SCRIPTS)/final.tcl,$(PNR_DIR)/8_final.log)
 
 # GDS, timing reports and the routed picture, as for every layout folder
-$(eval $(call layout_folder,$(PNR_DIR),$(FLOW_SDC),$(FLOW_FUNC_SDC),$(FLOW_SHIFT_SDC),,alvine_exp))
+$(eval $(call layout_folder,$(PNR_DIR),$(FLOW_SDC),$(FLOW_FUNC_SDC),$(FLOW_SHIFT_SDC),$(FLOW_EXTRA_FILES),alvine_exp))
 
 # Picture of the placed design
 $(PNR_DIR)/alvine_exp_placed.png: $(PNR_DIR)/5_place.image.sha256

@@ -48,13 +48,24 @@ estimate_parasitics -global_routing
 
 set setup_margin 5
 set hold_margin 4
-repair_timing -setup -setup_margin $setup_margin
+
 # Hold repair may use the kit's delay cells, which the platform's bar on *xp* sizes leaves out.
 # Most hold ends are the register-file inputs, short by 30 to 40 ps at FF against a zero minimum
 # input delay, and one delay cell does there what took three or four buffers.
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+}
+
+# The setup repair is taken back whole when it costs hold slack, and with hold not yet repaired
+# on the routes that can undo all of it. From release 3.0 hold is repaired first (FLOW_HOLD_FIRST),
+# as the specification's section Release 3.0 explains. Earlier releases keep setup first.
+if {[info exists ::env(FLOW_HOLD_FIRST)] && $::env(FLOW_HOLD_FIRST) eq "1"} {
+  repair_hold $hold_margin
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement
 set overflow [route_and_count $congestion_report -end_incremental]

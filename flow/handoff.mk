@@ -11,6 +11,7 @@ handoff_revisions_1.0 := base eco
 handoff_revisions_1.1 := base_v11 eco_v11
 handoff_revisions_2.0 := base_v20 eco_v20
 handoff_revisions_2.1 := base_v21 eco_v21
+handoff_revisions_3.0 := base_v30 eco_v30
 HANDOFF_REVISIONS ?= $(handoff_revisions_$(or $(RELEASE),2.0))
 
 # Final layout, functional constraints and pin sides of each revision. All take the same scan
@@ -48,7 +49,26 @@ handoff_func_sdc_eco_v21 = $(ECO_FUNC_SDC)
 handoff_pins_eco_v21 = eco
 handoff_spares_eco_v21 = free
 
-handoff_all_revisions := base eco base_v11 eco_v11 base_v20 eco_v20 base_v21 eco_v21
+# Release 3.0, the 1.1 GHz grade, is laid out again with every spare free
+V30_DIR ?= build/v30
+handoff_layout_base_v30 = $(V30_DIR)/base
+handoff_func_sdc_base_v30 = constraints/alvine_exp_fast.func.sdc
+handoff_pins_base_v30 = base
+handoff_spares_base_v30 = 1
+handoff_layout_eco_v30 = $(V30_DIR)/eco
+handoff_func_sdc_eco_v30 = constraints/alvine_exp_fast_eco.func.sdc
+handoff_pins_eco_v30 = eco
+handoff_spares_eco_v30 = 1
+
+# The grade keeps release 2.1's pins, so each revision's pin order file must be byte-identical to
+# that of the 2.1 revision of the same kind, and its final DEF must hold 2.1's ports and pin shapes
+V21_HANDOFF_DIR ?= $(HANDOFF_DIR)
+handoff_reference_pins_base_v30 = $(V21_HANDOFF_DIR)/base_v21/alvine_exp_pins.txt
+handoff_reference_def_base_v30 = $(V21_DIR)/base/8_final.def
+handoff_reference_pins_eco_v30 = $(V21_HANDOFF_DIR)/eco_v21/alvine_exp_pins.txt
+handoff_reference_def_eco_v30 = $(V21_DIR)/eco/8_final.def
+
+handoff_all_revisions := base eco base_v11 eco_v11 base_v20 eco_v20 base_v21 eco_v21 base_v30 eco_v30
 
 .PHONY: handoff $(addprefix handoff-,$(handoff_all_revisions)) handoff-check-cases
 
@@ -64,8 +84,15 @@ handoff_session = FLOW_TREE=1 FLOW_CORNERS="$(3)" FLOW_IN=$(handoff_layout_$(1))
 # layout flow wrote. The kit's extraction rules hold one model, so one SPEF serves the slow and
 # the fast corner. The views are gathered in REVISION.new and take the revision's name only
 # once the pin order matches the final DEF, so a failed run leaves no folder that looks whole.
+# A revision that keeps an earlier release's pins is held to that release's files as well, and
+# these must be there before the first session starts.
+handoff_pin_reference = $(if $(handoff_reference_pins_$(1)),--reference-pins $(handoff_reference_pins_$(1)) \
+  --reference-def $(handoff_reference_def_$(1)))
+
 define handoff_revision
 handoff-$(1): $(handoff_layout_$(1))/8_final.odb $(handoff_layout_$(1))/8_final.gds
+	$(if $(handoff_reference_pins_$(1)),@test -f $(handoff_reference_pins_$(1)) -a -f $(handoff_reference_def_$(1)) || \
+	  { echo "handoff-$(1): $(handoff_reference_pins_$(1)) or $(handoff_reference_def_$(1)) is missing" >&2; exit 1; })
 	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/$(1).new
 	mkdir -p $(HANDOFF_DIR)/$(1).new $(HANDOFF_DIR)/logs
 	$(call handoff_session,$(1),timing,slow,$(handoff_func_sdc_$(1)),timing_slow.log)
@@ -77,7 +104,7 @@ handoff-$(1): $(handoff_layout_$(1))/8_final.odb $(handoff_layout_$(1))/8_final.
 	cp $(handoff_layout_$(1))/8_final.pg.v $(HANDOFF_DIR)/$(1).new/alvine_exp.pg.v
 	cp $(handoff_layout_$(1))/8_final.spef $(HANDOFF_DIR)/$(1).new/alvine_exp.spef
 	python3 $(FLOW_SCRIPTS)/check_pins.py --revision $(handoff_pins_$(1)) $(HANDOFF_DIR)/$(1).new/alvine_exp_pins.txt \
-	  $(handoff_layout_$(1))/8_final.def
+	  $(handoff_layout_$(1))/8_final.def $(call handoff_pin_reference,$(1))
 	mv $(HANDOFF_DIR)/$(1).new $(HANDOFF_DIR)/$(1)
 	@ls -l $(HANDOFF_DIR)/$(1)
 endef
@@ -88,9 +115,10 @@ $(foreach revision,$(handoff_all_revisions),$(eval $(call handoff_revision,$(rev
 # must fail on the check named.
 HANDOFF_CHECK_CASES ?= build/handoff_cases
 pin_case = --revision $(1) tests/cases/pins_$(2).txt tests/cases/pins_$(3).def
+pin_reference = --reference-pins tests/cases/pins_$(1).txt --reference-def tests/cases/pins_$(1).def
 
 define expect_pin_failure
-	@python3 $(FLOW_SCRIPTS)/check_pins.py $(call pin_case,$(2),$(3),$(4)) > $(HANDOFF_CHECK_CASES)/$(1).txt; \
+	@python3 $(FLOW_SCRIPTS)/check_pins.py $(call pin_case,$(2),$(3),$(4)) $(6) > $(HANDOFF_CHECK_CASES)/$(1).txt; \
 	  status=$$?; grep -E '^(FAIL|  )' $(HANDOFF_CHECK_CASES)/$(1).txt | sed 's/^/$(1): /'; \
 	  if [ $$status -ne 1 ] || ! grep -q '^FAIL $(5):' $(HANDOFF_CHECK_CASES)/$(1).txt; then \
 	    echo "$(1): no FAIL $(5)" >&2; exit 1; fi
@@ -109,4 +137,11 @@ handoff-check-cases:
 	$(call expect_pin_failure,base_as_eco,eco,base,base,eco edges)
 	$(call expect_pin_failure,eco_as_base,base,eco,eco,base edges)
 	$(call expect_pin_failure,axi_above_color,eco,axi_above_color,axi_above_color,AXI4 below the color link)
+	python3 $(FLOW_SCRIPTS)/check_pins.py $(call pin_case,eco,eco,eco) $(call pin_reference,eco) \
+	  > $(HANDOFF_CHECK_CASES)/good_reference.txt || { cat $(HANDOFF_CHECK_CASES)/good_reference.txt; exit 1; }
+	python3 $(FLOW_SCRIPTS)/check_pins.py $(call pin_case,base,reordered,reordered) \
+	  > $(HANDOFF_CHECK_CASES)/good_reordered.txt || { cat $(HANDOFF_CHECK_CASES)/good_reordered.txt; exit 1; }
+	$(call expect_pin_failure,reference_order,base,reordered,reordered,pin file as the reference,$(call pin_reference,base))
+	$(call expect_pin_failure,reference_shape,base,base,wide_shape,ports and pin shapes as the reference,$(call pin_reference,base))
+	$(call expect_pin_failure,reference_absent,base,base,base,reference read,$(call pin_reference,absent))
 	@echo "pin order check: every bad case failed on its check"
