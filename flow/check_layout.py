@@ -23,10 +23,15 @@ ASPECT_TOLERANCE = 0.02
 HOLD_BUFFER_LIMIT = 5500
 MACRO_COUNT = 12
 
+# The 1.1 GHz grade of release 3.0 keeps the clk spread at 8% of its 909 ps period. Its
+# insertion limits and the hclk tree's are those above.
+GRADE_RELEASES = ("3.0",)
+GRADE_SPREAD_PS = {"clk": 72.0}
+
 # Spare cells and decap, from release 2.0 on, as the specification sets them in section "Spare
 # cells and decoupling". A group's kinds are the suffixes of its instance names, each with its
 # function and drive (the master's name without the flavour suffix).
-SPARE_RELEASES = ("2.0", "2.1")
+SPARE_RELEASES = ("2.0", "2.1", "3.0")
 USED_SPARE_RELEASES = ("2.1",)
 SPARE_GROUP = {"inv0": "INVx2", "inv1": "INVx2", "nand2": "NAND2x1", "nor2": "NOR2x1", "and2": "AND2x2",
                "or2": "OR2x2", "ao22": "AO22x1", "xor2": "XOR2x1", "buf": "BUFx4", "flop": "SDFHx1",
@@ -40,6 +45,7 @@ TIE_DISTANCE_MAX = 10.0
 SPREAD_MAX_UM = 30.0
 CHANNEL_SPREAD_MAX_UM = 55.0
 DECAP_FF = {"DECAPx10": 5.42, "DECAPx6": 3.28, "DECAPx4": 2.22, "DECAPx2": 1.15, "DECAPx1": 0.57}
+# The 1.1 GHz grade's decap amount is derived from its own power and given with --decap-target-pf
 DECAP_TARGET_PF = 186.0
 DECAP_STRETCH_SHARE_MAX = 0.75
 DECAP_NEAR_FILL_MIN = 0.6
@@ -57,6 +63,10 @@ INPUT_CLASSES = tuple(name for name in HOLD_CLASSES if name.startswith("input_")
 MODE_SDC = {
     "base": ("constraints/alvine_exp.func.sdc", "constraints/alvine_exp.shift.sdc"),
     "eco": ("constraints/alvine_exp_eco.func.sdc", "constraints/alvine_exp.shift.sdc"),
+}
+GRADE_MODE_SDC = {
+    "base": ("constraints/alvine_exp_fast.func.sdc", "constraints/alvine_exp.shift.sdc"),
+    "eco": ("constraints/alvine_exp_fast_eco.func.sdc", "constraints/alvine_exp.shift.sdc"),
 }
 
 # The ECO revision moves the AXI4 pins to the east edge, below the color link. Every other rule
@@ -383,12 +393,12 @@ def report_capture_leaves(corner, leaves, hold, failures):
                    "arrival (reported only): " + (", ".join(parts) if parts else "none"))
 
 
-def check_clocks(sections, hold, failures):
+def check_clocks(sections, hold, clock_limits, failures):
     for corner in CORNERS:
         lines = sections[("clocks", corner)]
         parasitics = single(lines, "parasitics")[0]
         clocks, macros, leaves, expected = clock_figures(lines)
-        for clock, limits in CLOCK_LIMITS.items():
+        for clock, limits in clock_limits.items():
             name = f"clock {clock} {corner}"
             tree = clocks.get(clock)
             if tree is None or tree["figures"] is None or tree["missing"] or tree["registers"] == 0:
@@ -405,7 +415,7 @@ def check_clocks(sections, hold, failures):
                 detail += f", insertion at most {limits['insertion_ps']:.0f}"
             failures.check(name, passed, f"{detail}; {parasitics}")
 
-        unknown = sorted(set(clocks) - set(CLOCK_LIMITS))
+        unknown = sorted(set(clocks) - set(clock_limits))
         if unknown:
             failures.check(f"clocks {corner}", False, f"clocks without limits: {', '.join(unknown)}")
         check_macro_clocks(corner, {name: tree for name, tree in clocks.items() if tree["figures"]},
@@ -1008,7 +1018,7 @@ def decap_figures(lines):
     return figures
 
 
-def check_decap_amount(figures, failures):
+def check_decap_amount(figures, target, failures):
     femtofarads = 0.0
     faults = []
     parts = []
@@ -1023,9 +1033,10 @@ def check_decap_amount(figures, failures):
     cells = sum(count for count, area in figures["masters"].values())
     area = sum(area for count, area in figures["masters"].values())
     picofarads = femtofarads / 1000
-    detail = (f"{picofarads:.2f} pF of at least {DECAP_TARGET_PF:.1f} in {cells} cells of {area:.0f} um2 "
+    shown = f"{target:.1f}" if round(target, 1) == target else f"{target}"
+    detail = (f"{picofarads:.2f} pF of at least {shown} in {cells} cells of {area:.0f} um2 "
               f"({', '.join(parts) if parts else 'none'})")
-    failures.check("decap amount", not faults and picofarads >= DECAP_TARGET_PF,
+    failures.check("decap amount", not faults and picofarads >= target,
                    f"{'; '.join(faults)}; {detail}" if faults else detail)
 
 
@@ -1108,15 +1119,27 @@ def main():
                         help="layout revision, which sets the pin sides and the default constraints")
     parser.add_argument("--sdc", nargs="+",
                         help="mode constraints, read with every file that they source (default: the revision's)")
-    parser.add_argument("--release", choices=("1.0", "1.1", "2.0", "2.1"), default="1.1",
-                        help="release of the layout; from 2.0 on the spare cells and decap are checked as well")
+    parser.add_argument("--release", choices=("1.0", "1.1", "2.0", "2.1", "3.0"), default="1.1",
+                        help="release of the layout; from 2.0 on the spare cells and decap are checked as well, "
+                             "and 3.0 is the 1.1 GHz grade")
     parser.add_argument("--used-spares", metavar="FILE",
                         help="list of the spares that the release 2.1 fix used (instance, kind, gate)")
+    parser.add_argument("--decap-target-pf", type=float, metavar="PF",
+                        help=f"least decap capacitance, for the releases with decap (default {DECAP_TARGET_PF})")
     args = parser.parse_args()
     spares = args.release in SPARE_RELEASES
     used_spares = args.release in USED_SPARE_RELEASES
+    grade = args.release in GRADE_RELEASES
     if args.used_spares is not None and not used_spares:
         parser.error(f"--used-spares is for release {', '.join(USED_SPARE_RELEASES)}, not {args.release}")
+    if args.decap_target_pf is not None and not spares:
+        parser.error(f"--decap-target-pf is for release {', '.join(SPARE_RELEASES)}, not {args.release}")
+    decap_target = DECAP_TARGET_PF if args.decap_target_pf is None else args.decap_target_pf
+    clock_limits = {clock: dict(limits) for clock, limits in CLOCK_LIMITS.items()}
+    if grade:
+        for clock, spread in GRADE_SPREAD_PS.items():
+            clock_limits[clock]["spread_ps"] = spread
+    mode_sdc = GRADE_MODE_SDC if grade else MODE_SDC
 
     failures = floorplan.Failures()
     print(f"Revision {args.revision}")
@@ -1127,7 +1150,7 @@ def main():
         check_utilization(sections["cells"], figures, failures)
         check_flavours(figures, failures)
         check_outline(sections["cells"], sections["ports"], args.revision, failures)
-        check_clocks(sections, figures["hold"], failures)
+        check_clocks(sections, figures["hold"], clock_limits, failures)
         check_hold_buffers(figures, failures)
         if spares:
             spare = spare_figures(sections["spares"])
@@ -1140,11 +1163,11 @@ def main():
                 check_spare_ties(spare["spares"], spare["ties"], failures)
                 check_spare_spread(spare, failures)
             decap = decap_figures(sections["decap"])
-            check_decap_amount(decap, failures)
+            check_decap_amount(decap, decap_target, failures)
             check_decap_placement(decap, args.revision, failures)
     except (OSError, ReportError, KeyError, IndexError, ValueError) as error:
         failures.check("report", False, f"{type(error).__name__}: {error}")
-    clock_path_limits(args.sdc or list(MODE_SDC[args.revision]), failures)
+    clock_path_limits(args.sdc or list(mode_sdc[args.revision]), failures)
 
     if failures.failed:
         print(f"FAILED: {', '.join(failures.failed)}")

@@ -10,36 +10,49 @@ LAYOUT_CHECK_DB ?= $(PNR_DIR)/8_final.odb
 LAYOUT_CHECK_DIR ?= $(PNR_DIR)
 export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
-# Revision
-# The ECO revision has its own functional constraints and AXI4 pins, and its database is given
-# by PNR_DIR (build/eco).
-LAYOUT_REVISION ?= base
-LAYOUT_CHECK_SHIFT_SDC ?= constraints/alvine_exp.shift.sdc
-ifeq ($(LAYOUT_REVISION),base)
-LAYOUT_CHECK_SDC ?= constraints/alvine_exp.func.sdc
-else ifeq ($(LAYOUT_REVISION),eco)
-LAYOUT_CHECK_SDC ?= constraints/alvine_exp_eco.func.sdc
-else
-$(error LAYOUT_REVISION is base or eco, not $(LAYOUT_REVISION))
-endif
-
 # Release
 # From release 2.0 on, the slow session also writes the spare cells and decap, and the check holds
 # them to the specification's figures. Releases 1.0 and 1.1 are checked as they were released.
 # Release 2.1 is a metal-only fix on the 2.0 layouts, so it writes every spare pin's net as well,
-# and its check takes the list of the spares that the fix used from the layout folder.
+# and its check takes the list of the spares that the fix used from the layout folder. Release 3.0,
+# the 1.1 GHz grade, is checked as 2.0 is, against its own decap amount in pF (DECAP_TARGET_PF)
+# and the grade's clock spread limit.
 LAYOUT_RELEASE ?= 1.1
-ifeq ($(filter $(LAYOUT_RELEASE),1.0 1.1 2.0 2.1),)
-$(error LAYOUT_RELEASE is 1.0, 1.1, 2.0 or 2.1, not $(LAYOUT_RELEASE))
+ifeq ($(filter $(LAYOUT_RELEASE),1.0 1.1 2.0 2.1 3.0),)
+$(error LAYOUT_RELEASE is 1.0, 1.1, 2.0, 2.1 or 3.0, not $(LAYOUT_RELEASE))
 endif
-layout_slow_checks := cells clocks $(if $(filter 2.0 2.1,$(LAYOUT_RELEASE)),spares decap) \
+layout_slow_checks := cells clocks $(if $(filter 2.0 2.1 3.0,$(LAYOUT_RELEASE)),spares decap) \
   $(if $(filter 2.1,$(LAYOUT_RELEASE)),spare_pins)
 ifeq ($(LAYOUT_RELEASE),2.1)
 LAYOUT_USED_SPARES ?= $(PNR_DIR)/spares_used.txt
 layout_release_options := --used-spares $(LAYOUT_USED_SPARES)
 endif
+ifeq ($(LAYOUT_RELEASE),3.0)
+DECAP_TARGET_PF ?= 186.0
+layout_release_options := --decap-target-pf $(DECAP_TARGET_PF)
+endif
 
-.PHONY: layout-checks layout-checks-cases eco-budget-report
+# Revision
+# The ECO revision has its own functional constraints and AXI4 pins, and its database is given
+# by PNR_DIR (build/eco). The 1.1 GHz grade's revisions take the grade's constraints.
+LAYOUT_REVISION ?= base
+LAYOUT_CHECK_SHIFT_SDC ?= constraints/alvine_exp.shift.sdc
+ifeq ($(LAYOUT_RELEASE),3.0)
+layout_func_sdc_base := constraints/alvine_exp_fast.func.sdc
+layout_func_sdc_eco := constraints/alvine_exp_fast_eco.func.sdc
+else
+layout_func_sdc_base := constraints/alvine_exp.func.sdc
+layout_func_sdc_eco := constraints/alvine_exp_eco.func.sdc
+endif
+ifeq ($(LAYOUT_REVISION),base)
+LAYOUT_CHECK_SDC ?= $(layout_func_sdc_base)
+else ifeq ($(LAYOUT_REVISION),eco)
+LAYOUT_CHECK_SDC ?= $(layout_func_sdc_eco)
+else
+$(error LAYOUT_REVISION is base or eco, not $(LAYOUT_REVISION))
+endif
+
+.PHONY: layout-checks layout-checks-cases eco-budget-report leakage-report
 
 # One session a corner, so that no figure mixes the two. The slow session also writes the cell
 # and port figures.
@@ -76,6 +89,25 @@ eco-budget-report:
 	  || { tail -20 $(PNR_DIR)/eco_budget.log; exit 1; }
 	@awk 'NF == 0 && ++blank == 2 { exit } { print }' $(PNR_DIR)/eco_budget.rpt
 
+# Leakage by flavour
+# Standard-cell leakage by flavour and macro leakage at TT and at SS, from the Liberty figures and
+# from report_power, one session a corner. This is a report for the specification and judges
+# nothing. The reports go to LEAKAGE_DIR, so that a released layout folder stays untouched.
+LEAKAGE_DIR ?= $(PNR_DIR)
+
+leakage_session = FLOW_IN=$(LAYOUT_CHECK_DB) FLOW_CORNERS=$(1) FLOW_REPORT=$(LEAKAGE_DIR)/leakage.$(1).rpt \
+  $(call pnr_stage,flow/leakage.tcl,$(LEAKAGE_DIR)/leakage.$(1).log) > /dev/null \
+  || { tail -20 $(LEAKAGE_DIR)/leakage.$(1).log; exit 1; }
+
+leakage-report:
+	@test -f $(LAYOUT_CHECK_DB) || { echo "$@: $(LAYOUT_CHECK_DB) is missing" >&2; exit 1; }
+	@mkdir -p $(LEAKAGE_DIR)
+	@rm -f $(LEAKAGE_DIR)/leakage.typical.rpt $(LEAKAGE_DIR)/leakage.slow.rpt $(LEAKAGE_DIR)/leakage.txt
+	$(call leakage_session,typical)
+	$(call leakage_session,slow)
+	@{ cat $(LEAKAGE_DIR)/leakage.typical.rpt; echo; cat $(LEAKAGE_DIR)/leakage.slow.rpt; } > $(LEAKAGE_DIR)/leakage.txt
+	@cat $(LEAKAGE_DIR)/leakage.txt
+
 # Bad inputs
 # Each case swaps one good report of tests/cases for a bad one and must fail on the check named.
 # The spare and decap reports and the lists of used spares are written by
@@ -93,6 +125,10 @@ LAYOUT_CHECK_CASES ?= build/layoutchecks/cases
 layout_good = good_cells good_ports good_clocks
 layout_good_20 = $(layout_good) good_spares good_decap
 layout_good_21 = $(layout_good) good_spares_21 good_decap
+
+# Release 3.0 cases: a clk spread of 76 ps passes the 1.0 GHz releases' limit and fails the
+# grade's, and the good decap figures fail a target above them
+layout_spread_30 = good_cells good_ports bad_spread_30 good_spares good_decap
 
 # Release 2.1 cases take a list of used spares from tests/cases. The list of used_missing does not
 # exist.
@@ -149,4 +185,10 @@ layout-checks-cases:
 	$(call expect_layout_failure,used_open,$(layout_good) bad_used_open good_decap,$(call used_spares,good),used spares)
 	$(call expect_layout_failure,tie_fanout,$(layout_good) bad_tie_fanout good_decap,$(call used_spares,good),tie fanout)
 	$(call expect_layout_failure,missing_spare_pins,$(layout_good_20),$(call used_spares,good),report)
+	$(PYTHON) flow/check_layout.py $(call layout_case,$(layout_good_20)) --release 3.0 \
+	  > $(LAYOUT_CHECK_CASES)/good_30.txt || { cat $(LAYOUT_CHECK_CASES)/good_30.txt; exit 1; }
+	$(PYTHON) flow/check_layout.py $(call layout_case,$(layout_spread_30)) --release 2.0 \
+	  > $(LAYOUT_CHECK_CASES)/spread_30_as_20.txt || { cat $(LAYOUT_CHECK_CASES)/spread_30_as_20.txt; exit 1; }
+	$(call expect_layout_failure,spread_30,$(layout_spread_30),--release 3.0,clock clk slow)
+	$(call expect_layout_failure,decap_amount_30,$(layout_good_20),--release 3.0 --decap-target-pf 190.0,decap amount)
 	@echo "layout checks: every bad case failed on its check"
