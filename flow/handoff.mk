@@ -70,6 +70,10 @@ handoff_reference_def_eco_v30 = $(V21_DIR)/eco/8_final.def
 
 handoff_all_revisions := base eco base_v11 eco_v11 base_v20 eco_v20 base_v21 eco_v21 base_v30 eco_v30
 
+# Release 2.1's pin order files come from its own hand-off
+$(V21_HANDOFF_DIR)/%_v21/alvine_exp_pins.txt:
+	$(MAKE) --no-print-directory handoff-$*_v21 RELEASE=2.1 HANDOFF_DIR=$(V21_HANDOFF_DIR)
+
 .PHONY: handoff $(addprefix handoff-,$(handoff_all_revisions)) handoff-check-cases
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
@@ -90,7 +94,7 @@ handoff_pin_reference = $(if $(handoff_reference_pins_$(1)),--reference-pins $(h
   --reference-def $(handoff_reference_def_$(1)))
 
 define handoff_revision
-handoff-$(1): $(handoff_layout_$(1))/8_final.odb $(handoff_layout_$(1))/8_final.gds
+handoff-$(1): $(handoff_layout_$(1))/8_final.odb $(handoff_layout_$(1))/8_final.gds $(handoff_reference_pins_$(1))
 	$(if $(handoff_reference_pins_$(1)),@test -f $(handoff_reference_pins_$(1)) -a -f $(handoff_reference_def_$(1)) || \
 	  { echo "handoff-$(1): $(handoff_reference_pins_$(1)) or $(handoff_reference_def_$(1)) is missing" >&2; exit 1; })
 	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/$(1).new
