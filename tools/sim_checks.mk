@@ -122,6 +122,8 @@ FOUR_STATE_BENCH_RTL ?= $(RTL_FILES)
 FOUR_STATE_BENCH_FILES ?= $(filter-out $(RTL_FILES),$(shell cat tb/tb.f))
 FOUR_STATE_BENCH_TOP ?= alvine_exp_tb
 FOUR_STATE_BENCH_DESIGN ?= design.json
+# Options added to every run, such as a grade's +period_ns, as the sign-off command adds its own
+FOUR_STATE_BENCH_PLUSARGS ?=
 
 four-state-bench: $(SIM_CHECK_DIR)/cells/asap7_L.v
 	rm -rf $(FOUR_STATE_BENCH_WORK)
@@ -140,7 +142,7 @@ four-state-bench: $(SIM_CHECK_DIR)/cells/asap7_L.v
 	  start=$$(date +%s.%N); \
 	  status=0; \
 	  $(POPPY_SIM) $(FOUR_STATE_BENCH_RTL) $(FOUR_STATE_BENCH_FILES) $(SIM_CHECK_DIR)/cells/asap7_L.v \
-	    --top $(FOUR_STATE_BENCH_TOP) $$plusargs > $$log 2>&1 < /dev/null || status=$$?; \
+	    --top $(FOUR_STATE_BENCH_TOP) $$plusargs $(FOUR_STATE_BENCH_PLUSARGS) > $$log 2>&1 < /dev/null || status=$$?; \
 	  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E '^BENCH FAIL|ProcAssertFail' $$log; then \
