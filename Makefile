@@ -237,7 +237,8 @@ endif
 # the ECO revision's count and tree against the grade's base
 v30_check_arguments = FOUR_STATE_RTL="$(V30_RTL_FILES)" FOUR_STATE_PLUSARGS=+por_valids \
   FOUR_STATE_TB=$(V30_SRC)/tb/four_state_tb.sv FOUR_STATE_BENCH_RTL="$(V30_RTL_FILES)" \
-  FOUR_STATE_BENCH_FILES="$(V30_BENCH_FILES)" FOUR_STATE_BENCH_DESIGN=fast/design.json LAYOUT_RELEASE=3.0
+  FOUR_STATE_BENCH_FILES="$(V30_BENCH_FILES)" FOUR_STATE_BENCH_DESIGN=fast/design.json \
+  FOUR_STATE_BENCH_PLUSARGS=+period_ns=0.909 LAYOUT_RELEASE=3.0
 signoff_config_base_v30 := signoff/alvine_exp_fast.toml
 signoff_config_eco_v30 := signoff/alvine_exp_fast_eco.toml
 signoff_checks_base_v30 := layout-checks scan-shift four-state four-state-bench
