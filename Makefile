@@ -158,7 +158,9 @@ test-model:
 # renews the figures in runs/signoff.csv, which later runs are held to, and
 # SIGNOFF_FLAGS=--release applies the release bars; the sign-off command takes the two in separate
 # runs.
-SIGNOFF_CORES ?= 8
+# The two revisions are signed off side by side, each on a share of the cores
+SIGNOFF_JOBS ?= 2
+SIGNOFF_CORES ?= 7
 LAYOUT_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_REVISIONS ?= $(handoff_revisions_$(RELEASE))
@@ -208,10 +210,9 @@ signoff_arguments_eco_v21 = $(v21_check_arguments) V21_REVISIONS=eco ECO_DIR=$(V
 .PHONY: signoff signoff-layouts $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
 signoff: signoff-layouts
-	@status=0; \
-	for revision in $(SIGNOFF_REVISIONS); do \
-	  $(MAKE) --no-print-directory signoff-$$revision || status=1; \
-	done; \
+	@rm -f $(foreach revision,$(SIGNOFF_REVISIONS),build/signoff_$(revision).summary); \
+	status=0; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_REVISIONS)) || status=1; \
 	echo "make signoff, release $(RELEASE):"; cat $(foreach revision,$(SIGNOFF_REVISIONS),build/signoff_$(revision).summary); \
 	exit $$status
 
