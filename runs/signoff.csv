@@ -81,6 +81,39 @@ alvine_exp_eco_v21,setup_slack_ns,0.038917
 alvine_exp_eco_v21,synth_cells,51552
 alvine_exp_eco_v21,timed_endpoints,77177
 alvine_exp_eco_v21,wire_length_um,828967
+alvine_exp_fast,bench_packer_lanes,16
+alvine_exp_fast,bench_param_export_cycles,16
+alvine_exp_fast,cell_area_um2,11271.4
+alvine_exp_fast,core_area_um2,50464.2
+alvine_exp_fast,die_area_um2,51459.7
+alvine_exp_fast,excepted_endpoints,422
+alvine_exp_fast,exceptions,14
+alvine_exp_fast,hold_slack_ns,0.00452
+alvine_exp_fast,max_delays_ns,7.4815
+alvine_exp_fast,param_export_rate,1
+alvine_exp_fast,period_ns,0.909
+alvine_exp_fast,power_mw,100.159
+alvine_exp_fast,setup_slack_ns,0.053511
+alvine_exp_fast,synth_cells,51789
+alvine_exp_fast,timed_endpoints,77181
+alvine_exp_fast,wire_length_um,800320
+alvine_exp_fast_eco,bench_packer_lanes,16
+alvine_exp_fast_eco,bench_param_export_cycles,16
+alvine_exp_fast_eco,cell_area_um2,11273
+alvine_exp_fast_eco,core_area_um2,50464.2
+alvine_exp_fast_eco,die_area_um2,51459.7
+alvine_exp_fast_eco,eco_changed_pct,0.0374614
+alvine_exp_fast_eco,excepted_endpoints,422
+alvine_exp_fast_eco,exceptions,14
+alvine_exp_fast_eco,hold_slack_ns,0.00556
+alvine_exp_fast_eco,max_delays_ns,7.4815
+alvine_exp_fast_eco,param_export_rate,1
+alvine_exp_fast_eco,period_ns,0.909
+alvine_exp_fast_eco,power_mw,100.187
+alvine_exp_fast_eco,setup_slack_ns,0.027738
+alvine_exp_fast_eco,synth_cells,51789
+alvine_exp_fast_eco,timed_endpoints,77181
+alvine_exp_fast_eco,wire_length_um,832416
 alvine_exp_v11,bench_packer_lanes,16
 alvine_exp_v11,bench_param_export_cycles,16
 alvine_exp_v11,cell_area_um2,11084.9
