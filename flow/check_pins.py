@@ -88,11 +88,16 @@ def def_section(text, name):
     return match.group(1)
 
 
-def read_def_pins(path):
-    """Signal pins of a DEF with direction, layers and bounding box in database units."""
+def read_def_text(path):
+    """Text of a DEF and its line of database units."""
     with open(path) as handle:
         text = handle.read()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    return text, re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+
+
+def read_def_pins(path):
+    """Signal pins of a DEF with direction, layers and bounding box in database units."""
+    text, units = read_def_text(path)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
     if not units or not die:
         raise ValueError("the DEF has no units or no rectangular die area")
@@ -150,9 +155,7 @@ def read_def_pins(path):
 
 def read_def_ports(path):
     """Units, die area and every PINS statement of a DEF, supplies included, as words by port."""
-    with open(path) as handle:
-        text = handle.read()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    text, units = read_def_text(path)
     die = re.search(r"^DIEAREA (.*) ;", text, re.M)
     if not units or not die:
         raise ValueError(f"{path} has no units or no die area")
