@@ -66,6 +66,21 @@ define stamp_content
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
+# $(call patched_sources,FOLDER,PATCHES): a copy of the frozen RTL and testbenches in FOLDER
+# with the patches applied in order, which releases after 1.0 synthesize and simulate
+define patched_sources
+$(1)/inputs.sha256: FORCE
+	$$(call stamp_content,$$(sort $$(wildcard rtl/*.sv rtl/macro_models/* tb/*)) $(2))
+
+$(1)/patched: $(1)/inputs.sha256
+	rm -rf $(1)/rtl $(1)/tb $$@
+	cp -r rtl tb $(1)/
+	for patch in $(2); do \
+	  patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $$$$patch || exit 1; \
+	done
+	touch $$@
+endef
+
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 

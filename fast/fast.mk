@@ -16,16 +16,7 @@ V30_REVISIONS := base eco
 .PHONY: v30-sources v30-synth v30-equiv
 
 # Patched copy of the frozen RTL and testbenches: release 2.1's patches, then the grade's own
-$(V30_SRC)/inputs.sha256: FORCE
-	$(call stamp_content,$(sort $(wildcard rtl/*.sv rtl/macro_models/* tb/*)) $(V30_PATCHES))
-
-$(V30_SRC)/patched: $(V30_SRC)/inputs.sha256
-	rm -rf $(V30_SRC)/rtl $(V30_SRC)/tb $@
-	cp -r rtl tb $(V30_SRC)/
-	for patch in $(V30_PATCHES); do \
-	  patch -d $(V30_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	touch $@
+$(eval $(call patched_sources,$(V30_SRC),$(V30_PATCHES)))
 
 v30-sources: $(V30_SRC)/patched
 

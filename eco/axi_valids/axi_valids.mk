@@ -23,16 +23,7 @@ v11_sdc_eco := $(ECO_FUNC_SDC)
 .PHONY: v11-sources v11-synth v11 v11-reports v11-equiv v11-check v11-check-cases
 
 # Patched copy of the frozen RTL and testbenches
-$(V11_SRC)/inputs.sha256: FORCE
-	$(call stamp_content,$(sort $(wildcard rtl/*.sv rtl/macro_models/* tb/*)) $(V11_PATCHES))
-
-$(V11_SRC)/patched: $(V11_SRC)/inputs.sha256
-	rm -rf $(V11_SRC)/rtl $(V11_SRC)/tb $@
-	cp -r rtl tb $(V11_SRC)/
-	for patch in $(V11_PATCHES); do \
-	  patch -d $(V11_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	touch $@
+$(eval $(call patched_sources,$(V11_SRC),$(V11_PATCHES)))
 
 v11-sources: $(V11_SRC)/patched
 

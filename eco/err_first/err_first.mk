@@ -16,16 +16,7 @@ V21_SYNTH_DIR := $(V21_DIR)/synth
 .PHONY: v21-sources v21-synth
 
 # Patched copy of the frozen RTL and testbenches, release 1.1's patches first
-$(V21_SRC)/inputs.sha256: FORCE
-	$(call stamp_content,$(sort $(wildcard rtl/*.sv rtl/macro_models/* tb/*)) $(V21_PATCHES))
-
-$(V21_SRC)/patched: $(V21_SRC)/inputs.sha256
-	rm -rf $(V21_SRC)/rtl $(V21_SRC)/tb $@
-	cp -r rtl tb $(V21_SRC)/
-	for patch in $(V21_PATCHES); do \
-	  patch -d $(V21_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	touch $@
+$(eval $(call patched_sources,$(V21_SRC),$(V21_PATCHES)))
 
 v21-sources: $(V21_SRC)/patched
 
