@@ -235,7 +235,7 @@ signoff-layouts:
 ifneq ($(filter $(RELEASE),2.0 2.1),)
 	$(MAKE) v11-synth
 else ifeq ($(RELEASE),3.0)
-	$(MAKE) signoff-layouts RELEASE=2.1
+	$(release_env) $(MAKE) signoff-layouts RELEASE=2.1
 	$(MAKE) v30-synth
 else
 	$(MAKE) synth

@@ -96,6 +96,10 @@ endef
 # a release sets it
 export FLOW_HOLD_FIRST FLOW_DECAP_PF
 
+# A make of another release, nested in this one, must not inherit this release's exported flow
+# settings, or it would build that release's layouts from them
+release_env = env -u FLOW_NETLIST -u FLOW_RTL -u FLOW_SDC -u FLOW_HOLD_FIRST -u FLOW_DECAP_PF
+
 # Spare cells and decap
 # From release 2.0 on, spare groups are placed between the scan swap and placement, and decap
 # between global and detailed routing. Releases 1.0 and 1.1 are built without both stages.

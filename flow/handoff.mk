@@ -72,7 +72,7 @@ handoff_all_revisions := base eco base_v11 eco_v11 base_v20 eco_v20 base_v21 eco
 
 # Release 2.1's pin order files come from its own hand-off
 $(V21_HANDOFF_DIR)/%_v21/alvine_exp_pins.txt:
-	$(MAKE) --no-print-directory handoff-$*_v21 RELEASE=2.1 HANDOFF_DIR=$(V21_HANDOFF_DIR)
+	$(release_env) $(MAKE) --no-print-directory handoff-$*_v21 RELEASE=2.1 HANDOFF_DIR=$(V21_HANDOFF_DIR)
 
 .PHONY: handoff $(addprefix handoff-,$(handoff_all_revisions)) handoff-check-cases
 
