@@ -21,7 +21,12 @@ where its cells meet decap, a later metal-only fix, and the decap and pitch
 derivations through it. Rows 50 to 58 come from the review of the release 2.1 plan
 (section Release 2.1: first error in ERR_WAVE), which evaluated the gate list as logic
 through every collision, the spare flops' reset and scan, hold at FF, the equivalence
-of the spare flops, antennas and what the frozen comparison counts. Runs named V are
+of the spare flops, antennas and what the frozen comparison counts. Rows 59 to 73 come
+from the review of the release 3.0 plan (section Release 3.0: the 1.1 GHz grade), which
+recomputed the budgets at 909 ps, followed the ECO's 379 ps across the die on release 2.1's
+paths, and worked the SLVT share and its leakage, hold at FF, the 8-cycle rule, the register
+handshake at the faster ``clk`` and the decap through it. Runs named Y are release 3.0's, Y1
+the base and Y2 the ECO revision. Runs named V are
 release 1.1's: V1 the base revision and V2 the ECO revision; runs named W are release
 2.0's, W1 the base and W2 the ECO revision; runs named X are release 2.1's, X1 the base
 and X2 the ECO revision. Runs named R belong to the base revision, runs named E to the
@@ -578,3 +583,119 @@ says so.
      - The specification says that from 2.1, 21 gates and 2 flops of groups 66 to 69 are
        in use and the rest stay as before.
      - X1 and X2: ``make layout-checks`` (free spares)
+   * - 59
+     - The ECO's register-file inputs at 379 ps: on release 2.1's layouts at 909 ps the two
+       hold cells sit on the port net and the shared ``D`` pin of the long decode path, which
+       then misses by 46.5 ps, and the base was already laid out at the ECO's 500 ps then.
+     - major
+     - The specification counts the path (six gates, about 233 ps, and 80 ps of setup and
+       clock split) and says the hold cells must sit on the short branches; the grade
+       repairs hold before setup on the routes so that setup repair sees them.
+     - Y1 and Y2: sign-off ``slack`` (the ``rf_`` inputs' worst setup, +128.8 ps on Y1 at 400 ps and +27.7 ps on Y2 at 500 ps)
+   * - 60
+     - The ECO's longest ``axi_`` output is the release 1.1 reset gate of ``axi_awvalid`` and
+       ``axi_wvalid`` from the drain synchronizer, 170 to 190 um from the east pins, not a
+       flop and buffer; in a trial it used 378 of its 379 ps.
+     - major
+     - The specification names the path in the ECO budget text. Sign-off times it.
+     - Y2: sign-off ``slack`` (``axi_awvalid`` and ``axi_wvalid``, +100.6 and +115.3 ps on Y2)
+   * - 61
+     - The ``axi_`` inputs move to the east edge with the ECO and are not prepared in the
+       base, and ready inputs that reach a clock gate's enable lose the gate's early clock,
+       about 110 ps.
+     - moderate
+     - Recorded in the specification's budget text; the ECO's repair covers the east-edge
+       inputs and sign-off times the gating checks.
+     - Y2: sign-off ``slack`` (input setup and clock gating checks)
+   * - 62
+     - The reset gate of ``ring_req_ready`` is 139 um from its pin, about 84 um of it over the
+       bank row where no buffer can stand.
+     - moderate
+     - The specification says its repeaters sit in the channels at either end, and the
+       Resets section now says the gate stands ahead of the port buffer, not at it.
+     - Y1 and Y2: sign-off ``slack`` (``ring_req_ready`` output setup, +138.7 ps on Y1)
+   * - 63
+     - The class table of release 2.1 at 909 ps is the flow's timing, which reads 8 to 30 ps
+       worse than sign-off's on the same layout.
+     - minor
+     - The specification says which timing the table uses and gives the offset at 1.0 GHz
+       (30.3 ps against 38.9 ps on X1); the grade's own figures are sign-off's.
+     - Y1 and Y2: sign-off ``slack``
+   * - 64
+     - The plan said nothing on ring allocation was under 16 ps while its table held a row at
+       +1.2 ps, and the testbench's cycle counts cannot show that allocation still fits a
+       cycle at 909 ps.
+     - moderate
+     - The table splits the ring request inputs (+1.2 ps) from ring allocation (+16.1 ps) and
+       the specification says the layouts' timing is what shows the allocation fits.
+     - Y1: sign-off ``slack`` on the sequencer's room counts (+64.9 ps); Y2: +64.9 ps
+   * - 65
+     - Signing the grade off with ``hclk`` at 2.27 ns is sound for timing, but no simulation
+       runs the top's ratio of 2.75, and the interface and integration notes stated only
+       1.0 GHz and 400 MHz.
+     - moderate
+     - ``make v30-clock-ratio`` runs the register and reset runs with ``hclk`` at 2.5 ns
+       against ``clk`` at 0.909 ns over 29 start phases on a bench copy that changes only the
+       ratio line; the interface and integration notes give the grade's clocks.
+     - ``make v30-clock-ratio``: ahb, resets_alone and resets_min pass at every seed; two
+       err_first misses of the bench stay listed; a broken holding-register load or
+       synchronizer fails every run
+   * - 66
+     - The decap amount of 189 pF barely fits the 75% cap per stretch, and the plan did not
+       say which gives way.
+     - moderate
+     - The specification says the cap holds (the free quarter serves the ECO's buffers) and
+       the layout check fails an amount under 189 pF.
+     - Y1: ``make layout-checks`` (189.11 pF, 0.72 of the stretches elsewhere, at most
+       0.75); Y2: no decap displaced (``make eco-check``)
+   * - 67
+     - At 909 ps the port register's clock may lie 45 ps from the mean, not 50, and the
+       insertion delay had about 10 ps of room under 350 ps in a trial.
+     - minor
+     - The specification gives 45 ps; the layout checks print the late-derated maximum
+       beside the midpoint that they judge.
+     - Y1: sign-off ``clocks`` (port skew 20.0 ps); ``make layout-checks`` (insertion max
+       326.0 ps, 351.5 ps late-derated)
+   * - 68
+     - The plan gave no SLVT share or leakage figure for the grade, and the SLVT limit allows
+       about five times 2.1's standard-cell leakage.
+     - moderate
+     - ``make leakage-report`` sums the Liberty leakage by flavour at TT and SS; the
+       specification's figures table gives both revisions against 2.1.
+     - Y1: 2.1% SLVT, 72.1 uW at TT and 644.1 uW at SS against X1's 85.6 and 720.2 uW;
+       Y2: 2.3%, 72.8 and 648.4 uW
+   * - 69
+     - No estimate of the hold cells against 5,500, while more SLVT and hold-first repair both
+       push the count up.
+     - moderate
+     - The layout checks trace and count them on both revisions.
+     - Y1: ``make layout-checks`` (3,865 of 5,500); Y2: 3,865 of 5,500
+   * - 70
+     - The explanation of the spread rested on one rebuild timed by the flow, and other
+       causes can still move a run.
+     - moderate
+     - The specification lists what hold-first does not remove (where the tree's repair
+       stops, the tree's skew, the estimate against extraction) and the runs record gives
+       the grade's four runs.
+     - Y0, Y0H, Y0C and Y1: flow timing +21.0 to +44.1 ps, no repair taken back; Y1 sign-off
+       +53.5 ps
+   * - 71
+     - Nothing held the grade's ECO pins to release 2.1's ECO revision.
+     - moderate
+     - The hand-off compares each grade revision's pin order file byte for byte with 2.1's of
+       the same kind and its DEF pins, shapes and layers with 2.1's final DEF; bad cases show
+       a reordered pin and a wider shape fail.
+     - ``make handoff`` on Y1 and Y2; ``make handoff-check-cases``
+   * - 72
+     - The ECO stage's own estimate after repair was worse than before it (-0.5 to -5.9 ps) in
+       a trial, and the stage does not judge its result.
+     - minor
+     - Recorded in the runs record: the stage's figure is on global routes, and the
+       extracted final and sign-off judge the ECO.
+     - Y2: the stage's report against sign-off ``slack``
+   * - 73
+     - The power text mixed the SRAMs' Liberty power with the 3.3 mW each for the IR drop,
+       and no IR figure was given for the grade.
+     - minor
+     - The specification separates the two and gives the drop.
+     - Y1 and Y2: sign-off ``power`` and ``ir`` (Y1: 100.2 mW, 0.81%)

@@ -224,11 +224,51 @@ power, IR drop                  within the figures of 2.0 (23 spare cells now sw
 The spare list of the 2.1 views names only the 857 spares that are still free. The
 register slave's corner has no free AO22 or NOR2 left within about 50 um.
 
+Release 3.0, the 1.1 GHz grade, at the boundary
+-----------------------------------------------
+
+Release 3.0 is the same block for the shader core's faster bin: release 2.1's function,
+laid out again for a 909 ps ``clk``, in the same outline and with the same pins (see the
+specification, section Release 3.0: the 1.1 GHz grade). It drops into the place of the
+1.0 GHz part, and the top chooses one grade or the other. Release 2.1 stays the 1.0 GHz part.
+
+=============================== ==============================================================
+item                            release 3.0 against 2.1
+=============================== ==============================================================
+outline, pins, pin order        the same in both revisions; the pin order files are
+                                byte-identical to 2.1's of the same revision, and the hand-off
+                                checks each pin's shape and layer against 2.1's final layout
+``clk``                         909 ps (1.1 GHz); the budgets at the pins are the 1.0 GHz
+                                part's external delays, so the top's paths to and from the
+                                block keep their length
+``hclk``                        signed off at 2.27 ns (440 MHz), tighter than the fabric's
+                                2.5 ns, because the testbench runs it at 2.5 core periods; the
+                                hand-off SDC names that period, and the block works with any
+                                ``hclk`` of 2.27 ns or slower
+insertion delay, ``clk``        a new tree: mean 295.3 ps at SS and 180.1 ps at FF, 115.2 ps
+                                apart (2.1: 306.6 and 186.3 ps, 120.3 apart), spread 54.6 and
+                                50.5 ps over the registers (run Y1; the ECO revision keeps the
+                                base's tree)
+timing views                    the same arcs, characterized at the grade's period from the
+                                new layout; each corner's view is written in a session of its
+                                own
+function, registers             release 2.1's, from the same RTL
+spare cells                     80 groups laid out afresh, all 880 spares free again; the
+                                spare list names every one
+power, leakage                  100.2 mW at the workload (TT) against 91.6 mW, the SRAMs
+                                counted at 3.3 mW each for the IR drop analysis; static drop
+                                0.81% on the worst rail; standard-cell leakage 72 uW at TT and
+                                644 uW at SS, below 2.1's 86 and 720 uW (2.1% SLVT against
+                                3.3%)
+=============================== ==============================================================
+
 Views
 -----
 
-``make handoff`` writes the views of each routed revision of release 2.1 into
-``build/handoff/base_v21`` and ``build/handoff/eco_v21``. ``make handoff RELEASE=2.0``
+``make handoff`` writes the views of each routed revision of release 3.0, the 1.1 GHz grade,
+into ``build/handoff/base_v30`` and ``build/handoff/eco_v30``, after those of release 2.1,
+whose pin order files they are held to. ``make handoff RELEASE=2.1`` writes the views of
+release 2.1 into ``build/handoff/base_v21`` and ``build/handoff/eco_v21``. ``make handoff RELEASE=2.0``
 writes those of release 2.0 into ``build/handoff/base_v20`` and ``build/handoff/eco_v20``,
 ``make handoff RELEASE=1.1``
 writes those of release 1.1 into ``build/handoff/base_v11`` and ``build/handoff/eco_v11``,

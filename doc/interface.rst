@@ -12,11 +12,13 @@ Clocks and resets
 =========== ===== =========================================================================
 port        dir   description
 =========== ===== =========================================================================
-clk         in    core clock, 1.0 GHz (5 ns in scan shift)
+clk         in    core clock, 1.0 GHz, or 1.1 GHz in the faster grade of release 3.0 (5 ns in
+                  scan shift)
 rst_n       in    core reset, active low, asserted asynchronously
 por_n       in    power-on reset of the core domain, active low, asserted asynchronously,
                   together with the reset of L2
-hclk        in    fabric clock, 400 MHz, asynchronous to ``clk`` (5 ns in scan shift)
+hclk        in    fabric clock, 400 MHz, asynchronous to ``clk`` (5 ns in scan shift); the
+                  1.1 GHz grade is signed off with it at up to 440 MHz
 hresetn     in    fabric reset, active low, asserted asynchronously
 =========== ===== =========================================================================
 
@@ -30,6 +32,7 @@ rst_n       8 ``clk`` cycles      the fabric side must see the core reset throug
 por_n       8 ``clk`` cycles      as ``rst_n``; also clears the AXI drain state
 hresetn     2 ``hclk`` cycles     the core side must drop its acknowledge first, which
                                   takes up to 3.1 ns after the first ``hclk`` edge in reset
+                                  (2.9 ns with the 1.1 GHz ``clk``)
 =========== ===================== ===========================================================
 
 What each reset does:

@@ -785,6 +785,228 @@ by function, not by name. The two XOR gates stand for ORs of terms that never me
 same cycle, and that holds for the logic alone (a DESC error clears the AXI select, and the
 read index cannot be 4 and 7 at once), so no register invariant is needed.
 
+Release 3.0: the 1.1 GHz grade
+------------------------------
+
+The shader core's faster bin runs ``clk`` at 1.1 GHz. Release 3.0 is the export unit for it:
+release 2.1's function laid out again with a 909 ps ``clk``, in 2.1's outline and with 2.1's
+pins, so that it takes the same place in the top's floorplan. Both revisions ship, the base
+with the AXI4 port on the south edge and the I/O ECO revision made from it by the scripts of
+``eco/``. Release 2.1 stays the 1.0 GHz part and is built as before.
+
+What changes and what does not. The RTL is release 2.1's patched copy, unchanged (see RTL
+below), synthesized again at the new period. The layout runs the flow of release 2.0 (scan,
+80 spare groups, clock trees, decap, routing, GDS) with the grade's constraints and two
+settings of the grade's own: hold is repaired before setup on the routes, and the decap
+amount is derived again. The outline is 2.1's, 277.83 x 185.22 um, and the floorplan places
+the macros, pins and power grid exactly as for 2.1. Since the spare cells are placed afresh,
+all 80 groups are free again, and the first-error logic of 2.1 is ordinary synthesized logic.
+
+Clocking. ``clk`` runs at 909 ps in functional mode, with the same 30 ps setup and 8 ps hold
+uncertainty. In scan shift both clocks run at 5 ns as before. The testbench derives the
+fabric clock from the core clock (``hclk`` is 2.5 ``clk`` periods), so at the grade's period it
+runs ``hclk`` at 2.27 ns (440 MHz). The grade's functional constraints give ``hclk`` that
+period too, which is tighter than the fabric's 2.5 ns, so that the testbench and the power
+figure of sign-off run at the signed-off periods. Every ``hclk`` path of the grade meets
+2.27 ns with more than 500 ps to spare, and hold does not depend on the period, so a top that
+runs the fabric at 400 MHz loses nothing. The crossings between the clocks stay bounded to
+one ``clk`` period, now 909 ps: a holding register is read at least two ``clk`` edges after
+the synchronized request first appears, about 1.8 ns after its load, and only the two trees'
+spreads come off that margin. The project's ``make v30-clock-ratio`` runs the register and
+reset runs of the testbench at the top's own ratio (``hclk`` 2.5 ns against ``clk`` 0.909 ns)
+over 29 start phases, on a copy of the testbench in which only the ratio line changes.
+
+The tree keeps the limits of Clocking and scan with one change. The spread limit was 8% of
+the 1.0 GHz period, and the grade's is 8% of 909 ps, 72 ps at every corner. The insertion
+limit of 350 ps stands: it bounds what the top adds to its own tree and the gap between
+corners that it follows, neither of which depends on the period. A port register's clock
+may lie 5% of the period from the mean, 45 ps, where the 1.0 GHz part allowed 50.
+
+Port budgets. The external delays are the 1.0 GHz part's, because the top's wires and flops
+outside the block do not get faster with the core clock, so the time left inside the block
+shrinks by the full 91 ps.
+
+============================== ====== ============= ============= =============
+ports                          clock  delay (ps)    left at 1.0   left at 1.1
+                                                    GHz (ps)      GHz (ps)
+============================== ====== ============= ============= =============
+``rf_`` inputs, base           clk    400           570           479
+``rf_`` inputs, ECO            clk    500           470           379
+``rf_ready``                   clk    400           570           479
+``ring_``, ``done_``,          clk    450           520           429
+``cred_``, ``col_``
+``axi_`` inputs                clk    400           570           479
+``axi_`` outputs, base         clk    400           570           479
+``axi_`` outputs, ECO          clk    500           470           379
+``ahb_``                       hclk   1,000         1,425         1,197
+============================== ====== ============= ============= =============
+
+The ECO's 379 ps are the tight case. A register-file input runs through its port buffer and
+up to six gates of the ready and entry decode to a skid entry, about 233 ps at SS, and the
+capture flop's setup and its early clock against the late reference take another 80 ps. That
+leaves about 67 ps for the hold cells that the zero minimum input delay asks for at FF, so
+those must sit on the short branches rather than on the port net or a shared ``D`` pin. The
+layout of the base therefore works to the ECO's 500 ps on the ``rf_`` inputs and ``axi_``
+outputs, as at 1.0 GHz, with hold repaired first on the routes so that setup repair sees the
+hold cells. On the ECO side the longest output is not a plain flop and buffer: ``axi_awvalid``
+and ``axi_wvalid`` are gated by the drain reset synchronizer (release 1.1), about 170 to 190 um
+from the east-edge pins, through three buffers, the gate and the port buffer. The ready
+inputs that reach a clock gate's enable (``axi_wready``, ``ring_rsp_ready``) lose the gate's
+early clock, about 110 ps, against the table. Sign-off times every one of these paths; the
+figures are at the end of this section.
+
+What release 2.1 gives at 909 ps. Timed at 909 ps with the grade's constraints by the flow's
+own timing (SS, 5% derates) on the routed layouts of runs X1 and X2, release 2.1 misses by
+60.7 ps, on 25 endpoints of the base (433.7 ps of TNS) and 39 of the ECO revision (721.0 ps).
+At 1.0 GHz the same timing gives 30.3 ps where sign-off gives 38.9 ps, so sign-off reads these
+layouts about 9 ps better, and by up to 30 ps on single port paths. Hold does not depend on
+the period (6.6 ps at FF) and scan shift keeps its own clocks. The endpoints under 60 ps fall
+into these classes (base, with the ECO revision in parentheses where it differs):
+
+=========================================== ========= ======= ========== =================
+class                                       endpoints failing worst (ps) bound by
+=========================================== ========= ======= ========== =================
+packer E2 to E3, ``normalized_q`` to        19        5       -60.7      gates
+``result`` (lanes 1, 4, 7)
+swizzle E1 to packer E2 (all 16 lanes)      81        16      -31.9      gates
+compaction ``cp_slot_valid``                3         1       -19.9      gates
+packer E2 to E3, ``coarse_select_q``        9         2       -12.9      gates
+reset gating to ``ring_req_ready``          1         1       -5.0       wire and clock
+                                                              (-10.0)
+``rf_`` inputs (ECO: 500 ps)                1 (22)    0 (13)  +53.5      port and hold
+                                                              (-46.5)    cells
+``axi_`` ready inputs                       5 (11)    0 (1)   +39.0      wire
+                                                              (-1.1)
+ring request inputs                         25        0       +1.2       port and hold
+                                                                         cells
+ring allocation (sequencer room counts)     7         0       +16.1      gates
+compaction to coalescer, E1 issue, AXI      63        0       +25.3      gates and wire
+write pointers, ring read data
+=========================================== ========= ======= ========== =================
+
+The worst path runs from a convert stage's ``normalized_q`` bit through the select of the
+17-bit word (fanout 18, then 17 through two inverters), the shift and the rounding increment
+to ``result``: 26 levels, 889 ps of cells and 6 ps of wire over 11 um, with 15 ps of net clock
+skew after common-path credit. Every lane has the same logic, and only three lanes are under
+60 ps, so the lanes differ by what repair gave them, not by structure. The gate-bound classes
+are 15 to 26 levels deep with at most 6 ps of wire, and no class is bound by the tree (4 to
+32 ps of net skew between registers). The ECO revision's ``rf_`` paths are already SLVT; they
+lose 117 ps in two hold cells on the port net and the shared ``D`` pin and about 46 ps to the
+early-late split between the reference register and the capture flop. No SRAM path is under
+60 ps (estimate, typical-only views).
+
+Why runs of the same flow land 40 to 100 ps apart. Runs R9 (+102.9 ps at sign-off), W1
+(+38.9) and WC (+16.2) share the frozen logic, and W1 and WC the same netlist; W1 adds the
+spare groups and the decap. Their worst paths are the packer's convert stages in all three,
+and these are bound by gates, so placement and the wire estimates move them little. Two
+repairs decide them. The repair behind the clock tree resizes the whole design, not only the
+failing paths: it gives slack back for area and leakage on paths above its margin, so a lane
+lands wherever that repair stops (+40, +34 and +17 ps in R9, W1 and WC), and the tree's
+clocking of capture registers 44 to 51 ps before their launch registers costs every such path
+15 to 37 ps after common-path credit. The repair on the routes then decides the rest. It runs
+setup first and takes the whole setup repair back when that repair costs hold slack, and at
+that point hold has not yet been repaired on the routes. In R9 it was kept and took the design
+from +13.4 to +84.8 ps. In WC it reached +36.8 ps and was then taken back whole, because a scan
+input pin was 8.5 ps short of hold, and WC ended at +16.2. In W1 it never ran, since the
+estimate was already above its aim. Rebuilt from WC's tree database with hold repaired before
+setup on the routes, the same netlist reached +98.7 ps (flow timing), and a larger repair
+margin instead gave only +40.3 ps, because the repair aims at its margin and gives back what
+lies above it.
+
+So the grade repairs hold first on the routes, then setup, then hold again, as the tree's
+stage already orders setup, hold and setup; the setup repair then no longer meets a hold miss
+it has to give way to. The earlier releases keep the old order, so that they rebuild bit for
+bit. Three things still move a run and are not removed by the order: where the tree's repair
+stops, the tree's own skew on the gate-bound paths, and the gap between the estimates on the
+routes and the extracted wires, up to 50 ps worse on the coalescer's line-data paths in R9.
+The grade's four runs (Y0, Y0H, Y0C and Y1 in runs/release_3_0.rst) show what is left: at the flow's
+final timing they end between +21.0 and +44.1 ps, and none of their repairs was taken back.
+
+Remedies. No class needs an RTL change or a new floorplan.
+
+* The gate-bound classes (packer, compaction, ring allocation) are fixed by sizing and Vt on
+  the paths themselves, which the repairs do path by path. An in-memory trial on X1 that
+  moved only the 2,022 cells of the paths under 60 ps to SLVT met 909 ps with 6.5% SLVT; the
+  grade's own layout needed less (2.1%), so no blanket swap is used.
+* The port paths are repaired at the ECO's budgets in the base, with hold repaired first
+  (above), and the ECO repairs the AXI4 paths at the east edge.
+* The wire-bound paths (``ring_req_ready``'s reset gate, ``col_last`` 170 um from its pin, the
+  AXI4 ready trees) get buffers and sizing from repair; the pins cannot move. The route from
+  ``ring_req_ready``'s gate crosses the bank row, where no buffer can stand, so its repeaters
+  sit in the channels at either end.
+* The beat-to-ring path and ring allocation keep their cycles. Ring allocation was 16.1 ps
+  clear at 909 ps before any repair, and the E1 issue into the sequencer 44.1 ps. The testbench
+  measures the 8-cycle rule and the one-cycle allocation in cycles, which the RTL alone
+  decides, so the timing of these paths in the grade's layouts is what shows that they still
+  fit (see the figures below).
+
+SLVT and leakage. The layout checks hold SLVT to 35% of the standard cells. By the kit's
+Liberty a cell leaks about 10 times as much in SLVT as in LVT at TT (6.4 times at SS), and an
+RVT cell a tenth of the LVT one (a seventh at SS). SS at 100 C leaks 9 to 10 times TT in LVT,
+14 in RVT and 6 in SLVT. At the 35% limit the standard cells would leak about five times what
+2.1's do at TT. The repairs choose the flavour path by path and leave about 72% of the cells
+RVT, and the grade's base ends at 2.1% SLVT, below 2.1's 3.3%, so its standard cells leak
+less than 2.1's (figures below). ``make leakage-report`` sums the Liberty leakage of every
+cell by flavour at TT and at SS, one corner a session.
+
+Decap. The amount follows the method of Spare cells and decoupling, on the grade's own
+power at 1.1 GHz (sign-off's power run of the first trial layout of the grade at the
+testbench's workload, TT, SRAMs apart): 22.8 mW of logic, of which the clock tree (5.16 mW),
+the clock gates (0.39 mW) and the registers' own clocking (8.41 mW) switch at the edge. That
+is 18.1 pC an edge at 0.7 V, and over the same 150 ps window the average current brings
+4.9 pC, so 13.2 pC must come from decap. With the 70 mV droop that is 189 pF, against 186 pF
+at 1.0 GHz: the charge at each edge grows a little with the larger tree, and the higher
+average current covers more of it. The grade's tree spreads 55 ps at SS, so the 150 ps window
+still holds. At the placement rule's 75% cap per stretch the free sites of the base hold about 189.6 pF, so
+189 pF fits with little room; the stage places what fits under the cap, and the layout check
+fails an amount below 189 pF rather than the cap giving way, because the free quarter of each
+stretch is kept for the ECO's buffers.
+
+Power. At the workload (TT) the grade's base draws 100.2 mW: 23.1 mW in the logic and
+77.0 mW in the twelve SRAMs, which is their Liberty power (about 3.1 mW each) and the 3.3 mW
+each that the limits add for the IR drop analysis. Release 2.1's base draws 91.6 mW, 21.4 mW
+of it in the logic, at 1.0 GHz.
+
+RTL. None. No path report called for a change: the grade's first trial met 909 ps after
+routing with the flow of 2.0 as it was (+42.6 ps, run Y0), and every later run met it too. The
+grade's RTL is therefore the RTL of release 2.1, and ``fast/fast.mk`` copies it with 2.1's
+patches; a patch of the grade's own would be applied after them.
+
+Hold, the register handshake and the 8-cycle rule at the faster clock. Hold does not depend
+on the period, and the grade repairs it at FF with the same margin; cells upsized or moved to
+SLVT for setup are faster at FF too, which repair sees. The register handshake's request and
+acknowledge each pass a two-flop synchronizer, and the holding registers are read two edges
+of the capturing clock after they load, so the protocol holds at any ratio of the clocks; at
+the grade an access takes fewer nanoseconds and the same number of edges. The testbench runs
+every run at the grade's period on the RTL and the netlists, and the cycle counts it measures
+(the beat-to-ring latency, the one-cycle allocation, the parameter export rate) are those of
+release 2.1's RTL.
+
+Figures. Sign-off's figures of the grade's two revisions (runs Y1 and Y2) against release
+2.1's (X1 and X2), at SS in functional mode unless named:
+
+=============================== ================ ================ ================ ================
+figure                          X1 (1.0 GHz)     X2 (1.0 GHz)     Y1 (1.1 GHz)     Y2 (1.1 GHz)
+=============================== ================ ================ ================ ================
+setup, worst                    +38.9 ps         +38.9 ps         +53.5 ps         +27.7 ps
+hold, worst (FF)                +5.8 ps          +5.8 ps          +4.5 ps          +5.6 ps
+ring allocation, worst          --               --               +64.9 ps         +64.9 ps
+``rf_`` inputs, worst           --               --               +128.8 ps        +27.7 ps
+``axi_awvalid``, ``axi_wvalid`` --               --               +243.7 ps        +100.6 ps
+SLVT share                      3.3%             3.5%             2.1%             2.3%
+cell area                       11,287 um2       11,287 um2       11,271 um2       11,273 um2
+utilization                     56.7%            56.7%            56.7%            56.7%
+hold cells                      4,127            4,127            3,865            3,865
+wire                            797,428 um       828,967 um       800,320 um       832,416 um
+power at the workload (TT)      91.6 mW          91.6 mW          100.2 mW         100.2 mW
+standard-cell leakage, TT       85.6 uW          86.3 uW          72.1 uW          72.8 uW
+standard-cell leakage, SS       720.2 uW         724.3 uW         644.1 uW         648.4 uW
+static IR drop, worst rail      0.75%            0.75%            0.81%            0.81%
+=============================== ================ ================ ================ ================
+
+The leakage is the Liberty figure of the standard cells (``make leakage-report``); the twelve
+SRAMs add 1.55 mW at TT by their typical-only views, and the decap about 0.8 uW.
+
 Clocking and scan
 -----------------
 
@@ -898,7 +1120,7 @@ while ``core_rst`` is high, the AXI drain included, are ignored. That is safe be
 ``rst_n`` also resets primitive setup and the color-link receiver, and every export
 that a completion pulse could name was abandoned by the reset. No port takes a
 transfer while the logic behind it is in reset: the two ready outputs are gated by the
-asynchronously asserted reset at the port buffer, the valid outputs are cleared, and
+asynchronously asserted reset ahead of the port buffer, the valid outputs are cleared, and
 the AXI side is not in reset while it drains.
 
 Resets at power-up. Both ``por_n`` and ``hresetn`` must be asserted at power-up,
