@@ -36,6 +36,11 @@ W2    bf8186f   ECO on W1     +38.9 signoff  0            +5.8 FF   --        de
 X0    --        fix on W1     met (stage)    0            met       --        0         11,287                first trials of the stages
 X1    a54f6d7   fix on W1     +38.9 signoff  0            +5.8 FF   --        deck pass 11,287                release 2.1, base revision
 X2    a54f6d7   fix on W2     +38.9 signoff  0            +5.8 FF   --        deck pass 11,287                release 2.1, ECO revision
+Y0    --        GDS, 909 ps   +42.6 flow     0            +8.1 FF   1         0         --                    2.0 flow meets 909 ps, no RTL change
+Y0H   --        GDS, 909 ps   +21.0 flow     0            +5.1 FF   5         0         --                    hold first on the routes
+Y0C   --        route, 909 ps +25.9 flow     0            +7.0 FF   --        --        --                    control: setup first, same tree
+Y1    924a3c2*  GDS, 909 ps   +53.5 signoff  0            +4.5 FF   5         deck pass 11,271                release 3.0, base revision
+Y2    924a3c2*  ECO on Y1     +27.7 signoff  0            +5.6 FF   --        deck pass 11,273                release 3.0, ECO revision
 ===== ========= ============= ============== ============ ========= ========= ========= ===================== ==============================
 
 R1 ran the flow of commit b02e540 on an older netlist (marked \*), whose coalescer
@@ -62,6 +67,8 @@ clock tree is met at the slow corner with ideal clocks.
   groups and decap, what they cost, and its release run.
 * release_2_1.rst: X0 to X2, release 2.1's metal-only fix on spare cells in both
   revisions, the masks it changes and its release run.
+* release_3_0.rst: Y0 to Y2, release 3.0, the 1.1 GHz grade: release 2.1 timed at 909 ps,
+  the spread between runs, the grade's trials and its release run.
 
 ``signoff.csv`` holds the figures of both revisions of release 1.0 (rows
 ``alvine_exp`` and ``alvine_exp_eco``), written by the sign-off command with
@@ -72,8 +79,12 @@ R9 and E1, rebuilt from a clean checkout of commit 095fa73, and those of release
 V2 (with frozen for both) and committed in 97ecaa1, and those of release 2.0 (rows
 ``alvine_exp_v20`` and ``alvine_exp_eco_v20``), recorded on W1 and W2 (with frozen for
 the ECO revision against W1), and those of release 2.1 (rows ``alvine_exp_v21`` and
-``alvine_exp_eco_v21``), recorded on X1 and X2 (with frozen against W1 and W2). Later runs, the release runs among them, are held to
-them. WC ran in a scratch folder with ``FLOW_SPARES=0`` and X0 in a scratch folder before
+``alvine_exp_eco_v21``), recorded on X1 and X2 (with frozen against W1 and W2), and those of release 3.0 (rows
+``alvine_exp_fast`` and ``alvine_exp_fast_eco``), recorded on Y1 and Y2 (with frozen
+against X1's outline and pins and against Y1). Later runs, the release runs among them,
+are held to them. Y0, Y0H and Y0C ran in scratch folders before the grade's settings were
+committed; Y1 and Y2 (marked \*) are the layouts of 924a3c2's flow, rebuilt by the release
+run. WC ran in a scratch folder with ``FLOW_SPARES=0`` and X0 in a scratch folder before
 the stages were committed, so neither has a commit of its own. V0 ran on a scratch copy of R9's layout and has no commit of
 its own. R7 ran the flow only and E0 ran on a
 scratch copy of R5's layout, so neither has a commit of its own. The DRC column gives
