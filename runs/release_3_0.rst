@@ -185,7 +185,7 @@ CI
 --
 
 ``.ci/run`` on a clean clone of a341bb2 with an empty home, alone on the machine, took 13 min
-14 s: the function checks on the grade's RTL (lock, design, bench at 909 ps, coverage 99.8% of
+14 s, and on 6746177, after the release run, 12 min 23 s: the function checks on the grade's RTL (lock, design, bench at 909 ps, coverage 99.8% of
 lines and branches, mutants 27 of 30 and 20 of 20) beside the grade's synthesis, placement at
 909 ps with its floorplan checks, equivalence of the placed netlist and the early sign-off.
 
