@@ -231,6 +231,8 @@ signoff: signoff-layouts
 	echo "make signoff, release $(RELEASE):"; cat $(foreach revision,$(SIGNOFF_REVISIONS),build/signoff_$(revision).summary); \
 	exit $$status
 
+# The grade is held to release 2.1's layouts, its outline and pins by sign-off's frozen check and
+# its pin order by the hand-off's, so release 3.0 builds 2.1's layouts first.
 signoff-layouts:
 ifneq ($(filter $(RELEASE),2.0 2.1),)
 	$(MAKE) v11-synth
@@ -261,9 +263,6 @@ signoff_checks_base_v30 := layout-checks scan-shift four-state four-state-bench
 signoff_checks_eco_v30 := layout-checks scan-shift four-state eco-check
 signoff_arguments_base_v30 = $(v30_check_arguments)
 signoff_arguments_eco_v30 = $(v30_check_arguments) ECO_DIR=$(V30_DIR)/eco ECO_BASE_DIR=$(V30_DIR)/base
-
-# The grade is held to release 2.1's layouts, its outline and pins by sign-off's frozen check and
-# its pin order by the hand-off's, so release 3.0 builds 2.1's layouts first.
 
 # One revision: the sign-off command, then the project's checks on its layout
 define signoff_revision
