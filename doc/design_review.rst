@@ -123,7 +123,8 @@ says so.
        that it has seen low, and reaches the fabric side through a register and a
        synchronizer, so that core-domain accesses end with ERROR while the core
        domain is in reset. The minimum lengths are derived (``rst_n`` and ``por_n``
-       8 ``clk`` cycles, ``hresetn`` 2 ``hclk`` cycles).
+       8 ``clk`` cycles and at least one ``hclk`` period, ``hresetn`` 2 ``hclk``
+       cycles).
      - bench run resets_min (each reset in each of 32 ``clk`` cycles of a register
        transfer, at minimum length, alone and together), bench run resets_alone (each
        reset alone in traffic), bench run ahb (a core-register access during a long

@@ -17,12 +17,14 @@ Clocks and resets
 port        connect to                      notes
 =========== =============================== ================================================
 ``clk``     the shader core clock, 1.0 GHz  must run while any reset is held
-``hclk``    the fabric clock, 400 MHz       asynchronous to ``clk``; must run while any
-                                            reset is held
+``hclk``    the fabric clock, 400 MHz       asynchronous to ``clk``; may stop only while
+                                            no AHB transfer is under way and no reset is
+                                            held
 ``rst_n``   the engine's core reset         also resets primitive setup and the color-link
                                             receiver, never L2; at least 8 ``clk`` cycles
+                                            and at least one ``hclk`` period
 ``por_n``   the power-on reset              asserted with L2's reset; at least 8 ``clk``
-                                            cycles
+                                            cycles and at least one ``hclk`` period
 ``hresetn`` the fabric reset                released synchronously to ``hclk``, as AHB
                                             requires; at least 2 ``hclk`` cycles
 =========== =============================== ================================================
@@ -52,9 +54,7 @@ side at once, so nothing is drained and no B response is awaited. From release 1
 ``axi_awvalid`` and ``axi_wvalid`` are low from the assertion of ``por_n``, whether
 ``clk`` runs or not, as the AXI protocol asks of a master in reset. L2's reset must
 therefore be asserted no later than ``por_n`` and released no earlier, so that L2
-never sees a valid fall outside reset. ``por_n`` must also be asserted, for its
-minimum length, after scan shift and before functional traffic, since only it clears
-the AXI side's state that the chains leave behind.
+never sees a valid fall outside reset.
 
 ``hresetn`` can be asserted alone. The core domain keeps working, and only the
 register slave restarts. A transfer may be started in the first ``hclk`` cycle after
@@ -138,7 +138,11 @@ Scan
 
 Scan uses 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` with ``scan_en``, and
 shifts at 200 MHz on both clocks. Chain 15 holds the ``hclk`` flops and chains 0 to 14
-the ``clk`` flops. During shift every reset must be held inactive.
+the ``clk`` flops. During shift every reset must be held inactive. ``por_n`` and
+``hresetn`` must both be asserted, for their minimum lengths, after scan shift and
+before functional traffic, since the ``hclk`` chain leaves the register slave's state
+as random as at power-up, and only ``por_n`` clears the AXI side's state that the
+``clk`` chains leave behind.
 
 Release 1.1 at the boundary
 ---------------------------
@@ -244,7 +248,8 @@ outline, pins, pin order        the same in both revisions; the pin order files 
 ``hclk``                        signed off at 2.27 ns (440 MHz), tighter than the fabric's
                                 2.5 ns, because the testbench runs it at 2.5 core periods; the
                                 hand-off SDC names that period, and the block works with any
-                                ``hclk`` of 2.27 ns or slower
+                                ``hclk`` of 2.27 ns or slower, with ``rst_n`` and ``por_n``
+                                at least one ``hclk`` period long
 insertion delay, ``clk``        a new tree: mean 295.3 ps at SS and 180.1 ps at FF, 115.2 ps
                                 apart (2.1: 306.6 and 186.3 ps, 120.3 apart), spread 54.6 and
                                 50.5 ps over the registers (run Y1; the ECO revision keeps the

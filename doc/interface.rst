@@ -24,16 +24,17 @@ hresetn     in    fabric reset, active low, asserted asynchronously
 
 Minimum reset lengths, measured at the port from the assertion to the release:
 
-=========== ===================== ===========================================================
-reset       minimum length        reason
-=========== ===================== ===========================================================
-rst_n       8 ``clk`` cycles      the fabric side must see the core reset through its
-                                  synchronizer, which needs over 1.6 ns
-por_n       8 ``clk`` cycles      as ``rst_n``; also clears the AXI drain state
-hresetn     2 ``hclk`` cycles     the core side must drop its acknowledge first, which
-                                  takes up to 3.1 ns after the first ``hclk`` edge in reset
-                                  (2.9 ns with the 1.1 GHz ``clk``)
-=========== ===================== ===========================================================
+=========== ========================= =======================================================
+reset       minimum length            reason
+=========== ========================= =======================================================
+rst_n       8 ``clk`` cycles and at   the fabric side's synchronizer must catch the core
+            least one ``hclk`` period reset, which needs a pulse longer than one ``hclk``
+                                      period
+por_n       as ``rst_n``              as ``rst_n``; also clears the AXI drain state
+hresetn     2 ``hclk`` cycles         the core side must drop its acknowledge first, which
+                                      takes up to 3.1 ns after the first ``hclk`` edge in
+                                      reset (2.9 ns with the 1.1 GHz ``clk``)
+=========== ========================= =======================================================
 
 What each reset does:
 
@@ -45,10 +46,11 @@ What each reset does:
   contents are not cleared, but every ring pointer and credit counter is: the free count
   is 2,048 parameter and 512 position entries after reset, and the color link has 8
   credits. Register ``CTRL`` returns to its reset value.
-* After ``rst_n`` rises, ``rf_ready`` rises no earlier than 2 edges later and no
-  earlier than the end of the AXI drain. The first beat may be offered at any time; it
-  is accepted on the first edge where ``rf_ready`` is high. ``ring_req_ready`` rises no
-  earlier than 2 edges after release and no earlier than the end of the AXI drain.
+* After ``rst_n`` rises, ``ring_req_ready`` rises at the second ``clk`` edge and
+  ``rf_ready`` at the third. When the reset ends with an AXI drain, ``ring_req_ready``
+  rises at the first and ``rf_ready`` at the second edge after the edge that takes the
+  last B response. The first beat may be offered at any time, and it is accepted on
+  the first edge where ``rf_ready`` is high.
 * ``por_n`` low: as ``rst_n``, and the AXI write side is also cleared at once:
   ``axi_awvalid`` and ``axi_wvalid`` are low from the assertion of ``por_n``, whether
   ``clk`` runs or not, and no B response is awaited (release 1.1; in release 1.0 they
@@ -61,19 +63,23 @@ What each reset does:
 * ``hresetn`` low: the AHB-Lite slave is reset. ``ahb_hreadyout`` and ``ahb_hresp`` are
   flops, high and OKAY from the first ``hclk`` edge after ``hresetn`` falls for as long
   as ``hresetn`` is low. A register write in flight to the core domain is either
-  completed or not performed, never performed in part.
+  completed or not performed, never performed in part. ``hresetn`` must also be
+  asserted, for its minimum length, after scan shift and before functional traffic,
+  because the ``hclk`` chain leaves the slave's state as random as at power-up.
 * The core domain is in reset from the assertion of ``rst_n`` or ``por_n`` until 2
   ``clk`` edges after its release, or until the end of the AXI drain if that is later.
   An AHB access to a core-domain register whose address phase ends while the core
   domain is in reset ends with an ERROR response. So may an access that is under way
   when the core reset asserts, or whose address phase ends within 4 ``hclk`` cycles
   after the core domain leaves reset, because the fabric side sees the core reset
-  through a register and a synchronizer. Every other access is performed. While the
-  fabric domain is in reset, the core domain keeps working.
-* An AHB transfer whose address phase ends in the first ``hclk`` cycle after ``hresetn``
-  rises is performed. The slave holds ``ahb_hreadyout`` low in its data phase for two
-  edges, until its internal reset has ended, and then answers as usual (an ``ID`` read
-  waits these two edges as well).
+  through a register and a synchronizer. Every other access is performed. An access
+  that ends with ERROR has no effect: a write that reached the core domain before the
+  reset is cleared by it. While the fabric domain is in reset, the core domain keeps
+  working.
+* An AHB transfer whose address phase ends in the first or second ``hclk`` cycle after
+  ``hresetn`` rises is performed. The slave holds ``ahb_hreadyout`` low in its data
+  phase for two or one edges, until its internal reset has ended, and then answers as
+  usual (an ``ID`` read waits these edges as well).
 
 Register-file input (west edge, ``clk``)
 ----------------------------------------
@@ -127,7 +133,8 @@ Packing. Each thread's kept components, in component order, are converted to the
 format and packed into S bytes, where S is the number of kept components times 4 (FP32),
 2 (FP16, UNORM16, SNORM16) or 1 (UNORM8, SNORM8). S is one of 1, 2, 3, 4, 6, 8, 12 or
 16. Thread n of the export (n = 0 to 63) occupies bytes n*S to n*S+S-1 of the export's
-packed image of 64*S bytes. Components are stored little endian.
+packed image of 64*S bytes. Components are stored little endian. ``rf_mask`` affects
+memory exports only, and ring entries and color words hold every thread's bytes.
 
 Throughput. The block can take one beat an edge. After a beat that needs two cycles
 downstream, ``rf_ready`` is low for the next edge. A beat needs two cycles when the
@@ -186,7 +193,8 @@ ring_rsp_data[255:0]   out   entry ``index`` in [127:0], entry ``index+1`` in [2
 The parameter ring holds 2,048 entries of 16 bytes, the position ring 512. An export
 of size S takes 4*S consecutive entries (modulo the ring size) starting at the
 ``done_base`` that its done reports, and entry ``base + k`` holds bytes 16k to 16k+15
-of its packed image. Allocation is in order of acceptance and wraps.
+of its packed image. Byte j of an entry is on bits [8j+7:8j] of its half of
+``ring_rsp_data``. Allocation is in order of acceptance and wraps.
 
 Responses return in request order. ``ring_rsp_ready`` may be low for any time; the
 block then holds ``ring_rsp_data``. A response returns the entries as written by the
@@ -229,10 +237,13 @@ the block carries no other age. An export is done when:
 * discarded: its last beat has been accepted.
 
 Its done leaves within 3 edges after it is done, or on the edge after the done of the
-export before it, whichever is later. The port reports at most one export an edge.
-``done_wave``, ``done_type``, ``done_base`` and ``done_error`` are 0 while
-``done_valid`` is low. At most 32 exports are open (accepted but not reported); the
-33rd waits at its first beat.
+export before it, whichever is later. A done leaves at the edge after which
+``done_valid`` is high, counted from the edge that takes the last beat or the last B
+response, drives the last link word, or writes the last entry. The port reports at
+most one export an edge. ``done_wave``, ``done_type``, ``done_base`` and
+``done_error`` are 0 while ``done_valid`` is low. At most 32 exports are open
+(allocated at E1 and not yet reported). The 33rd waits at E1, and its first beats are
+taken until the skid buffer is full.
 
 Credits. A reader frees entries in the order in which they were allocated, by any
 count per cycle. It may credit an entry only after it has taken the response of every
@@ -258,11 +269,11 @@ col_credit          in    the receiver returns one word credit
 =================== ===== ====================================================
 
 A color export sends its packed image in order as 2*S words of 32 bytes (word k holds
-bytes 32k to 32k+31). Words of different exports never interleave. The block starts
-with 8 credits after reset, spends one on each word and gets one back on each
-``col_credit`` pulse. It never sends a word without a credit. Credits beyond 8 are
-ignored and set ``ERR.CREDIT``, and ``col_credit`` pulses during a core reset are
-ignored.
+bytes 32k to 32k+31). Byte j of a link word is on bits [8j+7:8j] of ``col_data``.
+Words of different exports never interleave. The block starts with 8 credits after
+reset, spends one on each word and gets back one credit for each ``clk`` edge at which
+``col_credit`` is high. It never sends a word without a credit. Credits beyond 8 are
+ignored and set ``ERR.CREDIT``, and credits during a core reset are ignored.
 
 Color throughput. The color queue holds 4 words, and each color pass keeps its word
 from its issue at E1 until the word is sent. A color export of FP32 vec4 (32 words)
@@ -311,10 +322,11 @@ lines for 16 lines of data.
 AXI reset drain. When ``rst_n`` asserts (without ``por_n``), L2 keeps running, so every
 burst whose AW or first W beat has been offered is finished: the AW stays offered until
 accepted, all its W beats are sent from the burst store, and its B response is taken.
-No new burst is started. Only then does the core domain leave reset (``rf_ready`` and
-``ring_req_ready`` stay low until then). An error response during the drain is not
-reported, because its export was abandoned by the reset and gets no done. Bursts that
-were written to the burst store but not offered are dropped.
+A burst can still start at the first or second ``clk`` edge after ``rst_n`` asserts,
+and is owed like the others; none starts later. Only then does the core domain leave
+reset (``rf_ready`` and ``ring_req_ready`` stay low until then). An error response
+during the drain is not reported, because its export was abandoned by the reset and
+gets no done. Bursts that were written to the burst store but not offered are dropped.
 
 AHB-Lite slave (north edge, ``hclk``)
 -------------------------------------
@@ -337,18 +349,22 @@ ahb_hrdata[31:0]    out
 A transfer is taken when ``ahb_hsel`` and ``ahb_hready`` are high and ``htrans`` is
 NONSEQ or SEQ. A transfer with ``hsize`` other than 2 or ``haddr[1:0]`` not 0 gets an
 ERROR response and does nothing. ``ID`` and every address from 0x20 up answer at
-once with OKAY and no wait state: a read of an unused address returns 0 and a write
-there or to ``ID`` is ignored. Every other address (0x04 to 0x1C) is a core-domain
-register, reached through a handshake across the clocks, and its accesses insert wait
-states:
+once with OKAY and no wait state (apart from the first two ``hclk`` cycles after
+``hresetn`` rises, see Clocks and resets): a read of an unused address returns 0 and a
+write there or to ``ID`` is ignored. Every other address (0x04 to 0x1C) is a
+core-domain register, reached through a handshake across the clocks, and its accesses
+insert wait states:
 
-=============================================== ===========================
-access                                          wait states (``hclk``)
-=============================================== ===========================
-read                                            3 or 4
-write, isolated                                 4 to 6
-write back to back with a core-register access  about 2 more than isolated
-=============================================== ===========================
++-------------------------------------------------------------+------------------------+
+| access                                                      | wait states (``hclk``) |
++=============================================================+========================+
+| read                                                        | 3 or 4                 |
++-------------------------------------------------------------+------------------------+
+| write                                                       | 4 to 6                 |
++-------------------------------------------------------------+------------------------+
+| read or write whose address phase ends within 3 ``hclk``    | up to 7                |
+| cycles after the previous core-register access ended        |                        |
++-------------------------------------------------------------+------------------------+
 
 A write to a read-only core register (0x08, 0x10 to 0x1C) goes through the handshake,
 with the same wait states, and is ignored with OKAY. During a core reset it gets ERROR
@@ -393,6 +409,7 @@ Order and collisions at the registers:
 * When several errors arrive in one cycle, KIND names the first of DESC, LAST and AXI
   in that order. WAVE is then the wave of the export at the input for DESC or LAST,
   and that of the memory export whose burst was answered with an error for AXI alone.
+* An AXI error counts when its export's done is reported, not at its B response.
 * Clearing ``ERR`` leaves ``ERR_WAVE`` as it is until the next error loads it. A core
   reset clears both fields.
 * A read returns a value that the register held at one core edge during the access.

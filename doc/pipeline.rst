@@ -100,11 +100,13 @@ drop_tag[4:0]        in
 Back ends report completion to the sequencer:
 
 ==================== ===== =============================================================
-ring_done            in    pulse: the export's last entry was written (at E7)
+ring_done            in    registered pulse in the cycle after the E7 write of the
+                           export's last entry
 ring_done_tag[4:0]   in
 col_done             in    pulse: the export's last link word was sent
 col_done_tag[4:0]    in
-mem_done             in    pulse: the export's last B response was taken
+mem_done             in    registered pulse in the second cycle after the edge that
+                           takes the export's last B response
 mem_done_tag[4:0]    in
 mem_done_error       in    one of its B responses was an error
 ==================== ===== =============================================================

@@ -281,8 +281,9 @@ stated here.
    offered, which drops those rows.
 9. **Bursts offered while the reset is synchronized.** The AXI side sees ``rst_n``
    through ``core_rst_seen``, two edges late, and may offer AW for a waiting row in
-   those edges. Such a burst is finished in the drain like any other. "No new burst is
-   started" counts from the edge at which the AXI side sees the reset.
+   those edges. Such a burst is finished in the drain like any other. A burst can
+   therefore still start at the first or second ``clk`` edge after ``rst_n`` asserts,
+   and none starts later.
 10. **B attribution.** Each burst's done-queue tag enters a FIFO when its AW is
     offered and leaves with its B. AW waits while that FIFO is full. It is as deep as
     the burst FIFO (64). During the drain B responses are taken and not attributed.
@@ -425,4 +426,6 @@ rerun on them:
   No port then accepts a request while the logic behind it is in reset.
 * Decision 4: ``drop_done`` is a registered pulse, but it leaves the issue stage on the
   edge on which the last beat is taken there, so a lone discarded export is still
-  reported within 3 edges of its last beat.
+  reported within 3 edges of its last beat. ``ring_done`` and ``mem_done`` are each
+  registered once more than in the model, so those dones leave 2 edges after the last
+  entry is written and 3 edges after the last B, within the same rule.

@@ -1189,9 +1189,10 @@ plus setup is about 0.1 ns at SS.
   transfer that was waiting for the core when the reset cleared the core half is ended
   only by ``core_rst_fab``, with ERROR, and would otherwise wait for ever. A plain
   synchronizer is sure to catch a pulse longer than its period plus w, so
-  L + 1 ns - w must exceed 2.5 ns + w, about 1.6 ns. ``core_rst_seen`` must also catch
-  ``rst_n`` for the drain, which needs one ``clk`` period plus w. The minimum of 8
-  ``clk`` cycles (8.0 ns) leaves over 6 ns. The fabric side need not drop its request
+  L + 1 ns - w must exceed the ``hclk`` period plus w, which a reset of at least one
+  ``hclk`` period meets. ``core_rst_seen`` must also catch ``rst_n`` for the drain,
+  which needs one ``clk`` period plus w. The minimum of 8 ``clk`` cycles (8.0 ns)
+  leaves over 6 ns with the fabric's 2.5 ns. The fabric side need not drop its request
   before the core leaves reset, because the core half waits to see the request low.
 * ERROR window after a core reset. ``core_rst`` falls at a ``clk`` edge X, its
   registered copy one edge later, the synchronizer's first flop takes that at an
@@ -1199,7 +1200,7 @@ plus setup is about 0.1 ns at SS.
   edge, by X + 6 ns + w. An access whose address phase ends at that edge or earlier
   still gets ERROR. *Alvine-EXP interface* allows 4 ``hclk`` cycles (10 ns) for it.
 * ``por_n``. It reaches ``core_rst`` and the fabric copy exactly as ``rst_n`` does, so
-  its minimum is also 8 ``clk`` cycles. ``drain_rst`` needs one edge of it.
+  its minimum is the same. ``drain_rst`` needs one edge of it.
 * ``hresetn``. ``fab_rst`` rises at once, and the fabric half clears its request at the
   first ``hclk`` edge in reset, at t_h (2.5 ns at most). The core half sees the request
   low through its synchronizer and drops its acknowledge within 3 ``clk`` edges, by
@@ -1235,13 +1236,13 @@ export was abandoned by the reset and gets no done.
 
 AHB after ``hresetn``. The slave's state flops, the request flop, ``ahb_hreadyout``
 and ``ahb_hresp`` reset synchronously from the ``hresetn`` port rather than from the
-synchronized ``fab_rst``, so a transfer whose address phase ends in the first ``hclk``
-cycle after release is captured. ``ahb_hreadyout`` is then held low in its data phase
-for two edges, until ``fab_rst`` ends, and an ``ID`` read waits as well. Because the
-port drives these flops as data, the paths from ``hresetn`` to them are timed: the
-constraints bound them with ``set_max_delay`` at the ``hclk`` period less the AHB
-budget. ``ahb_hreadyout`` and ``ahb_hresp`` are high and OKAY from the first ``hclk``
-edge after ``hresetn`` falls.
+synchronized ``fab_rst``, so a transfer whose address phase ends in the first or
+second ``hclk`` cycle after release is captured. ``ahb_hreadyout`` is then held low in
+its data phase for two or one edges, until ``fab_rst`` ends, and an ``ID`` read waits
+as well. Because the port drives these flops as data, the paths from ``hresetn`` to
+them are timed: the constraints bound them with ``set_max_delay`` at the ``hclk``
+period less the AHB budget. ``ahb_hreadyout`` and ``ahb_hresp`` are high and OKAY
+from the first ``hclk`` edge after ``hresetn`` falls.
 
 Done order and credits
 ----------------------
@@ -1255,15 +1256,16 @@ older one.
 
 A back end marks its export complete with a pulse, and the head of the queue leaves on
 the done port at the edge after it was complete, one export an edge. ``ring_done`` is
-high in the cycle that ends with the E7 write of the last entry, so that done leaves 1
-edge after the write. ``col_done`` and ``mem_done`` are registered, 1 edge after the
-last word or the last B, so their dones leave 2 edges after. ``drop_done`` is a
-registered pulse in the cycle after E1 takes the last beat of a discarded export, so
-that done leaves 3 edges after the beat was accepted. Several exports can become done
-in one cycle, and the port then reports them on consecutive edges. The rule that
-*Alvine-EXP interface* states, and that the protocol models checked, is therefore: a
-done leaves within 3 edges after its export is done, or on the edge after the done of
-the export before it, whichever is later.
+registered from the E7 write of the last entry, so that done leaves 2 edges after the
+write. ``col_done`` is high in the cycle after the edge that drives the last link
+word, so that done leaves 2 edges after it. ``mem_done`` is registered from
+``b_taken``, itself registered from the last B handshake, so that done leaves 3 edges
+after the last B. ``drop_done`` is a registered pulse in the cycle after E1 takes the
+last beat of a discarded export, so that done leaves 3 edges after the beat was
+accepted. Several exports can become done in one cycle, and the port then reports them
+on consecutive edges. The rule that *Alvine-EXP interface* states, and that the
+protocol models checked, is therefore: a done leaves within 3 edges after its export
+is done, or on the edge after the done of the export before it, whichever is later.
 
 Ring space is allocated in acceptance order, so entries are allocated in age order and
 a reader, which reads only exports that are done, frees them in that order. Credits
